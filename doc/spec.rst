@@ -1,0 +1,726 @@
+============================
+Massasauga-FEC specification
+============================
+
+Massasauga-FEC is the receive FEC of a 400G metro coherent DSP die in ASAP7.
+It takes hard decisions from the equalizer and carrier recovery on a 512-bit
+line bus, decodes a braided extended BCH(256,239) code over a sliding window of
+16 blocks, and hands corrected blocks to the deframer. The base revision is
+signed off at 1.02 GHz (0.980 ns) at SS, 0.63 V, 100 C. The final revision
+reaches 1.06 GHz (0.943 ns) by a timing ECO on the routed base.
+
+The transmitter interleaves eight independent code streams, and lane k of the
+line bus (bits 64k+63 to 64k) always carries stream k. We harden one engine
+that decodes one stream at one 64-bit word a cycle and place it eight times.
+The top adds the distribution of the lanes along a central spine, the
+collection of the corrected lanes and an AHB-Lite register file.
+
+==========  ==========  ===========================  =========  ============================================
+Level       RTL top     Instances                    Own cells  Macros
+==========  ==========  ===========================  =========  ============================================
+fec_engine  fec_engine  8, u_engine_0 to u_engine_7  24,000     4 x fakeregfile_128x64, 8 x fakeregfile_32x46
+fec_top     fec_top     1                            12,000     8 x fec_engine
+==========  ==========  ===========================  =========  ============================================
+
+The cell counts are estimates. The whole design is about 204,000 cells and 96
+SRAMs. The level names are used by the locked limits and do not change.
+
+======  ==============  ============================  ============  ========================
+Clock   Port            Functional period             Shift period  Setup / hold uncertainty
+======  ==============  ============================  ============  ========================
+core    ``core_clk``    0.980 ns (ECO 0.943 ns)       10 ns         30 ps / 8 ps
+fabric  ``fabric_clk``  2.5 ns, asynchronous to core  10 ns         75 ps / 8 ps
+======  ==============  ============================  ============  ========================
+
+The modes are ``func`` and ``shift`` (``scan_en`` = 1). Everything seen at the
+ports and registers of both levels is specified in *Massasauga-FEC interface*.
+
+Code
+====
+
+Field and columns
+-----------------
+
+We work in GF(2^8) with the primitive polynomial x^8 + x^4 + x^3 + x^2 + 1
+(0x11D) and alpha = 0x02. Bit i of a field element is the coefficient of x^i.
+
+A codeword has 256 bit positions, p = 0 to 255. Each position has a 17-bit
+column:
+
+* for p < 255, alpha^p in bits [7:0], alpha^(3p) in bits [15:8] and 1 in bit 16
+* for p = 255 (the overall parity bit), 1 in bit 16 and 0 elsewhere
+
+The syndrome of a codeword is the XOR of the columns of every position that
+holds a 1. Bits [7:0] are S1, bits [15:8] are S3, and bit 16 is P, the parity
+of all 256 bits. A valid codeword has syndrome 0. Every correction in the
+engine is an XOR of columns into syndromes, so the column function in
+``fec_pkg`` is the one definition shared by the generator, the dispatcher and
+the reference model.
+
+Codeword layout
+---------------
+
+==========  ==================================================================
+Positions   Content
+==========  ==================================================================
+0 to 127    diagonal half, bits of the previous block (data for this codeword)
+128 to 143  16 BCH parity bits
+144 to 254  111 data bits
+255         overall parity bit
+==========  ==================================================================
+
+The encoder knows the 128 diagonal bits and the 111 row data bits. It chooses
+bits 128 to 143 so that S1 = S3 = 0, which is a 16 by 16 system over GF(2)
+solved once for the code (any 16 consecutive positions of a cyclic code form a
+valid parity set), and then bit 255 so that P = 0. A block carries 16 x 111 =
+1,776 information bits in 2,048, a rate of 0.867.
+
+Blocks, rows and diagonals
+--------------------------
+
+A block is 2,048 bits, 32 words of 64 bits numbered w = 0 to 31 in arrival
+order. Word 0 carries the start-of-block flag. Row r (0 to 15) of a block is
+words 2r and 2r+1, and row bit j (0 to 127) is bit j & 63 of word
+2r + (j >> 6).
+
+Codeword (g, r) is row r of group g:
+
+* position 128 + j holds row bit j of row r of block g
+* position j holds row bit j of row (r - j) mod 16 of block g-1
+
+Hence row bit j of row r in block b lies on codeword (b, r) at position
+128 + j and on codeword (b+1, (r + j) mod 16) at position j. Every bit lies on
+exactly two codewords, one in each of two adjacent groups. Group g is the 16
+codewords (g, 0) to (g, 15), and block g completes it.
+
+The correction path maps a corrected position p of codeword (g, r) back to the
+data and to the other codeword of the bit:
+
+===================================  ==========================================  =====================  =================
+Corrected position                   Data bit                                    Crossing codeword      Crossing position
+===================================  ==========================================  =====================  =================
+p >= 128, j = p - 128                block g, word 2r + (j >> 6), bit j & 63     (g+1, (r + j) mod 16)  j
+p < 128, j = p, r' = (r - j) mod 16  block g-1, word 2r' + (j >> 6), bit j & 63  (g-1, r')              128 + j
+===================================  ==========================================  =====================  =================
+
+Start of a stream
+-----------------
+
+After reset the engine is unaligned and drops words until one arrives with
+``in_sob``. That block goes to slot 0. It has no linked predecessor, so its
+group is invalid and is never decoded or checked. The second block, once
+complete and linked, makes the first valid group, which is decoded once the
+third block is complete and its sums are written. Bits of the first block
+therefore get one codeword of protection (the diagonal half of the second
+group) and every later block gets two. We assume nothing about what the
+transmitter sent before the first block.
+
+Window
+======
+
+Data window and bank map
+------------------------
+
+The window holds 16 block slots of 32 words, 512 words in four 1R1W 128x64
+banks. Word w of the block in slot s is kept in
+
+* bank (w + s) mod 4
+* address 8s + (w >> 2)
+
+Four consecutive words of a block sit in four different banks. At full rate
+the input write and the output read each take one bank a cycle, which leaves
+three read ports and three write ports a cycle for bit flips. Slots advance by
+one for each new block and wrap from 15 to 0.
+
+Latency
+-------
+
+Let t0 be the cycle in which word 0 of a block is at the engine's input pins
+with ``in_valid``, and a_w the cycle in which its word w is. Word w leaves the
+engine's output pins with ``out_valid`` in cycle
+
+::
+
+   max(t0 + ENGINE_LATENCY + w, a_w + MIN_LATENCY)
+
+with ENGINE_LATENCY = 512 (16 slots of 32 words). MIN_LATENCY is the shortest
+path through the input and output pipelines. It is at most 16 and fixed by the
+RTL. Words leave in arrival order, at most one a cycle, and ``out_sob`` marks
+word 0. At full rate a_w = t0 + w, so every word has a latency of exactly 512
+cycles.
+
+Guard time
+----------
+
+A group may be issued to the decoders only while its oldest block (g-1) is
+younger than STOP_AGE, where the age of a block is the number of cycles since
+its word 0 entered (saturating). We set
+
+::
+
+   GUARD    = 48
+   STOP_AGE = ENGINE_LATENCY - GUARD = 464
+
+By the latency rule no word leaves before t0 + 512 + w, whatever the idle
+pattern, so a block's first word is read out no earlier than age 512 minus the
+output pipeline. The guard must cover the last codeword issued at age 463 until
+its flip lands in the data bank:
+
+===========================================  ==============
+Step                                         Cycles
+===========================================  ==============
+syndrome read (registered in the macro)      1
+decoder                                      DECODER_STAGES
+result FIFO, dispatcher and data queue wait  F
+flip read-modify-write                       2
+output read ahead of the output pin          R
+===========================================  ==============
+
+So F = 45 - DECODER_STAGES - R cycles are left for queueing. DECODER_STAGES
+and R are fixed by the RTL. At a pre-FEC error rate of 4e-3 an engine corrects
+about 0.26 bits a cycle, while the dispatcher takes one result a cycle, so in
+normal traffic the queues stay a few entries deep and F covers a burst of
+several tens of queued results. A flip that still arrives after its word was
+read is dropped and counted as uncorrectable (a late correction). The late
+flip count of the full-rate workload will be entered here.
+
+Slot reuse
+----------
+
+A new block writes slot s only after 16 slot advances, and a slot advances only
+after a complete block of 32 words. The new block therefore starts at least 512
+cycles after the old block in s started, and at least 481 cycles after the old
+block's last word arrived. Its word w is written no earlier than t0 + 512 + w
+and more than 481 cycles after the old word w arrived, while the old word w
+leaves by the later of t0 + 512 + w and a_w + MIN_LATENCY. At the
+bound the read for output comes before the output pin and the write after the
+input pin, so the old word is always read first. The macro also returns old
+data on a read and write of one address on the same edge.
+
+Syndromes
+=========
+
+Syndrome memory
+---------------
+
+Syndromes are kept in eight 1R1W 32x46 banks. The entry of codeword (g, r) is
+in slot s = g mod 16, bank r mod 8, address 2s + (r >> 3). Bits [16:0] hold
+the syndrome and bits [45:17] are written as 0. A group's 16 entries use every
+bank twice.
+
+Syndrome generator
+------------------
+
+The generator works on words one registered stage after the input pins and
+holds 48 sums of 17 bits:
+
+* A[16], the group of the block now arriving (diagonal half from the previous
+  block plus the rows so far)
+* B[16], the next group (diagonal half from the block now arriving)
+* F[16], the group finished at the end of the previous block, being written
+
+For word w of block b, with r = w >> 1 and h = w & 1:
+
+* A[r] ^= XOR over k = 0..63 of bit k x column(128 + 64h + k)
+* for every c, B[c] ^= XOR over m = 0..3 of bit k x column(64h + k), with
+  k = ((c - r) mod 16) + 16m
+
+At word 31 (after adding it) F <= A, A <= B and B <= 0. At word 0, B is loaded
+with the word's diagonal contribution and never added to old contents, so a
+cut block leaves nothing behind. A takes A plus the row contribution if the
+block is linked, and the row contribution alone if not, since its group is
+invalid anyway.
+
+F is written during the 16 cycles after the capture, entry r in the r-th cycle,
+counted in cycles whether or not words arrive. A generator write has priority
+on its bank's write port, and the bank's read-modify-write unit is told a cycle
+ahead. The generator raises ``group_written`` after the 16th entry.
+
+Decoder
+=======
+
+Each decoder is a bounded-distance t = 2 decoder of the extended code. It takes
+one syndrome a cycle and returns a result a fixed DECODER_STAGES cycles later.
+With C = S1^3:
+
+=====  =====  ===  ==============================
+S1     S3     P    Result
+=====  =====  ===  ==============================
+0      0      0    no error
+0      0      1    one error at 255
+0      not 0  any  fail
+not 0  C      1    one error at log(S1)
+not 0  C      0    two errors, at log(S1) and 255
+not 0  not C  1    fail
+not 0  not C  0    see below
+=====  =====  ===  ==============================
+
+In the last case c = (S3 + C) / C. If trace(c) = 1 the decode fails. Otherwise
+y0 is the root of y^2 + y + c = 0 whose bit 0 is 0, X1 = S1 x y0 and
+X2 = X1 ^ S1, and the two errors are at log(X1) and log(X2).
+
+A result is a fail flag, a count k (0, 1 or 2) and positions p1 and p2. A
+failed decode changes nothing and counts nothing. A syndrome is never
+overwritten with a result. Results are applied only as corrections.
+
+Scheduling and correction
+=========================
+
+Group states
+------------
+
+Each slot keeps the state of its group:
+
+* valid, when block g is complete and linked
+* ready, when it is valid and group g+1's sums are fully written (block g+1
+  complete and linked, then its 16 write cycles)
+* stopped, when block g-1 has reached STOP_AGE
+* live, when it is ready, not stopped, ``cfg_enable`` is 1 and the pass limit
+  is not reached
+
+A group waits for the next group's sums because a correction in block g also
+changes a codeword of group g+1, and that delta must land on a written entry.
+Each group has a 4-bit pass counter, cleared when the group becomes ready and
+saturating at 15. With ``cfg_passes`` = 0 there is no limit, otherwise a group
+is issued at most ``cfg_passes`` times.
+
+Issue order
+-----------
+
+The scheduler has D = NUM_DECODERS decoders (4 planned, 3 to 6 allowed after
+the first synthesis). A sweep pointer visits the slots in the order 0, 7, 14,
+5, 12, 3, 10, 1, 8, 15, 6, 13, 4, 11, 2, 9 and repeats (pointer += 7 mod 16).
+At a live slot that may start (see the busy rule) it issues the 16 codewords
+of the group, D a cycle, rows kD to kD+D-1 in cycle k. Rows of one cycle are
+in different syndrome banks for any D up to 8. A slot that is not live, or may
+not start, is passed over in one cycle.
+
+We step by 7 because the busy rule blocks a group whose neighbour still has
+work in the correction path. In slot order every group would find its
+predecessor still in the decoders and be passed over. With an odd step k every
+slot is visited once a sweep, and the two neighbours of a slot come m and
+16 - m visits later, where m is the inverse of k mod 16. Step 7 is its own
+inverse, so neighbours are 7 and 9 visits apart, the largest minimum that any
+step gives. Slots 15 and 0 are neighbours like any other pair (slot 0 comes 7
+visits after slot 15).
+
+Busy rule
+---------
+
+Every item in the correction path carries the slot of the group it came from.
+Items are a codeword in a decoder, a result in the result FIFO, the
+dispatcher's current result, a delta in a syndrome queue or read-modify-write
+stage, and a flip in a data queue or read-modify-write stage. Group h is busy
+while any such item from h exists. A group may start its issue only if groups
+h-1, h and h+1 are all not busy.
+
+Codewords cross only between adjacent groups, so the rule gives two
+properties:
+
+* no codeword is read while a delta for it is outstanding
+* two crossing codewords are never in the correction path together, and only
+  one group issues in any cycle
+
+The reviewed plan kept a pending count on each of the 256 syndrome entries and
+marked a codeword stale when a delta for it was queued while it sat in a
+decoder. That needs a compare of every new delta against every codeword in
+flight and a counter per entry with several updates a cycle. It also failed
+when two crossing codewords were issued in the same cycle, since neither saw
+the other's delta and both results were applied. The busy rule needs only a
+4-bit slot tag on each item and a busy flag per slot, never discards a decode,
+and settles both cases by construction.
+
+It costs decodes. A group is passed over whenever a neighbour's corrections
+are still queued at its visit, and a group's own next pass also waits for its
+previous results to drain. With step 7 the neighbours have at least 7 visits
+to drain, about 28 cycles when the slots between are live, so in normal
+traffic few visits are lost. Under sustained dense corrections a slot between
+two busy neighbours can lose several visits in a row. It cannot deadlock,
+because no item in the path waits for the scheduler, so the path drains
+whenever nothing new enters. The fewest passes any ready group gets in the
+workload run will be entered here.
+
+Throttle
+--------
+
+The scheduler issues only while the result FIFO has room for every result that
+may still leave the decoders, so its free entries must be at least
+DECODER_STAGES + 1.
+
+Correction path
+---------------
+
+Results with k = 0 or a fail leave the path at the decoder output. The results
+of one issue cycle that hold any correction enter the result FIFO as one entry,
+D results wide.
+
+The dispatcher takes one result a cycle from the FIFO head, skipping empty
+lanes, and emits
+
+* one own delta to the codeword's own entry, column(p1) ^ column(p2) (or
+  column(p1) for k = 1)
+* one crossing delta per corrected bit, column(crossing position) to the
+  crossing entry
+* one flip per corrected bit, to the data bank that holds the bit
+
+If two syndrome deltas of one result target the same bank, or both flips the
+same data bank, the result takes an extra cycle. The dispatcher stalls while a
+target queue is full.
+
+Each syndrome bank has a read-modify-write unit with a queue of deltas
+(address, 17-bit delta, slot tag). It reads in cycle t, gets the registered
+data at t+1, XORs the delta and writes at t+1. Back-to-back deltas to one
+entry go through a one-deep bypass, where the previous write data replaces the
+read data when the addresses match. The unit reads only when its bank's read
+port is free in that cycle and the write port is free in the next.
+
+Each data bank has a flip unit of the same structure with (address, bit index
+0..63), whose mask flips one bit. A flip whose word has already been read for
+output, or will be read before the flip's write lands, is dropped and counted
+as uncorrectable.
+
+===================  =====================================================
+Port                 Priority, highest first
+===================  =====================================================
+syndrome bank read   uncorrectable check, decoder issue, read-modify-write
+syndrome bank write  generator, read-modify-write
+data bank read       output read, flip
+data bank write      input write, flip
+===================  =====================================================
+
+Uncorrectable check
+-------------------
+
+Every valid group is checked once, when block g reaches CHECK_AGE =
+STOP_AGE + 16 = 480 and groups g-1, g and g+1 are not busy. It waits while
+they are. The check reads the group's 16 entries, one a cycle in row order,
+and counts each nonzero syndrome once. Checks run one at a time, oldest group
+first. A candidate row whose bank is taken by the check is not issued in that
+cycle. Failed decodes are never counted.
+
+Only groups g-1, g and g+1 change group g's syndromes, and all three are
+stopped once block g reaches STOP_AGE (group g+1 stops on block g's age). The
+16 cycles between stop and check let the last issues leave the decoders, and
+the busy wait covers longer queues, so the check sees the final syndromes.
+
+The check must finish before the slot is rewritten by group g+16. Block g+16
+completes no earlier than age 543 of block g, and entry r is rewritten in the
+r-th cycle after that. Since the check also reads entry r in its r-th cycle, it
+may wait up to about 60 cycles and still read every entry first. The testbench
+flags any valid group whose check has not run when its entries are rewritten.
+
+Statistics
+----------
+
+``stat_corrected`` counts the flip writes that landed in a cycle (at most 4,
+one per data bank). ``stat_uncorrectable`` counts the nonzero final syndromes
+found by the check in a cycle (at most 1) plus the late flips dropped in that
+cycle (at most 4). A late flip must be counted on its own, because its deltas
+were applied and its codewords may check clean while the data left wrong.
+
+Decodes per codeword
+--------------------
+
+At full rate a group becomes ready when block g+1 is complete and written,
+about age 112 of block g-1, and stops at age 464. It is live for about 350
+cycles, and about 11 of the 16 slots are live at any time. A sweep costs 4
+issue cycles for each live slot and 1 for each of the other 5, about 49
+cycles. The check holds one syndrome bank in half of all cycles and an issue
+cycle needs half the banks, so most groups that overlap a check take a fifth
+issue cycle. We count about 9 cycles a sweep for that, so a sweep takes about
+58 cycles and each codeword is decoded about 350 / 58 = 6 times.
+
+The reviewed plan expected about 2D = 8. That is 25% short, and the loss is in
+the live time, not in the decoders. The plan counted about 450 live cycles,
+but a group now waits about 80 cycles for the next group's sums (finding R1
+in *Massasauga-FEC design review*) and stops 48 cycles before its oldest
+block leaves (the guard). Dense corrections lose further visits to the busy rule. D = 5 gains nothing,
+because a group still needs four issue cycles, while D = 6 brings a group to
+three cycles and about 7 decodes for two more decoders. D is chosen on the
+first synthesis count. The measured passes per codeword of the workload run
+will be entered here.
+
+Gaps, stops and misplaced block starts
+======================================
+
+Latency for any idle pattern
+----------------------------
+
+Words arrive at most one a cycle, so a_w >= t0 + w and the first term of the
+latency rule is at most 512 cycles after arrival. The second term is
+MIN_LATENCY <= 16. Every word therefore leaves at most 512 cycles after it
+entered the engine. The due times rise by at least one from each word to the
+next, within a block because a_(w+1) >= a_w + 1, and from word 31 to the next
+word 0 because that word 0 arrives after word 31, so the one-word-a-cycle
+output never delays a word.
+
+The top adds 6 cycles (3 on the way in, 3 on the way out), so line to
+deframer is 518 cycles at full rate and at most 518 for any idle pattern,
+22 cycles inside the specification's 540. A pause inside a block is closed at
+the output as long as each word arrives at least MIN_LATENCY cycles before it
+is due. After a longer pause the later words leave MIN_LATENCY after their
+arrival, with fewer or no corrections.
+
+When the line stops, blocks keep leaving when due, so the window is empty 512
+cycles after the last word entered the engine (518 at the top).
+
+Alignment and cuts
+------------------
+
+=======================================  ==================  ===========================================================
+State                                    Arriving word       Action
+=======================================  ==================  ===========================================================
+unaligned (after reset or a stray word)  without ``in_sob``  dropped
+unaligned                                with ``in_sob``     new block in the next slot (slot 0 after reset), not linked
+previous block complete                  with ``in_sob``     new block in the next slot
+previous block complete                  without ``in_sob``  dropped, engine becomes unaligned
+block holds 1 to 31 words                without ``in_sob``  next word of the block
+block holds 1 to 31 words                with ``in_sob``     cut, new block in the same slot, not linked
+=======================================  ==================  ===========================================================
+
+On a cut the new block takes the cut block's slot and its syndrome entries.
+The cut block's words that have not yet left are discarded and never output.
+If the output is inside the cut slot, it restarts at word 0 of the new block.
+Earlier blocks leave when due. A block is linked if the previous slot holds a
+complete block received with no cut, unaligned period or reset in between.
+
+A cut leaves the last complete block before it uncorrected, since its group is
+valid but never ready and the cut block's group is invalid. That group is still
+checked and counted. The block after the cut gets one codeword of protection,
+as after reset.
+
+Top level
+=========
+
+The distributor registers ``line_valid``, ``line_sob`` and ``line_data`` at
+the west edge and carries each 64-bit lane through SPINE_STAGES = 2 registered
+stages along the spine to its engine. Every lane has the same number of
+stages. The collector registers each engine's output at the spine and carries
+it through two more stages to the east edge register, so every lane again has
+the same latency. ``dfr_valid`` and ``dfr_sob`` are taken from engine 0. The
+engines run in lock step because their output timing does not depend on the
+data, and the testbench checks that they agree.
+
+The core reset passes a two-flop synchronizer at the southwest corner (in
+``scan_mode`` the pin replaces its output) and then RESET_STAGES registered
+stages, the same number to every engine and to the top's core logic, so all
+engines and the distributor leave reset in the same cycle. The distributor
+forwards nothing until the first ``line_sob`` that arrives once every engine
+is out of reset.
+
+The register file keeps 32-bit counters of each engine's statistics in core
+and its settings in fabric. It is specified with both resets in
+*Massasauga-FEC interface*, sections Register file and Resets.
+
+Floorplan
+=========
+
+Engine
+------
+
+We size the engine from its routed estimate. The plan's synthesis estimate
+fills 53% of 104 x 104 um. The macros take 1,941 um2 of that (4 x 8.36 x 33.6
+um for the data banks, 8 x 6.08 x 16.8 um for the syndrome banks), which puts
+the standard cells at about 3,792 um2, an average of 0.16 um2 for 24,000
+cells. Hold buffers for the SRAMs' 50 ps hold, the clock tree and repair add 8
+to 24% to the cells, and at 52% the side of a square outline is then
+
+===============  ====================  ================
+Growth of cells  Cells + macros (um2)  Side at 52% (um)
+===============  ====================  ================
+8%               6,036                 107.7
+16%              6,339                 110.4
+21%              6,529                 112.0
+24%              6,642                 113.0
+===============  ====================  ================
+
+We take about 112 x 112 um, which holds 52% up to 21% growth and would reach
+53% at 24%. The SRAMs have 784 inputs with the masks tied, and tying the 29
+unused data bits of each syndrome bank leaves 552 that switch, which puts the
+hold buffers toward the low end of the range. The outline is fixed from the
+first synthesis count. The first synthesis count of the engine will be entered
+here, and so will the placed and routed utilization.
+
+The data banks stand in two stacks of two against the west and east edges with
+their pins facing inward. The syndrome banks stand in four facing pairs along
+the edge opposite the spine, pins toward the centre. Decoders and the
+scheduler fill the centre. The window writer, syndrome generator and output
+mux sit along the spine edge, and each read-modify-write unit is placed at its
+own bank's pins. Macros sit flush with the core edge or leave room for full tap
+rows. All pins (156 of them) are on the spine edge, and the engine routes M1
+to M5. These placements are judged on the congestion map at global placement.
+
+Top
+---
+
+The top is a 2:1 rectangle with four engines above a horizontal spine (R0,
+pins on their south edge) and four below (MX, pins on their north edge). Every
+gap between engines, between an engine and the die edge, and the spine itself
+is at most 12 um wide.
+
+::
+
+   width  = 4 x 112 + 5 x 8.4      = 490 um
+   height = 2 x 112 + 9 + 2 x 6    = 245 um
+
+The five vertical channels are 8.4 um, the spine 9 um and the north and south
+margins 6 um, so the die is 490 x 245 um with an aspect of 2.00 against the
+specification's 1.98 to 2.02.
+
+At any cut across the spine between engine columns, the line lanes of the
+engines east of the cut and the output lanes of the engines west of it add up
+to 8 x 64 = 512 bits, plus the flags. A 9 um spine has about 187 M4 tracks
+(48 nm pitch) and 140 M6 tracks (64 nm), so the bus spills onto M6 over the
+engines' spine-side halves, where the top owns M6 and M7. The engines'
+crossbars stay on M1 to M5 and never share tracks with it.
+
+The tap command skips row pieces under 14 um, which is every row piece in
+these channels, so a script places a tap in each short piece and the
+floorplan check counts them. The line input registers stand in the west
+margin and the output registers in the east margin. The AHB pins enter at the
+south edge below the middle channel, the fabric logic sits at its south end,
+and the core side of the register file at the spine's centre. Engine k's lane
+enters the spine at the engine's pin centre. The first synthesis count of the
+top will be entered here.
+
+Clocking
+========
+
+Core clock
+----------
+
+``core_clk`` enters at the southwest corner. A trunk with a double-width,
+double-spacing rule (M6 for east-west legs, M7 for north-south) runs to the
+spine's centre, and a balanced binary split along the spine feeds the eight
+engine clock pins and the top's register groups with equal wire length. From
+the corner to the spine centre is 245 + 122.5 = 367.5 um, and the split to an
+engine column adds 120.4 + 60.2 = 180.6 um, about 550 um to every engine pin.
+The macros' clock pins hang on the register tree.
+
+============================================  ======
+Insertion delay                               ps
+============================================  ======
+``core_clk`` pin to engine clock pin (trunk)  300
+inside the engine                             <= 235
+5% late derate on 535 ps, rounded up          30
+margin                                        30
+total against the 595 ps cap                  595
+============================================  ======
+
+=============================================  ===
+Skew                                           ps
+=============================================  ===
+inside an engine                               45
+between engine clock pins                      25
+between the top's flops and the engines' mean  30
+total against the 100 ps cap                   100
+=============================================  ===
+
+The engine's share is confirmed by a trial tree on the placed engine before
+the top's tree is built. Clock buffers may be a faster Vt than the flops. The
+engine's trial insertion and skew will be entered here, and so will the flat
+insertion and skew across both levels.
+
+Fabric clock and crossings
+--------------------------
+
+``fabric_clk`` enters at the south edge and gets its own small tree for the
+fabric half of the register file. Core and fabric meet only through two-flop
+synchronizers (``fec_sync``) on the handshake and status bits and through held
+data, which is stable while it is sampled. Those paths and the asynchronous
+``core_rst_n`` are constrained with the specification's 0.980 ns maximum
+delay.
+
+Power
+=====
+
+M8 and M9 carry the top's mesh, fed from a bump array over the block with at
+most 40 um between bumps of one rail. The sign-off feed points are the bump
+pads' full width on the M9 straps. Each engine's grid ends on M5 straps, which
+are its power pins, and the top drops vias to them through M6 and M7.
+
+The 3% static drop per rail is split 0.5% inside an engine and 2.5% in the top,
+because the drops add. The SRAM budgets (2.0 mW per 128x64, 0.8 mW per 32x46)
+give 14.4 mW per engine, 1.15 W/mm2 over 112 x 112 um, and the clock adds about
+0.5 W/mm2. The plan review found 2.7% at that density with 50 um bumps. The
+drop between bumps scales with the square of their pitch, so 40 um gives about
+2.7 x 0.64 = 1.7%, inside the top's 2.5%. The review put an engine's own drop
+near 0.2%. These figures rest on the typical-only fakeregfile views and are
+estimates. The sign-off drop of both levels will be entered here.
+
+Timing budgets
+==============
+
+Engine pins are registered on both sides, so each side owns half the period,
+0.49 ns (0.47 ns in the ECO revision). The top's pins carry the
+specification's budgets:
+
+============================  =======================  ==================================
+Ports                         Budget                   Left inside, less uncertainty
+============================  =======================  ==================================
+``line_*``                    input 330 ps             620 ps to the west edge register
+``dfr_*``                     output 470 ps            480 ps from the east edge register
+``ahb_*``                     input and output 1.1 ns  1.325 ns each side
+``core_rst_n`` and crossings  maximum delay 0.980 ns   whole path
+============================  =======================  ==================================
+
+SLVT stays at or below 15% of each level's cells in the base. The ECO changes
+at most 3% of instances, so even if every changed cell became SLVT the ECO
+revision would stay at or below 18% against the 25% cap. The base SLVT share
+of each level will be entered here.
+
+Scan and test
+=============
+
+Every flop is a mux-D scan flop after layout. ASAP7 has no scan flop with an
+asynchronous reset, so every reset in the design is synchronous. ``scan_en``
+selects shift and ``scan_mode`` is 1 in test modes. Clock gates use the
+``fec_clock_gate`` wrapper around ICGx1_ASAP7_75t_R with ``scan_en`` as test
+enable, for wide register groups with one enable (result FIFO entries, the
+generator's F capture, the counter hold registers).
+
+Engine k carries chains 4k to 4k+3, the top's core flops chains 32 to 34 and
+its fabric flops chain 35. The chain lengths will be entered here after the
+first scan insertion.
+
+ECO
+===
+
+Function, floorplan, pins, macro placement, power grid and clock tree are
+frozen after the base. The RTL is pipelined so that its logic depth fits
+0.943 ns. Each ECO round is a script on the routed database (sizing, Vt swaps,
+buffering), proved equivalent and logged with WNS, TNS and instance count. All
+rounds together change at most 3% of each level's instances. If the first full
+pass shows more than 3% of instances on paths that fail at 0.943 ns, the base
+is tightened before RTL freeze.
+
+Units
+=====
+
+The RTL has one module per file:
+
+===================================================  ======================================================
+Modules                                              Contents
+===================================================  ======================================================
+fec_pkg                                              GF tables, column, quadratic root, shared sizes
+fec_engine                                           engine top
+fec_window_writer, fec_window_output                 input writes and alignment, output reads and due times
+fec_syndrome_gen                                     the 48 sums and their writes
+fec_scheduler                                        group states, sweep, busy flags, check
+fec_decoder                                          one pipelined decoder
+fec_dispatcher                                       result FIFO and dispatcher
+fec_syndrome_bank, fec_data_bank                     read-modify-write or flip unit, arbitration, SRAM
+fec_ram_128x64, fec_ram_32x46, fec_clock_gate        wrappers
+fec_sync, fec_reset_sync                             synchronizers
+fec_top, fec_distributor, fec_collector              top and lanes
+fec_regfile, fec_regfile_core                        AHB side, and counters, snapshots, configuration
+===================================================  ======================================================
+
+The decoder and generator interfaces are fixed, and a port is added only when
+both sides change together. The decoder takes a syndrome and a tag in the
+cycle the bank's registered read data is valid and returns fail, count,
+``out_position_0``, ``out_position_1`` and the tag exactly DECODER_STAGES
+cycles later, with a count of 0 on a fail. The generator takes words one
+stage after the engine's pins with their index, slot and link flag, and
+returns its writes (valid, bank, address, syndrome), the valid and bank of the
+next cycle's write, and a one-cycle ``group_written`` pulse with its slot.
