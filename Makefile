@@ -1,0 +1,138 @@
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+SYNTH_EFFORT ?= medium
+
+include flow/kit.mk
+include tools/tools.mk
+
+DESIGN_fec_engine ?= designs/fec_engine.json
+DESIGN_fec_top ?= design.json
+LEVELS := fec_engine fec_top
+STAGES := synth floorplan macros pins grid taps place stitch
+
+export FLOW_HOME THREADS TECH_LEF CELL_LEF RAM_LEF RAM_LIB SLOW_LIBS FAST_LIBS TYPICAL_LIBS
+export SYNTH_LIBS SYNTH_EFFORT
+export SYNTH_DONT_USE
+export DONT_USE PLACE_DONT_USE
+
+.PHONY: all ci clean FORCE $(foreach level,$(LEVELS),$(level) $(addprefix $(level)-,$(STAGES) views check early))
+.DELETE_ON_ERROR:
+
+all: fec_top-stitch
+
+# A stage runs again when the content of its inputs changes. Each stage keeps a
+# sum of its inputs, which is rewritten only when it differs.
+define content_sum
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(1)))
+
+# LEVEL RULES
+# $(1) is the level. The top reads the placed engine's views as a macro.
+define level_rules
+$(1)_MACRO_LEFS := $$(RAM_LEF) $$(if $$(filter fec_top,$(1)),build/fec_engine/views/fec_engine.lef)
+$(1)_MACRO_LIBS := $$(RAM_LIB) $$(if $$(filter fec_top,$(1)),build/fec_engine/views/fec_engine_slow.lib)
+$(1)_FILES := $$(call design_files,$$(DESIGN_$(1)))
+$(1)_BLACKBOX := $$(if $$(filter fec_top,$(1)),fec_engine)
+$(1)_SETTINGS := flow/$(1)/settings.tcl flow/load.tcl flow/kit.mk constraints/$(1).sdc \
+  $$(filter build/%,$$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS))
+
+build/$(1)/synth.sum: $$($(1)_FILES) $$(DESIGN_$(1)) constraints/$(1).sdc tools/synth.tcl tools/tools.mk flow/kit.mk $$(filter build/%,$$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS)) FORCE
+	$$(content_sum)
+build/$(1)/1_synth.v: build/$(1)/synth.sum
+	@mkdir -p $$(@D)/stages
+	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_SDC=constraints/$(1).sdc \
+	SYNTH_FILES="$$($(1)_FILES)" SYNTH_BLACKBOX="$$($(1)_BLACKBOX)" \
+	SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" SYNTH_MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	$$(SYNTHESIZE) > $$(@D)/synth.log 2>&1 || (tail -30 $$(@D)/synth.log; false)
+	@grep -E "^ *(cells|area|worst|WNS|TNS)" $$(@D)/synth_results.rpt || true
+
+build/$(1)/floorplan.sum: build/$(1)/1_synth.v flow/floorplan.tcl $$($(1)_SETTINGS) FORCE
+	$$(content_sum)
+build/$(1)/2_floorplan.odb: build/$(1)/floorplan.sum
+	$$(call place_route,$(1),floorplan)
+
+build/$(1)/macros.sum: build/$(1)/2_floorplan.odb flow/$(1)/macros.tcl $$($(1)_SETTINGS) FORCE
+	$$(content_sum)
+build/$(1)/3_macros.odb: build/$(1)/macros.sum
+	$$(call place_route,$(1),$(1)/macros)
+
+build/$(1)/pins.sum: build/$(1)/3_macros.odb flow/$(1)/pins.tcl $$($(1)_SETTINGS) FORCE
+	$$(content_sum)
+build/$(1)/4_pins.odb: build/$(1)/pins.sum
+	$$(call place_route,$(1),$(1)/pins)
+
+build/$(1)/grid.sum: build/$(1)/4_pins.odb flow/$(1)/grid.tcl $$($(1)_SETTINGS) FORCE
+	$$(content_sum)
+build/$(1)/5_grid.odb: build/$(1)/grid.sum
+	$$(call place_route,$(1),$(1)/grid)
+
+build/$(1)/taps.sum: build/$(1)/5_grid.odb flow/taps.tcl $$($(1)_SETTINGS) FORCE
+	$$(content_sum)
+build/$(1)/6_taps.odb: build/$(1)/taps.sum
+	$$(call place_route,$(1),taps)
+
+build/$(1)/place.sum: build/$(1)/6_taps.odb flow/place.tcl $$($(1)_SETTINGS) FORCE
+	$$(content_sum)
+build/$(1)/7_place.odb: build/$(1)/place.sum
+	$$(call place_route,$(1),place)
+
+build/$(1)/stitch.sum: build/$(1)/7_place.odb flow/stitch.tcl $$($(1)_SETTINGS) FORCE
+	$$(content_sum)
+build/$(1)/8_stitch.odb: build/$(1)/stitch.sum
+	$$(call place_route,$(1),stitch)
+
+$(1)-synth: build/$(1)/1_synth.v
+$(1)-floorplan: build/$(1)/2_floorplan.odb
+$(1)-macros: build/$(1)/3_macros.odb
+$(1)-pins: build/$(1)/4_pins.odb
+$(1)-grid: build/$(1)/5_grid.odb
+$(1)-taps: build/$(1)/6_taps.odb
+$(1)-place: build/$(1)/7_place.odb
+$(1)-stitch: build/$(1)/8_stitch.odb
+$(1): $(1)-stitch
+
+$(1)-check: build/$(1)/8_stitch.odb scripts/check_floorplan.tcl
+	LEVEL=$(1) BUILD=build/$(1) MACRO_LEFS="$$($(1)_MACRO_LEFS)" MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
+	$$(PLACE_ROUTE) -log build/$(1)/check.log scripts/check_floorplan.tcl
+endef
+
+# $(1) level, $(2) script under flow/
+define place_route
+	LEVEL=$(1) BUILD=$(@D) MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" \
+	$(PLACE_ROUTE) -log $(@D)/$(notdir $(2)).log flow/$(2).tcl > /dev/null 2>&1 \
+	  || (tail -30 $(@D)/$(notdir $(2)).log; false)
+	@grep -E "^REPORT" $(@D)/$(notdir $(2)).log || true
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ENGINE VIEWS
+# Each corner's view is written in a session of its own, from constraints
+# without drivers, so that no corner's arcs leak into another.
+build/fec_engine/views.sum: build/fec_engine/8_stitch.odb flow/views.tcl $(fec_engine_SETTINGS) FORCE
+	$(content_sum)
+build/fec_engine/views/fec_engine_slow.lib build/fec_engine/views/fec_engine.lef &: build/fec_engine/views.sum
+	@mkdir -p $(@D)
+	for corner in slow fast typical; do \
+	  LEVEL=fec_engine BUILD=build/fec_engine CORNER=$$corner MACRO_LEFS="$(fec_engine_MACRO_LEFS)" MACRO_LIBS="$(fec_engine_MACRO_LIBS)" \
+	  $(PLACE_ROUTE) -log build/fec_engine/views_$$corner.log flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -30 build/fec_engine/views_$$corner.log; exit 1; }; \
+	done
+fec_engine-views: build/fec_engine/views/fec_engine_slow.lib
+
+# EARLY SIGN-OFF
+# The engine is judged on its placed layout, the top on its netlist.
+fec_engine-early: build/fec_engine/8_stitch.odb
+	signoff run signoff/fec_engine.toml --early build/fec_engine/8_stitch.def
+fec_top-early: build/fec_top/1_synth.v
+	signoff run signoff/fec_top.toml --early build/fec_top/1_synth.v
+
+# CI
+ci: fec_engine-check fec_engine-early fec_top-early
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS))

@@ -1,0 +1,82 @@
+{
+  "top": "fec_top",
+  "files": [
+    "rtl/fec_pkg.sv",
+    "rtl/fec_clock_gate.sv",
+    "rtl/fec_ram_128x64.sv",
+    "rtl/fec_ram_32x46.sv",
+    "rtl/fec_window_writer.sv",
+    "rtl/fec_syndrome_gen.sv",
+    "rtl/fec_scheduler.sv",
+    "rtl/fec_decoder.sv",
+    "rtl/fec_dispatcher.sv",
+    "rtl/fec_syndrome_bank.sv",
+    "rtl/fec_window_output.sv",
+    "rtl/fec_data_bank.sv",
+    "rtl/fec_engine.sv",
+    "rtl/fec_sync.sv",
+    "rtl/fec_reset_sync.sv",
+    "rtl/fec_distributor.sv",
+    "rtl/fec_collector.sv",
+    "rtl/fec_regfile.sv",
+    "rtl/fec_regfile_core.sv",
+    "rtl/fec_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.98,
+      "target_ns": 0.98
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "fec_top_tb",
+    "files": [
+      "tb/fec_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": []
+  },
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": [
+    "fec_engine",
+    "fakeregfile_128x64",
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/fec_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ]
+}

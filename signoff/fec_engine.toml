@@ -1,0 +1,47 @@
+include = "signoff/fec_engine.limits.toml"
+design = "$design"
+
+[vars]
+design = "designs/fec_engine.json"
+
+[files]
+synth = "build/fec_engine/1_synth.v"
+def = "build/fec_engine/final.def"
+gds = "build/fec_engine/final.gds"
+
+# REGISTER FILES
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fec_engine.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fec_engine.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# ENGINE PIN BUDGETS
+# Both sides of an engine pin are registered and each side owns half the
+# period, in either mode.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement"
