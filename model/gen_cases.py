@@ -647,6 +647,7 @@ def run_case(name, build, seed):
             raise AssertionError('%s: word order differs from the clean stream' % name)
         lanes.append({
             'errors': errors,
+            'cycles': cycles,
             'window': window,
             'result': result,
             'residual': residual_bits(result.words, expected),
@@ -676,14 +677,15 @@ def write_case(name, level, stream, lanes, passes, enable):
         raise AssertionError('%s: lanes disagree on the output words' % name)
     base = os.path.join(CASES, '%s.%s' % (name, level))
 
+    received = [lane['cycles'] for lane in lanes]
     if level == 'engine':
-        inputs = ['%x%016x' % (valid * 2 + sob, data[0]) for valid, sob, data in stream.cycles]
+        inputs = ['%x%016x' % (valid * 2 + sob, data) for valid, sob, data in received[0]]
         outputs = ['%x%016x' % (int(sob), data) for sob, data in results[0].words]
         latency = ENGINE_LATENCY
     else:
         inputs = []
-        for valid, sob, data in stream.cycles:
-            wide = sum(value << (64 * lane) for lane, value in enumerate(data))
+        for index, (valid, sob, _) in enumerate(stream.cycles):
+            wide = sum(lane_cycles[index][2] << (64 * lane) for lane, lane_cycles in enumerate(received))
             inputs.append('%x%0128x' % (valid * 2 + sob, wide))
         outputs = []
         for index in range(words):

@@ -266,6 +266,25 @@ def test_generated_cases_are_consistent():
         assert all(len(line) == width for line in files['in'] + files['out'])
 
 
+def case_flips(name, folder=None):
+    base = os.path.join(folder or os.path.join(ROOT, 'tests', 'cases'), name)
+    sent = [int(line, 16) for line in open(base + '.in').read().splitlines()[1:]]
+    expected = [int(line, 16) for line in open(base + '.out').read().splitlines()[1:]]
+    meta = [int(line, 16) for line in open(base + '.meta').read().splitlines()[1:]]
+    mask = (1 << (len(open(base + '.in').read().splitlines()[1]) * 4 - 4)) - 1
+    words = [value & mask for value in sent if value >> (mask.bit_length() + 1) & 1]
+    differences = sum(bin((a ^ b) & mask).count('1') for a, b in zip(words, expected))
+    return differences, meta[2], meta[4]
+
+
+def test_cases_carry_their_errors():
+    # Full-rate cases whose output is exact: every corrected bit is a difference between input and output.
+    for name in ('workload.engine', 'patterns.engine', 'shared_error.engine', 'burst.engine', 'workload.top'):
+        differences, corrected, exact = case_flips(name)
+        assert exact == 1 and corrected > 0
+        assert differences == corrected, (name, differences, corrected)
+
+
 def main():
     tests = [(name, value) for name, value in globals().items() if name.startswith('test_') and callable(value)]
     passed = failed = 0
