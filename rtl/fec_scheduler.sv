@@ -1,0 +1,432 @@
+// Group states, decode issue sweep and uncorrectable check of the window.
+module fec_scheduler #(
+  parameter int NUM_DECODERS = 4,
+  parameter int RESULT_DEPTH = 10,
+  parameter int DUE_AGE = 509
+) (
+  input  logic                              core_clk,
+  input  logic                              rst_n,
+  input  logic                              cfg_enable,
+  input  logic [3:0]                        cfg_passes,
+  input  logic                              word_valid,
+  input  logic [4:0]                        word_index,
+  input  logic [3:0]                        word_slot,
+  input  logic                              word_linked,
+  input  logic                              group_written,
+  input  logic [3:0]                        group_written_slot,
+  input  logic [15:0]                       path_busy,
+  input  logic [$clog2(RESULT_DEPTH+1)-1:0] result_free,
+  output logic [7:0]                        read_valid,
+  output logic [7:0][4:0]                   read_address,
+  input  logic [7:0][16:0]                  read_data,
+  output logic [NUM_DECODERS-1:0]           lane_valid,
+  output logic [NUM_DECODERS-1:0][16:0]     lane_syndrome,
+  output logic [NUM_DECODERS-1:0][3:0]      lane_row,
+  output logic [3:0]                        decoded_slot,
+  output logic                              check_nonzero,
+  output logic [15:0]                       slot_due
+);
+
+  import fec_pkg::*;
+
+  localparam int STEPS = (GROUP_ROWS + NUM_DECODERS - 1) / NUM_DECODERS;
+  localparam int STEP_WIDTH = $clog2(STEPS);
+  localparam int FREE_WIDTH = $clog2(RESULT_DEPTH + 1);
+
+  // An issue decision reads the syndromes in the next cycle, the decoders take
+  // them one cycle later and their results enter the result FIFO after
+  // DECODER_STAGES more cycles.
+  localparam int ISSUE_LATENCY = DECODER_STAGES + 2;
+  localparam int FLIGHT_STAGES = DECODER_STAGES + 2;
+
+  // The age counter clears one cycle after word 0 is classified, three cycles
+  // after the pins. A flag set from it rises when the age at the pins reaches
+  // its threshold.
+  localparam int AGE_LAG = 4;
+
+  // BLOCK AGES
+  logic [15:0]      block_start;
+  logic [15:0]      block_end;
+  logic [15:0][9:0] block_age;
+  logic [15:0]      slot_stop;
+  logic [15:0]      slot_check;
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      block_start[s] = word_valid && word_index == 5'd0 && word_slot == 4'(s);
+      block_end[s] = word_valid && word_index == 5'd31 && word_slot == 4'(s);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < 16; s++) begin
+      if (!rst_n) begin
+        block_age[s] <= '1;
+      end else if (block_start[s]) begin
+        block_age[s] <= '0;
+      end else if (block_age[s] != '1) begin
+        block_age[s] <= block_age[s] + 10'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < 16; s++) begin
+      if (!rst_n) begin
+        slot_due[s] <= 1'b0;
+        slot_stop[s] <= 1'b1;
+        slot_check[s] <= 1'b0;
+      end else begin
+        slot_due[s] <= !block_start[s] && block_age[s] >= 10'(DUE_AGE - AGE_LAG);
+        slot_stop[s] <= !block_start[s] && block_age[s] >= 10'(STOP_AGE - AGE_LAG);
+        slot_check[s] <= !block_start[s] && block_age[s] >= 10'(CHECK_AGE - AGE_LAG);
+      end
+    end
+  end
+
+  // GROUP STATES
+  // Group g is stopped by the age of block g - 1, or by its own age once that
+  // block's slot has been taken by a new one.
+  logic [15:0]      group_valid;
+  logic [15:0]      group_ready;
+  logic [15:0]      group_live;
+  logic [15:0]      became_ready;
+  logic [15:0][3:0] pass_count;
+  logic [15:0]      pass_limit;
+  logic             start;
+  logic [3:0]       sweep_slot;
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      became_ready[s] = group_written && group_written_slot == 4'(s + 1)
+                        && group_valid[s] && group_valid[(s + 1) % 16];
+      pass_limit[s] = cfg_passes != 4'd0 && pass_count[s] >= cfg_passes;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < 16; s++) begin
+      if (!rst_n || block_start[s]) begin
+        group_valid[s] <= 1'b0;
+        group_ready[s] <= 1'b0;
+      end else begin
+        if (block_end[s] && word_linked) begin
+          group_valid[s] <= 1'b1;
+        end
+        if (became_ready[s]) begin
+          group_ready[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < 16; s++) begin
+      if (!rst_n || became_ready[s]) begin
+        pass_count[s] <= 4'd0;
+      end else if (start && sweep_slot == 4'(s) && pass_count[s] != 4'd15) begin
+        pass_count[s] <= pass_count[s] + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < 16; s++) begin
+      if (!rst_n) begin
+        group_live[s] <= 1'b0;
+      end else begin
+        group_live[s] <= group_ready[s] && !slot_stop[s] && !slot_stop[(s + 15) % 16]
+                         && cfg_enable && !pass_limit[s];
+      end
+    end
+  end
+
+  // BUSY GROUPS
+  // The correction path reports its items a cycle late, so the group being
+  // issued and the reads in flight are added here.
+  logic [FLIGHT_STAGES-1:0]      flight_valid;
+  logic [FLIGHT_STAGES-1:0][3:0] flight_slot;
+  logic [15:0]                   flight_busy;
+  logic [15:0]                   busy_registered;
+  logic [15:0]                   busy_now;
+  logic [15:0]                   blocked;
+  logic                          issuing;
+
+  always_comb begin
+    flight_busy = '0;
+    for (int j = 0; j < FLIGHT_STAGES; j++) begin
+      if (flight_valid[j]) begin
+        flight_busy[flight_slot[j]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      busy_registered <= '0;
+    end else begin
+      busy_registered <= path_busy | flight_busy;
+    end
+  end
+
+  always_comb begin
+    busy_now = busy_registered;
+    if (issuing) begin
+      busy_now[sweep_slot] = 1'b1;
+    end
+    if (flight_valid[0]) begin
+      busy_now[flight_slot[0]] = 1'b1;
+    end
+    for (int s = 0; s < 16; s++) begin
+      blocked[s] = busy_now[(s + 15) % 16] || busy_now[s] || busy_now[(s + 1) % 16];
+    end
+  end
+
+  // ISSUE SWEEP
+  // The sweep moves by 7 slots, so that adjacent groups are far apart in
+  // the visiting order. It holds while the result FIFO is short of room.
+  logic                  room;
+  logic                  startable;
+  logic                  issue_now;
+  logic [STEP_WIDTH-1:0] issue_step;
+  logic [STEP_WIDTH-1:0] step;
+  logic                  last_step;
+
+  assign room = result_free >= FREE_WIDTH'(ISSUE_LATENCY + 1);
+  assign startable = !issuing && group_live[sweep_slot] && !blocked[sweep_slot];
+  assign start = startable && room;
+  assign issue_now = start || (issuing && room);
+  assign step = issuing ? issue_step : '0;
+  assign last_step = step == STEP_WIDTH'(STEPS - 1);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      issuing <= 1'b0;
+      issue_step <= '0;
+      sweep_slot <= 4'd0;
+    end else if (issue_now) begin
+      issuing <= !last_step;
+      issue_step <= step + STEP_WIDTH'(1);
+      if (last_step) begin
+        sweep_slot <= sweep_slot + 4'd7;
+      end
+    end else if (!issuing && !startable) begin
+      sweep_slot <= sweep_slot + 4'd7;
+    end
+  end
+
+  // UNCORRECTABLE CHECK
+  // A check that is still pending when its slot receives a new block stays
+  // pending, since the old syndromes remain until that block is complete.
+  logic [15:0] group_checked;
+  logic [15:0] check_pending;
+  logic [15:0] check_candidate;
+  logic        check_active;
+  logic [3:0]  check_slot;
+  logic [3:0]  check_row;
+  logic        check_start;
+  logic [3:0]  check_pick;
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < 16; s++) begin
+      if (!rst_n || block_start[s]) begin
+        group_checked[s] <= 1'b0;
+      end else if (group_valid[s] && slot_check[s]) begin
+        group_checked[s] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < 16; s++) begin
+      if (!rst_n) begin
+        check_pending[s] <= 1'b0;
+      end else if (group_valid[s] && slot_check[s] && !group_checked[s]) begin
+        check_pending[s] <= 1'b1;
+      end else if (check_start && check_pick == 4'(s)) begin
+        check_pending[s] <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    check_candidate = check_pending & ~blocked;
+    check_pick = 4'd0;
+    for (int s = 15; s >= 0; s--) begin
+      if (check_candidate[s]) begin
+        check_pick = 4'(s);
+      end
+    end
+  end
+
+  assign check_start = !check_active && check_candidate != '0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      check_active <= 1'b0;
+      check_row <= 4'd0;
+    end else if (check_start) begin
+      check_active <= 1'b1;
+      check_row <= 4'd0;
+    end else if (check_active) begin
+      check_active <= check_row != 4'd15;
+      check_row <= check_row + 4'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (check_start) begin
+      check_slot <= check_pick;
+    end
+  end
+
+  // SYNDROME READS
+  // Lane i takes row k * NUM_DECODERS + i in step k. A row whose bank is taken
+  // by the check is left out of this pass.
+  logic [NUM_DECODERS-1:0][4:0] lane_next_row;
+  logic [NUM_DECODERS-1:0]      lane_issue;
+  logic [7:0]                   request_valid;
+  logic [7:0][4:0]              request_address;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      request_valid[b] = check_active && check_row[2:0] == 3'(b);
+      request_address[b] = {check_slot, check_row[3]};
+    end
+    for (int i = 0; i < NUM_DECODERS; i++) begin
+      lane_next_row[i] = 5'(int'(step) * NUM_DECODERS + i);
+      lane_issue[i] = issue_now && lane_next_row[i] < 5'd16
+                      && !(check_active && check_row[2:0] == lane_next_row[i][2:0]);
+      if (lane_issue[i]) begin
+        request_valid[lane_next_row[i][2:0]] = 1'b1;
+        request_address[lane_next_row[i][2:0]] = {sweep_slot, lane_next_row[i][3]};
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+    end else begin
+      read_valid <= request_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    read_address <= request_address;
+  end
+
+  // LANE PIPELINE
+  // Each lane only ever reads the banks of its own rows, so its data select is
+  // built for those banks alone.
+  function automatic logic [7:0] lane_banks(input int lane);
+    logic [7:0] banks;
+    banks = '0;
+    for (int k = 0; k < STEPS; k++) begin
+      if (k * NUM_DECODERS + lane < GROUP_ROWS) begin
+        banks[(k * NUM_DECODERS + lane) % 8] = 1'b1;
+      end
+    end
+    return banks;
+  endfunction
+
+  logic [NUM_DECODERS-1:0]      lane_requested;
+  logic [NUM_DECODERS-1:0][3:0] lane_requested_row;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      lane_requested <= '0;
+      lane_valid <= '0;
+    end else begin
+      lane_requested <= lane_issue;
+      lane_valid <= lane_requested;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < NUM_DECODERS; i++) begin
+      lane_requested_row[i] <= lane_next_row[i][3:0];
+    end
+    lane_row <= lane_requested_row;
+  end
+
+  for (genvar i = 0; i < NUM_DECODERS; i++) begin : g_lane
+    logic [7:0][16:0] term;
+
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+      if (lane_banks(i)[b]) begin : g_select
+        logic select;
+
+        always_ff @(posedge core_clk) begin
+          select <= lane_requested_row[i][2:0] == 3'(b);
+        end
+
+        assign term[b] = read_data[b] & {17{select}};
+      end else begin : g_none
+        assign term[b] = '0;
+      end
+    end
+
+    always_comb begin
+      lane_syndrome[i] = '0;
+      for (int b = 0; b < 8; b++) begin
+        lane_syndrome[i] = lane_syndrome[i] | term[b];
+      end
+    end
+  end
+
+  // FLIGHT
+  // Stage 0 is the read cycle, stage 1 the decoder input and the last stage
+  // the decoder output.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      flight_valid <= '0;
+    end else begin
+      flight_valid <= {flight_valid[FLIGHT_STAGES-2:0], lane_issue != '0};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    flight_slot <= {flight_slot[FLIGHT_STAGES-2:0], sweep_slot};
+  end
+
+  assign decoded_slot = flight_slot[FLIGHT_STAGES-1];
+
+  // CHECK RESULT
+  logic       check_requested;
+  logic [2:0] check_requested_bank;
+  logic       check_data_valid;
+  logic [2:0] check_data_bank;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      check_requested <= 1'b0;
+      check_data_valid <= 1'b0;
+      check_nonzero <= 1'b0;
+    end else begin
+      check_requested <= check_active;
+      check_data_valid <= check_requested;
+      check_nonzero <= check_data_valid && read_data[check_data_bank] != 17'd0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    check_requested_bank <= check_row[2:0];
+    check_data_bank <= check_requested_bank;
+  end
+
+  // CHECKS
+  // The generator starts to overwrite a slot's syndromes when the slot's next
+  // block is complete, so its check must be over by then.
+  logic [15:0] check_open;
+
+  always_comb begin
+    check_open = check_pending;
+    if (check_active) begin
+      check_open[check_slot] = 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!rst_n) (block_end & check_open) == '0);
+
+endmodule
