@@ -34,12 +34,28 @@
       "tb/fec_engine_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+case=workload +figures",
+      "+case=patterns,miscorrect,oscillation",
+      "+case=rescue",
+      "+case=newest_half,diagonal",
+      "+case=shared_error",
+      "+case=same_entry,burst",
+      "+case=edge,gaps",
+      "+case=long_pause,misplaced_sob",
+      "+case=single_pass,disabled",
+      "+case=burst +reset_at=700",
+      "+case=edge +reset_at=1300",
+      "+case=newest_half +enable=0 +pause=600"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "model/fec_window.py",
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_32x46"

@@ -1,0 +1,577 @@
+`timescale 1ns/1ps
+
+module fec_engine_tb;
+
+  localparam int ENGINE_LATENCY  = 512;
+  localparam int BLOCK_WORDS     = 32;
+  localparam int MIN_LATENCY_MAX = 16;                  // the specification's bound on MIN_LATENCY
+  localparam int RESET_CYCLES    = 4;                   // the specification's minimum
+  localparam int RESET_GRACE     = 2;
+  localparam int DRAIN_CYCLES    = ENGINE_LATENCY + BLOCK_WORDS + 4 * MIN_LATENCY_MAX + 64;
+  localparam int MAX_LINES       = 1 << 16;
+  localparam int MAX_BLOCKS      = MAX_LINES / BLOCK_WORDS;
+  localparam int MAX_REPORTS     = 12;
+
+  localparam int META_LINES         = 0;
+  localparam int META_WORDS         = 1;
+  localparam int META_CORRECTED     = 2;
+  localparam int META_UNCORRECTABLE = 3;
+  localparam int META_DATA_CHECK    = 4;
+  localparam int META_PASSES        = 5;
+  localparam int META_ENABLE        = 6;
+  localparam int META_LATENCY       = 7;
+  localparam logic [31:0] UNCHECKED = 32'hFFFF_FFFF;
+
+  // DEVICE UNDER TEST
+  // Clock and reset start at known values to avoid a false edge at time 0 from a random start.
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        in_valid;
+  logic        in_sob;
+  logic [63:0] in_data;
+  logic        out_valid;
+  logic        out_sob;
+  logic [63:0] out_data;
+  logic [3:0]  cfg_passes;
+  logic        cfg_enable;
+  logic [3:0]  stat_corrected;
+  logic [2:0]  stat_uncorrectable;
+  logic        scan_en;
+  logic        scan_mode;
+  logic [3:0]  scan_in;
+  logic [3:0]  scan_out;
+
+  fec_engine dut (
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .in_valid           (in_valid),
+    .in_sob             (in_sob),
+    .in_data            (in_data),
+    .out_valid          (out_valid),
+    .out_sob            (out_sob),
+    .out_data           (out_data),
+    .cfg_passes         (cfg_passes),
+    .cfg_enable         (cfg_enable),
+    .stat_corrected     (stat_corrected),
+    .stat_uncorrectable (stat_uncorrectable),
+    .scan_en            (scan_en),
+    .scan_mode          (scan_mode),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // CLOCK AND CYCLE COUNT
+  real period_ns;
+  int  cycle;
+
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_clk = 1'b0;
+    // verilator lint_off ZERODLY
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+    // verilator lint_on ZERODLY
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // CASE FILES
+  string       case_name;
+  logic [67:0] case_in   [MAX_LINES];
+  logic [67:0] case_out  [MAX_LINES];
+  logic [32:0] case_meta [8];
+  int          line_count;
+  int          word_count;
+  logic        data_check;
+  int          latency_limit;
+
+  // RUN OPTIONS
+  int   reset_at;       // input line at which the mid-traffic reset starts, 0 for none
+  int   pause_cycles;   // idle cycles inserted once per block, 0 for none
+  logic print_figures;
+  logic expect_input;   // the engine is disabled, so output data must equal input data
+
+  // FAILURES
+  int errors;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_REPORTS)
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endfunction
+
+  // EXPECTED OUTPUT WORDS
+  logic [63:0] expect_data    [MAX_LINES];
+  logic        expect_sob     [MAX_LINES];
+  int          expect_arrival [MAX_LINES];
+  int          expect_due     [MAX_LINES];   // word 0 entry + ENGINE_LATENCY + word index
+  int          expect_block   [MAX_LINES];
+  int          expect_count;
+  int          output_count;
+
+  // ALIGNMENT MODEL
+  logic        aligned;
+  int          block_words;
+  int          block_start;
+  int          block_serial;
+  logic [63:0] block_word     [MAX_LINES];
+  logic        block_complete [MAX_BLOCKS];
+  logic        block_linked   [MAX_BLOCKS];
+
+  // MEASUREMENTS
+  logic        min_latency_known;
+  int          min_latency;
+  int          min_latency_ceiling;
+  int          worst_latency;
+  int          first_output_cycle;
+  int          last_output_cycle;
+  int          missing_reported;
+  longint      total_corrected;
+  longint      total_uncorrectable;
+
+  // RESET STATE
+  logic        reset_active;
+  int          reset_start;
+  logic        outputs_settled;
+
+  function automatic int leave_cycle(int index);
+    int earliest;
+    earliest = expect_arrival[index] + (min_latency_known ? min_latency : MIN_LATENCY_MAX);
+    return expect_due[index] > earliest ? expect_due[index] : earliest;
+  endfunction
+
+  function automatic void clear_model();
+    aligned             = 1'b0;
+    block_words         = 0;
+    block_start         = 0;
+    block_serial        = -1;
+    expect_count        = 0;
+    output_count        = 0;
+    missing_reported    = -1;
+    first_output_cycle  = -1;
+    last_output_cycle   = -1;
+    total_corrected     = 0;
+    total_uncorrectable = 0;
+  endfunction
+
+  // A word accepted by the engine is added to the expected list. Words of a cut block that
+  // are due after the cycle following the cut can still be stopped, so they are removed.
+  function automatic void note_input(logic valid, logic sob, logic [63:0] data);
+    logic linked;
+    if (!valid)
+      return;
+
+    if (sob) begin
+      if (aligned && block_words > 0 && block_words < BLOCK_WORDS) begin
+        while (expect_count > output_count && expect_block[expect_count - 1] == block_serial &&
+               leave_cycle(expect_count - 1) > cycle + 1)
+          expect_count--;
+        linked = 1'b0;
+      end else begin
+        linked = aligned && block_words == BLOCK_WORDS;
+      end
+      block_serial++;
+      if (block_serial >= MAX_BLOCKS) begin
+        fail("too many blocks for the bench's tables");
+        block_serial = MAX_BLOCKS - 1;
+      end
+      block_complete[block_serial] = 1'b0;
+      block_linked[block_serial]   = linked;
+      block_words = 0;
+      block_start = cycle;
+      aligned     = 1'b1;
+    end else if (!aligned || block_words == BLOCK_WORDS) begin
+      aligned = 1'b0;
+      return;
+    end
+
+    expect_data[expect_count]    = data;
+    expect_sob[expect_count]     = sob;
+    expect_arrival[expect_count] = cycle;
+    expect_due[expect_count]     = block_start + ENGINE_LATENCY + block_words;
+    expect_block[expect_count]   = block_serial;
+    expect_count++;
+    block_word[block_serial * BLOCK_WORDS + block_words] = data;
+    block_words++;
+    if (block_words == BLOCK_WORDS)
+      block_complete[block_serial] = 1'b1;
+  endfunction
+
+  // SYNDROMES FOR THE DISABLED ENGINE
+  logic [7:0] gf_exp [255];
+
+  function automatic void build_field();
+    logic [8:0] element;
+    element = 9'd1;
+    for (int i = 0; i < 255; i++) begin
+      gf_exp[i] = element[7:0];
+      element = {element[7:0], 1'b0};
+      if (element[8])
+        element = element ^ 9'h11D;
+    end
+  endfunction
+
+  function automatic logic [16:0] column(int position);
+    if (position == 255)
+      return 17'h10000;
+    return {1'b1, gf_exp[(3 * position) % 255], gf_exp[position]};
+  endfunction
+
+  function automatic logic block_bit(int serial, int row, int bit_index);
+    logic [63:0] word;
+    word = block_word[serial * BLOCK_WORDS + 2 * row + bit_index / 64];
+    return word[bit_index % 64];
+  endfunction
+
+  // Every valid group is checked once, and with decoding off no syndrome ever changes.
+  function automatic int count_nonzero_syndromes();
+    int total;
+    logic [16:0] syndrome;
+    total = 0;
+    for (int serial = 1; serial <= block_serial; serial++) begin
+      if (!(block_complete[serial] && block_linked[serial]))
+        continue;
+      for (int row = 0; row < 16; row++) begin
+        syndrome = '0;
+        for (int j = 0; j < 128; j++) begin
+          if (block_bit(serial, row, j))
+            syndrome ^= column(128 + j);
+          if (block_bit(serial - 1, (row - j) & 15, j))
+            syndrome ^= column(j);
+        end
+        if (syndrome != 0)
+          total++;
+      end
+    end
+    return total;
+  endfunction
+
+  // OUTPUT MONITOR
+  function automatic void check_word();
+    int index;
+    int latency;
+    logic [67:0] file_word;
+    index = output_count;
+    if (index >= expect_count) begin
+      fail($sformatf("output word %0d (sob %0d, data %016h) with none due", index, out_sob, out_data));
+      return;
+    end
+
+    if (out_sob !== expect_sob[index])
+      fail($sformatf("word %0d: out_sob %0d, expected %0d", index, out_sob, expect_sob[index]));
+    if (expect_input) begin
+      if (out_data !== expect_data[index])
+        fail($sformatf("word %0d: data %016h, expected the input %016h", index, out_data, expect_data[index]));
+    end else if (index >= word_count) begin
+      fail($sformatf("word %0d beyond the %0d words of the case", index, word_count));
+    end else begin
+      file_word = case_out[index];
+      if (out_sob !== file_word[64])
+        fail($sformatf("word %0d: out_sob %0d, case has %0d", index, out_sob, file_word[64]));
+      if (data_check && out_data !== file_word[63:0])
+        fail($sformatf("word %0d: data %016h, expected %016h (diff %016h)", index, out_data,
+                       file_word[63:0], out_data ^ file_word[63:0]));
+    end
+
+    latency = cycle - expect_arrival[index];
+    if (cycle < expect_due[index]) begin
+      fail($sformatf("word %0d left at latency %0d, before its block time %0d", index, latency, expect_due[index]));
+    end else if (cycle == expect_due[index]) begin
+      if (min_latency_known && latency < min_latency)
+        fail($sformatf("word %0d left at latency %0d, below MIN_LATENCY %0d", index, latency, min_latency));
+      if (latency < min_latency_ceiling)
+        min_latency_ceiling = latency;
+    end else if (latency > MIN_LATENCY_MAX) begin
+      fail($sformatf("word %0d left at cycle %0d, expected %0d (latency %0d)", index, cycle, expect_due[index], latency));
+    end else if (!min_latency_known) begin
+      min_latency_known = 1'b1;
+      min_latency = latency;
+      if (latency > min_latency_ceiling)
+        fail($sformatf("word %0d held %0d cycles after arrival, an earlier word left after %0d", index, latency, min_latency_ceiling));
+    end else if (latency != min_latency) begin
+      fail($sformatf("word %0d held %0d cycles after arrival, MIN_LATENCY is %0d", index, latency, min_latency));
+    end
+    if (latency > latency_limit)
+      fail($sformatf("word %0d latency %0d over the case limit %0d", index, latency, latency_limit));
+    if (latency > worst_latency)
+      worst_latency = latency;
+
+    if (first_output_cycle < 0)
+      first_output_cycle = cycle;
+    last_output_cycle = cycle;
+    output_count++;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (cycle > reset_start + RESET_GRACE)
+      outputs_settled <= 1'b1;
+
+    if (outputs_settled) begin
+      if ($isunknown({out_valid, out_sob, stat_corrected, stat_uncorrectable}))
+        fail($sformatf("unknown output: valid %b sob %b corrected %b uncorrectable %b",
+                       out_valid, out_sob, stat_corrected, stat_uncorrectable));
+      else if (out_valid && $isunknown(out_data))
+        fail($sformatf("unknown out_data %h", out_data));
+    end
+
+    if (reset_active && cycle > reset_start + RESET_GRACE) begin
+      if (out_valid !== 1'b0 || stat_corrected !== '0 || stat_uncorrectable !== '0)
+        fail($sformatf("activity in reset: valid %b corrected %0d uncorrectable %0d",
+                       out_valid, stat_corrected, stat_uncorrectable));
+    end else if (outputs_settled) begin
+      total_corrected     += longint'(stat_corrected);
+      total_uncorrectable += longint'(stat_uncorrectable);
+      if (stat_corrected > 4 || stat_uncorrectable > 5)
+        fail($sformatf("statistics out of range: corrected %0d uncorrectable %0d", stat_corrected, stat_uncorrectable));
+      if (!cfg_enable && stat_corrected != 0)
+        fail($sformatf("%0d bits corrected with decoding disabled", stat_corrected));
+      if (out_valid)
+        check_word();
+      if (output_count < expect_count && output_count != missing_reported && cycle > leave_cycle(output_count) &&
+          (!reset_active || leave_cycle(output_count) <= reset_start)) begin
+        fail($sformatf("word %0d due at cycle %0d has not left", output_count, leave_cycle(output_count)));
+        missing_reported = output_count;
+      end
+    end
+
+    if (errors >= MAX_REPORTS)
+      finish_run();
+  end
+
+  // STIMULUS
+  task automatic drive(logic valid, logic sob, logic [63:0] data);
+    @(negedge core_clk);
+    if (reset_active) begin
+      reset_active = 1'b0;
+      clear_model();
+    end
+    core_rst_n = 1'b1;
+    in_valid   = valid;
+    in_sob     = sob;
+    in_data    = data;
+    note_input(valid, sob, data);
+  endtask
+
+  task automatic drive_idle(int cycles);
+    repeat (cycles)
+      drive(1'b0, 1'($urandom), {$urandom, $urandom});
+  endtask
+
+  // The line keeps running through the reset, so the case's own words (sob included) are
+  // driven and must be ignored.
+  task automatic hold_reset(int line);
+    for (int i = 0; i < RESET_CYCLES; i++) begin
+      @(negedge core_clk);
+      if (i == 0) begin
+        reset_active = 1'b1;
+        reset_start  = cycle;
+      end
+      core_rst_n = 1'b0;
+      if (line < line_count) begin
+        {in_valid, in_sob, in_data} = case_in[line][65:0];
+        line++;
+      end else begin
+        {in_valid, in_sob, in_data} = {1'b1, 1'($urandom), $urandom, $urandom};
+      end
+    end
+  endtask
+
+  // Words without sob straight after reset find the engine unaligned and must be dropped.
+  task automatic restart_traffic();
+    drive_idle(2);
+    repeat (5)
+      drive(1'b1, 1'b0, {$urandom, $urandom});
+    drive_idle(1);
+  endtask
+
+  task automatic stream_case(int first, int last);
+    int pause_position;
+    int paused_block;
+    pause_position = 0;
+    paused_block   = -1;
+    for (int line = first; line < last; line++) begin
+      drive(case_in[line][65], case_in[line][64], case_in[line][63:0]);
+      if (pause_cycles > 0 && aligned && block_serial != paused_block &&
+          block_words == pause_position + 1) begin
+        drive_idle(pause_cycles);
+        paused_block   = block_serial;
+        pause_position = (pause_position + 1) % BLOCK_WORDS;
+      end
+    end
+  endtask
+
+  // FILE LOADING
+  task automatic load_case();
+    string path;
+    path = {"tests/cases/", case_name, ".engine"};
+    for (int i = 0; i < MAX_LINES; i++) begin
+      case_in[i]  = {4'hF, 64'h0};
+      case_out[i] = {4'hF, 64'h0};
+    end
+    for (int i = 0; i < 8; i++)
+      case_meta[i] = {1'b1, 32'h0};
+
+    $readmemh({path, ".meta"}, case_meta);
+    if (case_meta[META_LATENCY][32]) begin
+      fail($sformatf("%s.meta is missing or short", path));
+      finish_run();
+    end
+    line_count    = int'(case_meta[META_LINES][31:0]);
+    word_count    = int'(case_meta[META_WORDS][31:0]);
+    data_check    = case_meta[META_DATA_CHECK][0];
+    latency_limit = int'(case_meta[META_LATENCY][31:0]);
+    if (line_count <= 0 || line_count >= MAX_LINES || word_count >= MAX_LINES) begin
+      fail($sformatf("%s.meta gives %0d lines and %0d words", path, line_count, word_count));
+      finish_run();
+    end
+
+    $readmemh({path, ".in"}, case_in);
+    if (case_in[line_count - 1][67:66] != 2'b00 || case_in[line_count][67:66] != 2'b11)
+      fail($sformatf("%s.in does not hold %0d lines", path, line_count));
+    $readmemh({path, ".out"}, case_out);
+    if ((word_count > 0 && case_out[word_count - 1][67:66] != 2'b00) || case_out[word_count][67:66] != 2'b11)
+      fail($sformatf("%s.out does not hold %0d words", path, word_count));
+  endtask
+
+  // RUN END
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // WATCHDOG
+  int watchdog_cycles;
+
+  always @(posedge core_clk) begin
+    if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog after %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  // CASE RUN
+  logic [31:0] expected_corrected;
+  logic [31:0] expected_uncorrectable;
+  int          option;
+
+  task automatic run_case(string name, logic first);
+    case_name = name;
+    load_case();
+
+    cfg_passes   = case_meta[META_PASSES][3:0];
+    cfg_enable   = case_meta[META_ENABLE][0];
+    expect_input = 1'b0;
+    if ($value$plusargs("enable=%d", option)) begin
+      cfg_enable   = option[0];
+      expect_input = !option[0];
+    end
+    watchdog_cycles = cycle + 2 * (reset_at + line_count + (line_count / BLOCK_WORDS + 2) * pause_cycles)
+                      + 4 * DRAIN_CYCLES;
+    $display("case %s: %0d lines, %0d words, passes %0d, enable %0d, period %.3f ns",
+             case_name, line_count, word_count, cfg_passes, cfg_enable, period_ns);
+
+    if (!first)
+      hold_reset(line_count);
+    restart_traffic();
+
+    if (reset_at > 0) begin
+      stream_case(0, reset_at);
+      hold_reset(reset_at);
+      restart_traffic();
+    end
+
+    stream_case(0, line_count);
+    drive_idle(DRAIN_CYCLES);
+
+    if (output_count != expect_count)
+      fail($sformatf("%0d of %0d words left the engine", output_count, expect_count));
+    if (expect_count != word_count)
+      fail($sformatf("the bench kept %0d words, the case expects %0d", expect_count, word_count));
+
+    expected_corrected     = case_meta[META_CORRECTED][31:0];
+    expected_uncorrectable = case_meta[META_UNCORRECTABLE][31:0];
+    if (expect_input) begin
+      expected_corrected     = 0;
+      expected_uncorrectable = count_nonzero_syndromes();
+    end
+    if (expected_corrected != UNCHECKED && total_corrected != longint'(expected_corrected))
+      fail($sformatf("stat_corrected total %0d, expected %0d", total_corrected, expected_corrected));
+    if (expected_uncorrectable != UNCHECKED && total_uncorrectable != longint'(expected_uncorrectable))
+      fail($sformatf("stat_uncorrectable total %0d, expected %0d", total_uncorrectable, expected_uncorrectable));
+    if (min_latency_known && min_latency > min_latency_ceiling)
+      fail($sformatf("MIN_LATENCY %0d, but a word left after %0d", min_latency, min_latency_ceiling));
+
+    $display("case %s: words %0d, corrected %0d, uncorrectable %0d, worst latency %0d, MIN_LATENCY %0s",
+             case_name, output_count, total_corrected, total_uncorrectable, worst_latency,
+             min_latency_known ? $sformatf("%0d", min_latency) : "not seen");
+  endtask
+
+  // MAIN SEQUENCE
+  string case_list;
+  string case_names [$];
+  int    name_start;
+
+  initial begin
+    core_rst_n      = 1'b0;
+    reset_active    = 1'b1;
+    reset_start     = 0;
+    outputs_settled = 1'b0;
+    in_valid        = 1'b0;
+    in_sob          = 1'b0;
+    in_data         = '0;
+    scan_en         = 1'b0;
+    scan_mode       = 1'b0;
+    scan_in         = '0;
+    cfg_passes      = '0;
+    cfg_enable      = 1'b1;
+    cycle           = 0;
+    errors          = 0;
+    watchdog_cycles = 0;
+    min_latency_known   = 1'b0;
+    min_latency         = 0;
+    min_latency_ceiling = ENGINE_LATENCY + MIN_LATENCY_MAX;
+    worst_latency       = 0;
+    clear_model();
+    build_field();
+
+    reset_at      = 0;
+    pause_cycles  = 0;
+    print_figures = $test$plusargs("figures");
+    void'($value$plusargs("reset_at=%d", reset_at));
+    void'($value$plusargs("pause=%d", pause_cycles));
+    if (!$value$plusargs("case=%s", case_list)) begin
+      fail("no +case=NAME given");
+      finish_run();
+    end
+    name_start = 0;
+    for (int i = 0; i <= case_list.len(); i++) begin
+      if (i == case_list.len() || case_list.getc(i) == ",") begin
+        if (i > name_start)
+          case_names.push_back(case_list.substr(name_start, i - 1));
+        name_start = i + 1;
+      end
+    end
+
+    // The first reset starts from an unknown state with the line running
+    for (int i = 0; i < RESET_CYCLES - 1; i++) begin
+      @(negedge core_clk);
+      {in_valid, in_sob, in_data} = {1'b1, 1'($urandom), $urandom, $urandom};
+    end
+
+    foreach (case_names[i])
+      run_case(case_names[i], i == 0);
+
+    if (print_figures && last_output_cycle > first_output_cycle) begin
+      $display("FIGURE throughput_gbps %.2f",
+               real'(output_count) * 64.0 / (real'(last_output_cycle - first_output_cycle + 1) * period_ns));
+      $display("FIGURE latency_cycles %0d", worst_latency);
+    end else if (print_figures) begin
+      fail("no words delivered to measure");
+    end
+    finish_run();
+  end
+
+endmodule
