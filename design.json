@@ -46,12 +46,26 @@
       "tb/fec_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=workload +case=lanes",
+      "+test=registers",
+      "+test=counters",
+      "+test=core_reset",
+      "+test=fabric_reset +fabric_phase_ns=1.7071",
+      "+test=min_reset +verilator+rand+reset+2 +seed=5",
+      "+test=transfer_reset +fabric_phase_ns=0.6180",
+      "+test=release",
+      "+test=idle +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "model/fec_window.py",
   "macros": [
     "fec_engine",
     "fakeregfile_128x64",
