@@ -77,15 +77,18 @@ Port                       Dir  Width  Description
 ``scan_out``               out  4      chains 4k to 4k+3, tied 0 in RTL and stitched in layout
 =========================  ===  =====  ===========================================================
 
-While ``core_rst_n`` is low, ``out_valid`` and the statistics are 0 and
-``in_valid`` is ignored. The engine needs ``core_rst_n`` low for one cycle,
-since every engine flop takes the reset directly, and the top gives it at
-least three. ``cfg_enable`` and ``cfg_passes`` are static except
-after a configuration transfer, and the engine acts on a new value from the
-next group it visits. With ``cfg_enable`` at 0 no decodes are issued, words
-still pass with the same latency, corrections already in flight complete, and
-every valid group is still checked, so ``stat_uncorrectable`` then counts
-every codeword with errors.
+The engine registers ``core_rst_n`` in one flop and resets every other flop,
+its pin registers included, from that copy, so it enters and leaves reset one
+cycle after the pin. If ``core_rst_n`` is low in cycles c to c+N-1,
+``in_valid`` is ignored in cycles c to c+N, and ``out_valid`` and the
+statistics are 0 in cycles c+2 to c+N+1. The engine needs ``core_rst_n`` low
+for one cycle, and the top gives it at least three. ``cfg_enable`` and
+``cfg_passes`` are static except after a configuration transfer, and the
+engine acts on a new value from the next group it visits. With
+``cfg_enable`` at 0 no decodes are issued, words still pass with the same
+latency, corrections already in flight complete, and every valid group is
+still checked, so ``stat_uncorrectable`` then counts every codeword with
+errors.
 
 Line and deframer
 =================
@@ -306,8 +309,9 @@ Core reset alone
 
 ``core_rst_n`` is asynchronous. It passes a two-flop synchronizer at the
 southwest corner and then RESET_STAGES registered stages, the same number to
-every engine and to the top's core logic, so all of them enter and leave reset
-in the same cycle. A core reset
+every engine and to the top's core logic. Each engine adds one stage of its
+own, so the engines enter and leave reset together, one cycle after the top's
+core logic. A core reset
 
 * empties every engine (window, syndromes, scheduler, correction path) and the
   spine stages, so words in flight are lost and ``dfr_valid`` is 0
@@ -383,7 +387,10 @@ total                                                                    4
 =======================================================================  ===========
 
 A pulse of N cycles gives at least N - 1 cycles of internal reset, and
-RESET_STAGES carries it unchanged. The core side of each handshake must leave
+RESET_STAGES carries it unchanged. The counters leave reset taking the
+statistics of the last reset cycle, which come from cleared engines only if
+the internal reset lasts at least 3 cycles, because of the engines' own stage.
+The 4-cycle minimum gives that. The core side of each handshake must leave
 reset acting on a request sampled after its acknowledge fell, not on one from
 before the reset. A request that the fabric withdraws later in the reset may
 still be answered once, which only repeats a copy of held data, and the full
@@ -416,8 +423,8 @@ These values are set by the RTL and entered here when it is written.
 Value                                              Entry
 =================================================  ===========================================
 MIN_LATENCY (engine, at most 16)                   set by the RTL, entered here
-DECODER_STAGES                                     set by the RTL, entered here
-RESET_STAGES                                       set by the RTL, entered here
+DECODER_STAGES                                     4
+RESET_STAGES                                       3 in the top, and 1 more inside each engine
 SNAPSHOT write to STATUS[1] low, fabric cycles     set by the RTL, entered here
 configuration transfer, fabric cycles              set by the RTL, entered here
 core reset end to STATUS[0] high, fabric cycles    16 core cycles plus synchronizer, entered here

@@ -13,13 +13,24 @@ module fec_collector #(
 );
 
   // SPINE REGISTER
+  // The engines clear out_valid one cycle after this logic enters reset and keep
+  // it low for one cycle after the reset ends. This stage is reset as well, so
+  // that no word from before a minimum-length reset reaches the deframer port.
   logic                   spine_valid;
   logic                   spine_sob;
   logic [LANES-1:0][63:0] spine_data;
 
   always_ff @(posedge core_clk) begin
-    spine_valid <= engine_valid;
-    spine_sob <= engine_sob;
+    if (!rst_n) begin
+      spine_valid <= 1'b0;
+      spine_sob <= 1'b0;
+    end else begin
+      spine_valid <= engine_valid;
+      spine_sob <= engine_sob;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
     spine_data <= engine_data;
   end
 
@@ -35,8 +46,6 @@ module fec_collector #(
   end
 
   // EAST EDGE REGISTER
-  // Only this stage is reset. The engines hold out_valid low in reset, which
-  // flushes the two stages before it.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       dfr_valid <= 1'b0;

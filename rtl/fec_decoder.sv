@@ -34,15 +34,34 @@ module fec_decoder #(
   localparam logic [255:0][7:0] CUBE_TABLE = CUBE_TABLES[0];
   localparam logic [255:0][7:0] INVERSE_CUBE_TABLE = CUBE_TABLES[1];  // 0 reads as 0
 
+  // STAGE 0: INPUT REGISTER
+  // The syndrome comes from the RAM through the lane select, which leaves no room
+  // for the tables in the same cycle, so it is registered first.
+  logic                 input_valid;
+  logic [TAG_WIDTH-1:0] input_tag;
+  logic [16:0]          input_syndrome;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    input_tag <= in_tag;
+    input_syndrome <= in_syndrome;
+  end
+
   // STAGE 1: CUBE AND LOG OF S1
-  // Only table lookups of S1 are placed here because the syndrome arrives late from the RAM.
   logic [7:0] syndrome_1;
   logic [7:0] syndrome_3;
   logic       syndrome_parity;
 
-  assign syndrome_1 = in_syndrome[7:0];
-  assign syndrome_3 = in_syndrome[15:8];
-  assign syndrome_parity = in_syndrome[16];
+  assign syndrome_1 = input_syndrome[7:0];
+  assign syndrome_3 = input_syndrome[15:8];
+  assign syndrome_parity = input_syndrome[16];
 
   logic                 valid_1;
   logic [TAG_WIDTH-1:0] tag_1;
@@ -56,12 +75,12 @@ module fec_decoder #(
     if (!rst_n) begin
       valid_1 <= 1'b0;
     end else begin
-      valid_1 <= in_valid;
+      valid_1 <= input_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    tag_1 <= in_tag;
+    tag_1 <= input_tag;
     s1_1 <= syndrome_1;
     difference_1 <= syndrome_3 ^ CUBE_TABLE[syndrome_1];
     inverse_cube_1 <= INVERSE_CUBE_TABLE[syndrome_1];

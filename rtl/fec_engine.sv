@@ -35,8 +35,9 @@ module fec_engine #(
   localparam int FREE_WIDTH = $clog2(RESULT_DEPTH + 1);
 
   // INPUT PINS
-  // Reset and in_valid are taken straight from the pin so that nothing is
-  // accepted while core_rst_n is low.
+  // core_rst_n drives this one flop alone because it arrives late in the cycle.
+  // Every other flop, the pin registers included, takes the registered copy, so
+  // the engine enters and leaves reset one cycle after the pin.
   logic        rst_n;
   logic        pin_valid;
   logic        pin_sob;
@@ -46,7 +47,17 @@ module fec_engine #(
 
   always_ff @(posedge core_clk) begin
     rst_n <= core_rst_n;
-    pin_valid <= core_rst_n && in_valid;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
     pin_sob <= in_sob;
     pin_data <= in_data;
     enable <= cfg_enable;
@@ -339,7 +350,7 @@ module fec_engine #(
   // OUTPUT PINS
   // Idle cycles drive zero data, so the spine does not toggle with flip reads.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       out_valid <= 1'b0;
       out_sob <= 1'b0;
       stat_corrected <= 4'd0;

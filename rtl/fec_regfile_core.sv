@@ -65,18 +65,21 @@ module fec_regfile_core #(
   end
 
   // SNAPSHOT SEQUENCE
-  // Copy, compare, then flags and acknowledge, one cycle each.
+  // Copy, compare by halves, combine, then flags and acknowledge, one cycle each.
   logic snapshot_start;
   logic snapshot_copy;
   logic snapshot_compare;
+  logic snapshot_combine;
   logic snapshot_flag;
 
-  assign snapshot_start = snapshot_request_sync & ~snapshot_acknowledge & ~snapshot_copy & ~snapshot_compare & ~snapshot_flag;
+  assign snapshot_start = snapshot_request_sync & ~snapshot_acknowledge & ~snapshot_copy & ~snapshot_compare
+                          & ~snapshot_combine & ~snapshot_flag;
 
   always_ff @(posedge core_clk) begin
     snapshot_copy <= snapshot_start;
     snapshot_compare <= snapshot_copy;
-    snapshot_flag <= snapshot_compare;
+    snapshot_combine <= snapshot_compare;
+    snapshot_flag <= snapshot_combine;
     snapshot_acknowledge <= snapshot_request_sync & (snapshot_flag | snapshot_acknowledge);
   end
 
@@ -91,15 +94,25 @@ module fec_regfile_core #(
 
   // SATURATING COUNTERS
   // The copy cycle loads that cycle's counts, so nothing is lost to the snapshot.
+  // Saturation is detected from the upper bits and the carry of the low bits,
+  // because the carry out of the full adder comes too late to steer 32 bits.
   logic [ENGINES-1:0][31:0] corrected_count;
   logic [ENGINES-1:0][31:0] uncorrectable_count;
-  logic [ENGINES-1:0][32:0] corrected_sum;
-  logic [ENGINES-1:0][32:0] uncorrectable_sum;
+  logic [ENGINES-1:0][31:0] corrected_sum;
+  logic [ENGINES-1:0][31:0] uncorrectable_sum;
+  logic [ENGINES-1:0][4:0]  corrected_low_sum;
+  logic [ENGINES-1:0][3:0]  uncorrectable_low_sum;
+  logic [ENGINES-1:0]       corrected_full;
+  logic [ENGINES-1:0]       uncorrectable_full;
 
   always_comb begin
     for (int k = 0; k < ENGINES; k++) begin
-      corrected_sum[k] = {1'b0, corrected_count[k]} + {29'd0, stat_corrected_q[k]};
-      uncorrectable_sum[k] = {1'b0, uncorrectable_count[k]} + {30'd0, stat_uncorrectable_q[k]};
+      corrected_sum[k] = corrected_count[k] + {28'd0, stat_corrected_q[k]};
+      uncorrectable_sum[k] = uncorrectable_count[k] + {29'd0, stat_uncorrectable_q[k]};
+      corrected_low_sum[k] = {1'b0, corrected_count[k][3:0]} + {1'b0, stat_corrected_q[k]};
+      uncorrectable_low_sum[k] = {1'b0, uncorrectable_count[k][2:0]} + {1'b0, stat_uncorrectable_q[k]};
+      corrected_full[k] = (&corrected_count[k][31:4]) && corrected_low_sum[k][4];
+      uncorrectable_full[k] = (&uncorrectable_count[k][31:3]) && uncorrectable_low_sum[k][3];
     end
   end
 
@@ -112,8 +125,8 @@ module fec_regfile_core #(
         corrected_count[k] <= {28'd0, stat_corrected_q[k]};
         uncorrectable_count[k] <= {29'd0, stat_uncorrectable_q[k]};
       end else begin
-        corrected_count[k] <= corrected_sum[k][32] ? 32'hFFFF_FFFF : corrected_sum[k][31:0];
-        uncorrectable_count[k] <= uncorrectable_sum[k][32] ? 32'hFFFF_FFFF : uncorrectable_sum[k][31:0];
+        corrected_count[k] <= corrected_full[k] ? 32'hFFFF_FFFF : corrected_sum[k];
+        uncorrectable_count[k] <= uncorrectable_full[k] ? 32'hFFFF_FFFF : uncorrectable_sum[k];
       end
     end
   end
@@ -138,6 +151,37 @@ module fec_regfile_core #(
     end
   end
 
+  // The thresholds are held with the counts, so that a configuration transfer
+  // after the copy cycle does not reach this snapshot. They need no reset,
+  // since a cleared count is never greater.
+  logic [31:0] corr_threshold_hold;
+  logic [31:0] uncorr_threshold_hold;
+
+  always_ff @(posedge hold_clk) begin
+    corr_threshold_hold <= corr_threshold;
+    uncorr_threshold_hold <= uncorr_threshold;
+  end
+
+  // THRESHOLD COMPARE
+  // A 32-bit compare does not fit in one cycle, so the halves are compared first.
+  logic [ENGINES-1:0] corrected_upper_greater;
+  logic [ENGINES-1:0] corrected_upper_equal;
+  logic [ENGINES-1:0] corrected_lower_greater;
+  logic [ENGINES-1:0] uncorrectable_upper_greater;
+  logic [ENGINES-1:0] uncorrectable_upper_equal;
+  logic [ENGINES-1:0] uncorrectable_lower_greater;
+
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < ENGINES; k++) begin
+      corrected_upper_greater[k] <= corrected_hold[k][31:16] > corr_threshold_hold[31:16];
+      corrected_upper_equal[k] <= corrected_hold[k][31:16] == corr_threshold_hold[31:16];
+      corrected_lower_greater[k] <= corrected_hold[k][15:0] > corr_threshold_hold[15:0];
+      uncorrectable_upper_greater[k] <= uncorrectable_hold[k][31:16] > uncorr_threshold_hold[31:16];
+      uncorrectable_upper_equal[k] <= uncorrectable_hold[k][31:16] == uncorr_threshold_hold[31:16];
+      uncorrectable_lower_greater[k] <= uncorrectable_hold[k][15:0] > uncorr_threshold_hold[15:0];
+    end
+  end
+
   // THRESHOLD FLAGS
   // The flags carry no reset, so that they change only in the snapshot sequence,
   // while the fabric is not sampling them.
@@ -146,8 +190,8 @@ module fec_regfile_core #(
 
   always_ff @(posedge core_clk) begin
     for (int k = 0; k < ENGINES; k++) begin
-      corrected_over[k] <= corrected_hold[k] > corr_threshold;
-      uncorrectable_over[k] <= uncorrectable_hold[k] > uncorr_threshold;
+      corrected_over[k] <= corrected_upper_greater[k] || (corrected_upper_equal[k] && corrected_lower_greater[k]);
+      uncorrectable_over[k] <= uncorrectable_upper_greater[k] || (uncorrectable_upper_equal[k] && uncorrectable_lower_greater[k]);
     end
   end
 
