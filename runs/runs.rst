@@ -1,0 +1,26 @@
+====
+Runs
+====
+
+One row for each layout run that decided something. Slack is setup at the
+slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5% derates and the
+specification's uncertainty, as the router reports it after scan stitching.
+Hold is not judged before the clock tree. Cells are the synthesis count;
+utilization is standard cells and macros over the core after placement.
+
+.. csv-table::
+   :header: "Run", "Commit", "Level", "Stage reached", "WNS (ps)", "TNS (ps)", "Hold", "Overflow", "DRC", "Cells", "Utilization"
+   :widths: 14, 9, 10, 12, 8, 9, 8, 8, 6, 8, 10
+
+   "trial-1", "draft RTL", "fec_engine", "stitch", "-88.2", "-3,846", "not run", "0 (trial route)", "not run", "28,048", "50.8%"
+   "trial-1", "draft RTL", "fec_top", "stitch", "-256", "-4,614", "not run", "0 (trial route)", "not run", "11,565", "87.2% (engines included)"
+   "trial-2", "06b1e98", "fec_engine", "stitch", "+29.9", "0", "not run", "not run", "not run", "27,144", "51.0%"
+   "trial-2", "06b1e98", "fec_top", "stitch", "-11.5", "-11.5", "not run", "not run", "not run", "11,576", "87.2%"
+   "trial-3", "0fe6d12", "fec_engine", "stitch", "+44.3", "0", "not run", "not run", "not run", "27,036", "51.0%"
+   "trial-3", "0fe6d12", "fec_top", "stitch", "+86.4", "0", "not run", "not run", "not run", "12,220", "87.2%"
+
+Records
+-------
+
+* `First synthesis and the decoder count <first_synthesis.rst>`_
+* `Placed timing of the trial netlist <trial_placement.rst>`_
