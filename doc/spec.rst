@@ -287,13 +287,14 @@ is issued at most ``cfg_passes`` times.
 Issue order
 -----------
 
-The scheduler has D = NUM_DECODERS decoders (4 planned, 3 to 6 allowed after
-the first synthesis). A sweep pointer visits the slots in the order 0, 7, 14,
-5, 12, 3, 10, 1, 8, 15, 6, 13, 4, 11, 2, 9 and repeats (pointer += 7 mod 16).
-At a live slot that may start (see the busy rule) it issues the 16 codewords
-of the group, D a cycle, rows kD to kD+D-1 in cycle k. Rows of one cycle are
-in different syndrome banks for any D up to 8. A slot that is not live, or may
-not start, is passed over in one cycle.
+The scheduler has D = NUM_DECODERS = 3 decoders, chosen on the first
+synthesis count (see Decodes per codeword). A sweep pointer visits the slots in
+the order 0, 7, 14, 5, 12, 3, 10, 1, 8, 15, 6, 13, 4, 11, 2, 9 and repeats
+(pointer += 7 mod 16). At a live slot that may start (see the busy rule) it
+issues the 16 codewords of the group, D a cycle, rows kD to kD+D-1 in cycle k.
+A group therefore takes 6 issue cycles, and the last one carries row 15 alone.
+Rows of one cycle are in different syndrome banks for any D up to 8. A slot
+that is not live, or may not start, is passed over in one cycle.
 
 We step by 7 because the busy rule blocks a group whose neighbour still has
 work in the correction path. In slot order every group would find its
@@ -382,7 +383,7 @@ as uncorrectable.
 ===================  =====================================================
 Port                 Priority, highest first
 ===================  =====================================================
-syndrome bank read   uncorrectable check, decoder issue, read-modify-write
+syndrome bank read   decoder issue, uncorrectable check, read-modify-write
 syndrome bank write  generator, read-modify-write
 data bank read       output read, flip
 data bank write      input write, flip
@@ -393,21 +394,29 @@ Uncorrectable check
 
 Every valid group is checked once, when block g reaches CHECK_AGE =
 STOP_AGE + 16 = 480 and groups g-1, g and g+1 are not busy. It waits while
-they are. The check reads the group's 16 entries, one a cycle in row order,
-and counts each nonzero syndrome once. Checks run one at a time, oldest group
-first. A candidate row whose bank is taken by the check is not issued in that
-cycle. Failed decodes are never counted.
+they are. The check reads each of the group's 16 entries once and counts each
+nonzero syndrome once. Checks run one at a time, oldest group first. Failed
+decodes are never counted.
+
+Decoder issue keeps its read ports, so a codeword is never held back by the
+check. In every cycle the check reads the lowest unread row whose bank the
+issue leaves free. An issue cycle takes at most D of the eight banks, so a
+free bank holds an unread entry in nearly every cycle, and only the last few
+entries can find all their banks taken. With issue in every cycle a check takes
+at most 17 cycles with D = 3 (24 with D = 6).
 
 Only groups g-1, g and g+1 change group g's syndromes, and all three are
 stopped once block g reaches STOP_AGE (group g+1 stops on block g's age). The
 16 cycles between stop and check let the last issues leave the decoders, and
 the busy wait covers longer queues, so the check sees the final syndromes.
 
-The check must finish before the slot is rewritten by group g+16. Block g+16
-completes no earlier than age 543 of block g, and entry r is rewritten in the
-r-th cycle after that. Since the check also reads entry r in its r-th cycle, it
-may wait up to about 60 cycles and still read every entry first. The testbench
-flags any valid group whose check has not run when its entries are rewritten.
+The check must finish before the slot is rewritten by group g+16. Its entries
+are read in no fixed order, so it must be over when block g+16 completes, no
+earlier than age 543 of block g. Starting at age 480 and taking at most 17
+cycles, it may wait up to 46 cycles for busy neighbours. An assertion in the
+scheduler fires if a check is still open when the slot's next block
+completes, and the testbench flags any valid group whose check has not run
+when its entries are rewritten.
 
 Statistics
 ----------
@@ -423,22 +432,31 @@ Decodes per codeword
 
 At full rate a group becomes ready when block g+1 is complete and written,
 about age 112 of block g-1, and stops at age 464. It is live for about 350
-cycles, and about 11 of the 16 slots are live at any time. A sweep costs 4
-issue cycles for each live slot and 1 for each of the other 5, about 49
-cycles. The check holds one syndrome bank in half of all cycles and an issue
-cycle needs half the banks, so most groups that overlap a check take a fifth
-issue cycle. We count about 9 cycles a sweep for that, so a sweep takes about
-58 cycles and each codeword is decoded about 350 / 58 = 6 times.
+cycles, and about 11 of the 16 slots are live at any time. With D = 3 a sweep
+costs 6 issue cycles for each live slot and 1 for each of the other 5, about
+71 cycles, so each codeword is decoded about 350 / 71 = 5 times. The check
+costs no issue cycles, since it reads only banks that the issue leaves free.
 
-The reviewed plan expected about 2D = 8. That is 25% short, and the loss is in
-the live time, not in the decoders. The plan counted about 450 live cycles,
-but a group now waits about 80 cycles for the next group's sums (finding R1
-in *Massasauga-FEC design review*) and stops 48 cycles before its oldest
-block leaves (the guard). Dense corrections lose further visits to the busy rule. D = 5 gains nothing,
-because a group still needs four issue cycles, while D = 6 brings a group to
-three cycles and about 7 decodes for two more decoders. D is chosen on the
-first synthesis count. The measured passes per codeword of the workload run
-will be entered here.
+The reviewed plan expected about 2D, which is 6 with D = 3. The loss is in the
+live time, not in the decoders. The plan counted about 450 live cycles, but a
+group now waits about 80 cycles for the next group's sums (finding R1 in
+*Massasauga-FEC design review*) and stops 48 cycles before its oldest block
+leaves (the guard). Dense corrections lose further visits to the busy rule.
+
+We chose D on the first synthesis count of the engine against the plan's
+24,000 cells:
+
+===  ============  ======================  ===============================
+D    Engine cells  Issue cycles a group    Decodes per codeword (estimate)
+===  ============  ======================  ===============================
+3    24,798        6                       5 (sweep of about 71 cycles)
+4    27,036        4                       7 (sweep of about 49 cycles)
+5    29,150        4                       7, no gain over D = 4
+===  ============  ======================  ===============================
+
+D = 3 comes nearest the plan. D = 6 would bring a group to three issue cycles
+and about 9 decodes. The measured passes per codeword of the workload run will
+be entered here.
 
 Gaps, stops and misplaced block starts
 ======================================
@@ -503,10 +521,11 @@ data, and the testbench checks that they agree.
 
 The core reset passes a two-flop synchronizer at the southwest corner (in
 ``scan_mode`` the pin replaces its output) and then RESET_STAGES registered
-stages, the same number to every engine and to the top's core logic, so all
-engines and the distributor leave reset in the same cycle. The distributor
-forwards nothing until the first ``line_sob`` that arrives once every engine
-is out of reset.
+stages, the same number to every engine and to the top's core logic. Each
+engine registers the reset once more at its pin, so all engines enter and
+leave reset in the same cycle, one cycle after the distributor, the collector
+and the core side of the register file. The distributor forwards nothing until
+the first ``line_sob`` that arrives once every engine is out of reset.
 
 The register file keeps 32-bit counters of each engine's statistics in core
 and its settings in fabric. It is specified with both resets in

@@ -176,7 +176,18 @@ module fec_data_bank #(
   end
 
   // CHECKS
-  assert property (@(posedge core_clk) disable iff (!rst_n) !(flip_valid && flip_full));
-  assert property (@(posedge core_clk) disable iff (!rst_n) !(input_write && modify_valid));
+  // The registered reset is itself random at the start of a simulation, so the
+  // checks wait until a reset has acted. Only the checks read this flop, and
+  // synthesis drops it together with its initial value.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) !(flip_valid && flip_full));
+  assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) !(input_write && modify_valid));
 
 endmodule

@@ -405,7 +405,18 @@ module fec_dispatcher #(
   end
 
   // CHECKS
-  assert property (@(posedge core_clk) disable iff (!rst_n) !(write && free_count == '0));
-  assert property (@(posedge core_clk) disable iff (!rst_n) load |-> picked.corrected);
+  // The registered reset is itself random at the start of a simulation, so the
+  // checks wait until a reset has acted. Only the checks read this flop, and
+  // synthesis drops it together with its initial value.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) !(write && free_count == '0));
+  assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) load |-> picked.corrected);
 
 endmodule

@@ -3,7 +3,7 @@ package fec_pkg;
 
   // SIZES
   localparam int ENGINE_LATENCY = 512;
-  localparam int NUM_DECODERS = 4;
+  localparam int NUM_DECODERS = 3;
   localparam int DECODER_STAGES = 4;
   localparam int WORD_WIDTH = 64;
   localparam int BLOCK_WORDS = 32;

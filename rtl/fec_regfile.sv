@@ -73,6 +73,7 @@ module fec_regfile #(
 
   // DATA PHASE
   logic        write_pending;
+  logic        read_pending;
   logic [11:2] data_address;
   logic        counter_selected;   // data phase of a counter read
   logic        counter_wait;       // counter read held while a snapshot is busy
@@ -91,6 +92,7 @@ module fec_regfile #(
   always_ff @(posedge fabric_clk) begin
     if (!ahb_hresetn) begin
       write_pending <= 1'b0;
+      read_pending <= 1'b0;
       counter_selected <= 1'b0;
       counter_wait <= 1'b0;
       error_first <= 1'b0;
@@ -100,10 +102,16 @@ module fec_regfile #(
       error_second <= error_first;
       if (ahb_hready) begin
         write_pending <= transfer & ahb_hwrite & ~error_request;
+        read_pending <= transfer & ~ahb_hwrite & ~error_request;
         counter_selected <= counter_read;
         counter_wait <= counter_read & snapshot_blocked;
-      end else if (wait_done) begin
-        counter_wait <= 1'b0;
+      end else begin
+        // A read ends on our own ready, because another slave may hold HREADY
+        // low in the cycle after it.
+        read_pending <= read_pending & ~ahb_hreadyout;
+        if (wait_done) begin
+          counter_wait <= 1'b0;
+        end
       end
     end
   end
@@ -265,7 +273,11 @@ module fec_regfile #(
   end
 
   // READ DATA
+  // The bus sees 0 outside the last cycle of an OKAY read, waits and ERROR
+  // cycles included.
   logic [31:0] register_data;
+  logic [31:0] read_data;
+  logic        read_last;
 
   always_comb begin
     case (data_address)
@@ -279,6 +291,8 @@ module fec_regfile #(
     endcase
   end
 
-  assign ahb_hrdata = counter_selected ? counter_data : register_data;
+  assign read_data = counter_selected ? counter_data : register_data;
+  assign read_last = read_pending & ahb_hreadyout & ~ahb_hresp;
+  assign ahb_hrdata = read_last ? read_data : 32'd0;
 
 endmodule

@@ -221,9 +221,9 @@ module fec_scheduler #(
   logic [15:0] group_checked;
   logic [15:0] check_pending;
   logic [15:0] check_candidate;
+  logic [15:0] check_unread;
   logic        check_active;
   logic [3:0]  check_slot;
-  logic [3:0]  check_row;
   logic        check_start;
   logic [3:0]  check_pick;
 
@@ -259,20 +259,8 @@ module fec_scheduler #(
     end
   end
 
+  assign check_active = check_unread != '0;
   assign check_start = !check_active && check_candidate != '0;
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      check_active <= 1'b0;
-      check_row <= 4'd0;
-    end else if (check_start) begin
-      check_active <= 1'b1;
-      check_row <= 4'd0;
-    end else if (check_active) begin
-      check_active <= check_row != 4'd15;
-      check_row <= check_row + 4'd1;
-    end
-  end
 
   always_ff @(posedge core_clk) begin
     if (check_start) begin
@@ -280,23 +268,67 @@ module fec_scheduler #(
     end
   end
 
-  // SYNDROME READS
-  // Lane i takes row k * NUM_DECODERS + i in step k. A row whose bank is taken
-  // by the check is left out of this pass.
+  // CHECK READS
+  // Decoder issue keeps the read ports, so the check takes any unread entry in
+  // a bank that the issue leaves free. Both picks are made ahead of issue_now,
+  // which only chooses between them.
   logic [NUM_DECODERS-1:0][4:0] lane_next_row;
-  logic [NUM_DECODERS-1:0]      lane_issue;
-  logic [7:0]                   request_valid;
-  logic [7:0][4:0]              request_address;
+  logic [7:0]                   step_banks;
+  logic [15:0]                  free_rows;
+  logic [3:0]                   free_row;
+  logic [3:0]                   any_row;
+  logic                         check_read;
+  logic [3:0]                   check_row;
+
+  always_comb begin
+    step_banks = '0;
+    for (int i = 0; i < NUM_DECODERS; i++) begin
+      lane_next_row[i] = 5'(int'(step) * NUM_DECODERS + i);
+      if (lane_next_row[i] < 5'd16) begin
+        step_banks[lane_next_row[i][2:0]] = 1'b1;
+      end
+    end
+    for (int r = 0; r < 16; r++) begin
+      free_rows[r] = check_unread[r] && !step_banks[r % 8];
+    end
+    free_row = 4'd0;
+    any_row = 4'd0;
+    for (int r = 15; r >= 0; r--) begin
+      if (free_rows[r]) begin
+        free_row = 4'(r);
+      end
+      if (check_unread[r]) begin
+        any_row = 4'(r);
+      end
+    end
+  end
+
+  assign check_read = issue_now ? free_rows != '0 : check_active;
+  assign check_row = issue_now ? free_row : any_row;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      check_unread <= '0;
+    end else if (check_start) begin
+      check_unread <= '1;
+    end else if (check_read) begin
+      check_unread[check_row] <= 1'b0;
+    end
+  end
+
+  // SYNDROME READS
+  // Lane i takes row k * NUM_DECODERS + i in step k.
+  logic [NUM_DECODERS-1:0] lane_issue;
+  logic [7:0]              request_valid;
+  logic [7:0][4:0]         request_address;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      request_valid[b] = check_active && check_row[2:0] == 3'(b);
+      request_valid[b] = check_read && check_row[2:0] == 3'(b);
       request_address[b] = {check_slot, check_row[3]};
     end
     for (int i = 0; i < NUM_DECODERS; i++) begin
-      lane_next_row[i] = 5'(int'(step) * NUM_DECODERS + i);
-      lane_issue[i] = issue_now && lane_next_row[i] < 5'd16
-                      && !(check_active && check_row[2:0] == lane_next_row[i][2:0]);
+      lane_issue[i] = issue_now && lane_next_row[i] < 5'd16;
       if (lane_issue[i]) begin
         request_valid[lane_next_row[i][2:0]] = 1'b1;
         request_address[lane_next_row[i][2:0]] = {sweep_slot, lane_next_row[i][3]};
@@ -404,7 +436,7 @@ module fec_scheduler #(
       check_data_valid <= 1'b0;
       check_nonzero <= 1'b0;
     end else begin
-      check_requested <= check_active;
+      check_requested <= check_read;
       check_data_valid <= check_requested;
       check_nonzero <= check_data_valid && read_data[check_data_bank] != 17'd0;
     end
@@ -416,6 +448,17 @@ module fec_scheduler #(
   end
 
   // CHECKS
+  // The registered reset is itself random at the start of a simulation, so the
+  // checks wait until a reset has acted. Only the checks read this flop, and
+  // synthesis drops it together with its initial value.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The generator starts to overwrite a slot's syndromes when the slot's next
   // block is complete, so its check must be over by then.
   logic [15:0] check_open;
@@ -427,6 +470,6 @@ module fec_scheduler #(
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!rst_n) (block_end & check_open) == '0);
+  assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) (block_end & check_open) == '0);
 
 endmodule

@@ -160,6 +160,17 @@ module fec_syndrome_bank #(
   end
 
   // CHECKS
+  // The registered reset is itself random at the start of a simulation, so the
+  // checks wait until a reset has acted. Only the checks read this flop, and
+  // synthesis drops it together with its initial value.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic outstanding;
 
   always_comb begin
@@ -171,8 +182,8 @@ module fec_syndrome_bank #(
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!rst_n) read_valid |-> !outstanding);
-  assert property (@(posedge core_clk) disable iff (!rst_n) !(delta_valid && delta_full));
-  assert property (@(posedge core_clk) disable iff (!rst_n) !(generator_write && modify_valid));
+  assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) read_valid |-> !outstanding);
+  assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) !(delta_valid && delta_full));
+  assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) !(generator_write && modify_valid));
 
 endmodule

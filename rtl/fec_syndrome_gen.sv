@@ -126,9 +126,21 @@ module fec_syndrome_gen (
   assign write_bank_next = capture ? 3'd0 : write_row[2:0] + 3'd1;
   assign group_written_slot = write_slot;
 
+  // CHECKS
+  // The registered reset is itself random at the start of a simulation, so the
+  // checks wait until a reset has acted. Only the checks read this flop, and
+  // synthesis drops it together with its initial value.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The next group cannot finish while this one is being written because a block takes 32 words.
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(capture && writing));
     end
   end

@@ -130,6 +130,17 @@ module fec_window_output (
   assign data_word = bank_data[data_bank];
 
   // CHECKS
+  // The registered reset is itself random at the start of a simulation, so the
+  // checks wait until a reset has acted. Only the checks read this flop, and
+  // synthesis drops it together with its initial value.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A word may only replace one that has been read, or read on the edge of the
   // write. Words of a cut block are discarded where they stand.
   logic replacing;
@@ -137,9 +148,9 @@ module fec_window_output (
   assign replacing = word_valid && word_slot == read_slot && !waiting
                      && (overlap || (block_start && !word_cut));
 
-  assert property (@(posedge core_clk) disable iff (!rst_n)
+  assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
     block_start && !word_cut && word_slot != read_slot |-> !slot_unread[word_slot]);
-  assert property (@(posedge core_clk) disable iff (!rst_n)
+  assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
     replacing |-> read_word > word_index || (read_word == word_index && issue));
 
 endmodule
