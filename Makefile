@@ -15,7 +15,8 @@ export SYNTH_LIBS SYNTH_EFFORT
 export SYNTH_DONT_USE
 export DONT_USE PLACE_DONT_USE
 
-.PHONY: all ci clean FORCE $(foreach level,$(LEVELS),$(level) $(addprefix $(level)-,$(STAGES) views check early))
+.PHONY: all ci test clean pictures FORCE $(foreach level,$(LEVELS),$(level) $(addprefix $(level)-,$(STAGES) views check early picture))
+.PHONY: $(addprefix fec_engine-,cts groute route fill final routed-views equiv)
 .DELETE_ON_ERROR:
 
 all: fec_top-stitch
@@ -100,9 +101,9 @@ $(1)-check: build/$(1)/8_stitch.odb scripts/check_floorplan.tcl
 	$$(PLACE_ROUTE) -log build/$(1)/check.log scripts/check_floorplan.tcl
 endef
 
-# $(1) level, $(2) script under flow/
+# $(1) level, $(2) script under flow/, $(3) corners of the session if not slow alone
 define place_route
-	LEVEL=$(1) BUILD=$(@D) MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" \
+	$(if $(3),CORNERS="$(3)") LEVEL=$(1) BUILD=$(@D) MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" \
 	$(PLACE_ROUTE) -log $(@D)/$(notdir $(2)).log flow/$(2).tcl > /dev/null 2>&1 \
 	  || (tail -30 $(@D)/$(notdir $(2)).log; false)
 	@grep -E "^REPORT" $(@D)/$(notdir $(2)).log || true
@@ -112,17 +113,102 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ENGINE VIEWS
 # Each corner's view is written in a session of its own, from constraints
-# without drivers, so that no corner's arcs leak into another.
+# without drivers, so that no corner's arcs leak into another. The top reads
+# the placed engine's views, and the routed ones are written beside them.
+define engine_views
+	@mkdir -p $(@D)
+	for corner in slow fast typical; do \
+	  LEVEL=fec_engine BUILD=build/fec_engine CORNER=$$corner VIEWS=$(1) MACRO_LEFS="$(fec_engine_MACRO_LEFS)" MACRO_LIBS="$(fec_engine_MACRO_LIBS)" \
+	  $(PLACE_ROUTE) -log build/fec_engine/$(1)_views_$$corner.log flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -30 build/fec_engine/$(1)_views_$$corner.log; exit 1; }; \
+	done
+endef
+
 build/fec_engine/views.sum: build/fec_engine/8_stitch.odb flow/views.tcl $(fec_engine_SETTINGS) FORCE
 	$(content_sum)
 build/fec_engine/views/fec_engine_slow.lib build/fec_engine/views/fec_engine.lef &: build/fec_engine/views.sum
-	@mkdir -p $(@D)
-	for corner in slow fast typical; do \
-	  LEVEL=fec_engine BUILD=build/fec_engine CORNER=$$corner MACRO_LEFS="$(fec_engine_MACRO_LEFS)" MACRO_LIBS="$(fec_engine_MACRO_LIBS)" \
-	  $(PLACE_ROUTE) -log build/fec_engine/views_$$corner.log flow/views.tcl > /dev/null 2>&1 \
-	    || { tail -30 build/fec_engine/views_$$corner.log; exit 1; }; \
-	done
+	$(call engine_views,placed)
 fec_engine-views: build/fec_engine/views/fec_engine_slow.lib
+
+build/fec_engine/routed_views.sum: build/fec_engine/12_fill.odb build/fec_engine/final.spef flow/views.tcl $(fec_engine_SETTINGS) FORCE
+	$(content_sum)
+build/fec_engine/routed_views/fec_engine_slow.lib build/fec_engine/routed_views/fec_engine.lef &: build/fec_engine/routed_views.sum
+	$(call engine_views,routed)
+fec_engine-routed-views: build/fec_engine/routed_views/fec_engine_slow.lib
+
+# ENGINE CLOCK TREE AND ROUTING
+# From the tree on, each session loads the slow and the fast corner, so that
+# repair meets setup and hold together. Every stage keeps its database.
+ROUTE_CORNERS := slow fast
+
+build/fec_engine/cts.sum: build/fec_engine/8_stitch.odb flow/cts.tcl $(fec_engine_SETTINGS) FORCE
+	$(content_sum)
+build/fec_engine/9_cts.odb: build/fec_engine/cts.sum
+	$(call place_route,fec_engine,cts,$(ROUTE_CORNERS))
+
+build/fec_engine/groute.sum: build/fec_engine/9_cts.odb flow/groute.tcl $(fec_engine_SETTINGS) FORCE
+	$(content_sum)
+build/fec_engine/10_groute.odb: build/fec_engine/groute.sum
+	$(call place_route,fec_engine,groute,$(ROUTE_CORNERS))
+
+build/fec_engine/route.sum: build/fec_engine/10_groute.odb flow/route.tcl $(fec_engine_SETTINGS) FORCE
+	$(content_sum)
+build/fec_engine/11_route.odb: private THREADS := 8
+build/fec_engine/11_route.odb: build/fec_engine/route.sum
+	$(call place_route,fec_engine,route,$(ROUTE_CORNERS))
+
+build/fec_engine/fill.sum: build/fec_engine/11_route.odb flow/fill.tcl $(fec_engine_SETTINGS) FORCE
+	$(content_sum)
+build/fec_engine/12_fill.odb: build/fec_engine/fill.sum
+	$(call place_route,fec_engine,fill)
+
+build/fec_engine/final.sum: build/fec_engine/12_fill.odb flow/final.tcl $(fec_engine_SETTINGS) FORCE
+	$(content_sum)
+build/fec_engine/final.def build/fec_engine/final.v build/fec_engine/final.spef &: build/fec_engine/final.sum
+	$(call place_route,fec_engine,final,$(ROUTE_CORNERS))
+
+# The stream technology names its LEF files relative to the DEF's folder.
+build/fec_engine/klayout.lyt: flow/kit.mk
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(TECH_LEF) $(CELL_LEF) $(RAM_LEF) --reference-dir $(@D)
+build/fec_engine/final.gds: build/fec_engine/final.def build/fec_engine/klayout.lyt
+	GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' klayout -zz -rd design_name=fec_engine -rd in_def=$< \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; false)
+
+fec_engine-cts: build/fec_engine/9_cts.odb
+fec_engine-groute: build/fec_engine/10_groute.odb
+fec_engine-route: build/fec_engine/11_route.odb
+fec_engine-fill: build/fec_engine/12_fill.odb
+fec_engine-final: build/fec_engine/final.def build/fec_engine/final.gds fec_engine-routed-views
+
+# EQUIVALENCE
+# The engine's last netlist in CI, scan stitched, against its RTL.
+build/fec_engine/8_stitch.v: build/fec_engine/8_stitch.odb ;
+build/fec_engine/equiv.sum: build/fec_engine/8_stitch.v $(fec_engine_FILES) $(DESIGN_fec_engine) tools/fec_engine.equiv.yaml tools/tools.mk FORCE
+	$(content_sum)
+build/fec_engine/equiv/equivalent: build/fec_engine/equiv.sum
+	$(call prove_equivalent,fec_engine,build/fec_engine/8_stitch.v)
+fec_engine-equiv: build/fec_engine/equiv/equivalent
+
+# PICTURES
+# doc/images holds the placed layouts, drawn from their DEF. LEF paths must
+# be absolute, since the reader takes them relative to the DEF.
+define draw_layout
+	@mkdir -p $(@D)
+	klayout -zz -r scripts/layout_image.py -rd layout=$< -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(1))" \
+	  -rd out=$@ -rd width=800 > $(basename $<)_image.log 2>&1 || (tail -20 $(basename $<)_image.log; false)
+endef
+
+build/fec_top/8_stitch.def: build/fec_top/8_stitch.odb ;
+build/fec_engine/8_stitch.def: build/fec_engine/8_stitch.odb ;
+doc/images/fec_engine_placed.png: build/fec_engine/8_stitch.def scripts/layout_image.py
+	$(call draw_layout,$(fec_engine_MACRO_LEFS))
+doc/images/fec_top_placed.png: build/fec_top/8_stitch.def scripts/layout_image.py
+	$(call draw_layout,$(fec_top_MACRO_LEFS))
+fec_engine-picture: doc/images/fec_engine_placed.png
+fec_top-picture: doc/images/fec_top_placed.png
+pictures: fec_engine-picture fec_top-picture
 
 # EARLY SIGN-OFF
 # The engine is judged on its placed layout, the top on its netlist.
@@ -132,7 +218,11 @@ fec_top-early: build/fec_top/1_synth.v
 	signoff run signoff/fec_top.toml --early build/fec_top/1_synth.v
 
 # CI
-ci: fec_engine-check fec_engine-early fec_top-early
+ci: fec_engine-check fec_engine-equiv fec_engine-early fec_top-early
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
+
+# LANDING CHECKS
+test:
+	scripts/checks.sh

@@ -10,6 +10,10 @@ CELL_LEF := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
 RAM_LEF  := $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeregfile_32x46.lef
 RAM_LIB  := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_32x46.lib
 
+# The register files have no layout, so the stream leaves them empty.
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+EMPTY_CELLS := fakeregfile_.*
+
 # Slow corner for synthesis and placement, fast corner for hold views.
 cell_libs = $(foreach vt,$(2),\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \

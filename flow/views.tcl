@@ -1,5 +1,17 @@
 source flow/load.tcl
-read_db $build/8_stitch.odb
+
+# SOURCE
+# The placed engine's views let the top start early. The routed ones carry
+# the built tree and the extracted wires.
+set routed [expr {[info exists ::env(VIEWS)] && $::env(VIEWS) eq "routed"}]
+if {$routed} {
+  read_db $build/12_fill.odb
+  set ::clock_tree_built 1
+  set views $build/routed_views
+} else {
+  read_db $build/8_stitch.odb
+  set views $build/views
+}
 set ::env(SDC_MODE) view
 read_sdc constraints/$level.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -7,12 +19,16 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # TIMING VIEW
 # One corner in this session, so its clock-to-output is its own.
-estimate_parasitics -placement
-file mkdir $build/views
-write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
+if {$routed} {
+  read_spef $build/final.spef
+} else {
+  estimate_parasitics -placement
+}
+file mkdir $views
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
 # ABSTRACT
 # Every layer the engine routes on is closed to the top, but for its pins.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }

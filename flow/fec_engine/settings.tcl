@@ -40,3 +40,28 @@ set asynchronous_inputs {}
 # TARGETS
 # The outline holds 52% after routing, so placement must stay below it.
 set utilization_max 0.52
+
+# CLOCK TREE
+# The trial tree on LVT buffers stayed inside the engine's share of insertion
+# delay and skew, so SLVT is left for the timing ECO. The skew bound sits
+# below the engine's 45 ps, since the tree builder spends any skew it is
+# allowed on timing.
+set clock_estimate_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 40
+set bank_clock_pins {rclk wclk}
+
+# TIMING REPAIR
+# Hold keeps a margin at the fast corner, since flat timing at the top reads
+# a block's hold some picoseconds worse than the block alone.
+set setup_margin 10
+set hold_margin 15
+
+# ROUTING
+set layer_adjustment 0.25
+set pin_edge_margin 0.024
+set route_setup_miss 20
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
