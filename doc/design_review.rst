@@ -8,7 +8,7 @@ passes (ordinary operation, limits and mode changes, and the budgets) and
 reported each fault with the case that breaks it. A second review of the plan
 then worked five further cases through the corrected plan. Every accepted
 finding is answered in *Massasauga-FEC specification* and has a test or run
-that covers it. Run names are the planned runs of the engine and top testbenches.
+that covers it. Run names are the plusargs of the engine and top testbenches, as listed in the design files, and the landing checks of ``scripts/checks.sh``.
 
 Findings of the plan review
 ===========================
@@ -17,17 +17,17 @@ Findings of the plan review
    :header: "Id", "Severity", "Failing case", "Fix", "Covered by"
    :widths: 4, 7, 35, 30, 24
 
-   "R1", "high", "Group g was live while group g+1 was still in the generator. The crossing delta of a correction in block g landed on an old entry, the later sum still held the error, and the two codewords flipped the bit back and forth.", "A group is ready only once the next group's sums are written (section Group states).", "Engine run newest_half, one error per block in the newest half, against the model."
-   "R2", "high", "A's delta for crossing codeword B waited in a loaded queue. B read its syndrome without it, flipped the shared bit back, and had left its decoder, so it was never marked stale.", "The plan added pending counts and stale marks. The specification uses the busy rule instead, so no codeword is read while a delta for it is outstanding (section Busy rule).", "Engine run crossing_shared, two crossing codewords sharing their only error with the bank queue loaded."
-   "R3", "high", "The window moved only on valid words, so 100 idle cycles pushed latency past 612 cycles, a stopped line never drained, and a misplaced line_sob had no rule.", "Each word leaves at max(t0 + 512 + w, a_w + MIN_LATENCY), 518 cycles at the top for any idle pattern, and the window drains. A misplaced line_sob cuts the block instead of restarting as a reset does.", "Engine runs gaps_and_stop, measuring the worst latency, and misplaced_sob."
-   "R4", "high", "Channels of 12 um cut the top's rows into pieces under 14 um, which the tap command skips, so the tap rule and the early sign-off fail at the first placement.", "A script places a tap in every short row piece and the floorplan check counts them.", "The top's early sign-off run on its placed layout."
-   "R5", "high", "After configuration a core reset alone returned the core's copy to reset values while the registers still showed the written ones.", "The configuration is sent again after a fabric reset and whenever STATUS[0] rises.", "Top run with a core reset alone after configuration, checking that the engines use the register values."
-   "R6", "medium", "A synchronizer on the fabric reset let the slave leave reset two edges after its master, so a write in the first cycle was answered OKAY and lost.", "ahb_hresetn is used directly as a synchronous reset, timed as an AHB input.", "Top run with a write in the first cycle after ahb_hresetn rises."
-   "R7", "medium", "With 32 sums the next block's word 0 overwrote group sums still waiting to be written.", "48 sums of 17 bits (A, B, F), and F is written in 16 cycles.", "Full-rate engine workload with errors in every diagonal half, against the model."
-   "R8", "medium", "At an error rate of 4e-3 a 32-bit saturating counter stops after 16 s.", "A snapshot restarts the counters in the cycle it copies them and keeps that cycle's count.", "Top run reading the counters over several snapshots under errors."
-   "R9", "medium", "24,000 cells and the macros already fill 53% of a 104 um engine at synthesis, before hold buffers and 8 to 24% growth to routing.", "Engine about 112 um square, sized from the routed estimate, and top about 490 by 245 um.", "First synthesis count and placed utilization, and the utilization script on the routed engine."
-   "R10", "medium", "300 ps of trunk, an unproven 215 ps engine tree and the 5% derate give 590 to 630 ps against 595 ps, and M7 is vertical.", "East-west legs on M6 and north-south on M7, faster Vt allowed for clock buffers, engine share at most 235 ps with 30 ps for derate and 30 ps margin.", "Trial clock tree on the placed engine, then the flat insertion and skew script across both levels."
-   "R11", "medium", "At about 1.6 W/mm2 with 50 um bumps the top's drop was 2.7%, over its 2.25% share.", "Split 0.5% engine and 2.5% top, bumps of one rail at most 40 um apart, fed over the pads' full width.", "Sign-off IR drop at both levels with the planned bump positions."
+   "R1", "high", "Group g was live while group g+1 was still in the generator. The crossing delta of a correction in block g landed on an old entry, the later sum still held the error, and the two codewords flipped the bit back and forth.", "A group is ready only once the next group's sums are written (section Group states).", "Engine run ``+case=newest_half,diagonal``, one error per block in the newest half, against the model."
+   "R2", "high", "A's delta for crossing codeword B waited in a loaded queue. B read its syndrome without it, flipped the shared bit back, and had left its decoder, so it was never marked stale.", "The plan added pending counts and stale marks. The specification uses the busy rule instead, so no codeword is read while a delta for it is outstanding (section Busy rule).", "Engine run ``+case=shared_error``, nine pairs of crossing codewords sharing their only error, each with about ten more corrections on the same syndrome bank."
+   "R3", "high", "The window moved only on valid words, so 100 idle cycles pushed latency past 612 cycles, a stopped line never drained, and a misplaced line_sob had no rule.", "Each word leaves at max(t0 + 512 + w, a_w + MIN_LATENCY), 518 cycles at the top for any idle pattern, and the window drains. A misplaced line_sob cuts the block instead of restarting as a reset does.", "Engine runs ``+case=edge,gaps`` (15% idle cycles and a 600-cycle stop, worst latency measured), ``+case=long_pause,misplaced_sob`` and ``+case=newest_half +enable=0 +pause=600``."
+   "R4", "high", "Channels of 12 um cut the top's rows into pieces under 14 um, which the tap command skips, so the tap rule and the early sign-off fail at the first placement.", "A script places a tap in every short row piece and the floorplan check counts them.", "Landing check ``top_early``: the top's early sign-off on its placed DEF."
+   "R5", "high", "After configuration a core reset alone returned the core's copy to reset values while the registers still showed the written ones.", "The configuration is sent again after a fabric reset and whenever STATUS[0] rises.", "Top run ``+test=core_reset``: a core reset alone in traffic after configuration, then the engines must use the written values, which only the re-send can give them."
+   "R6", "medium", "A synchronizer on the fabric reset let the slave leave reset two edges after its master, so a write in the first cycle was answered OKAY and lost.", "ahb_hresetn is used directly as a synchronous reset, timed as an AHB input.", "Top run ``+test=fabric_reset``, with a write in the first cycle after ahb_hresetn rises."
+   "R7", "medium", "With 32 sums the next block's word 0 overwrote group sums still waiting to be written.", "48 sums of 17 bits (A, B, F), and F is written in 16 cycles.", "Engine run ``+case=newest_half,diagonal``: every codeword of the diagonal case has one error in each half, at full rate, against the model."
+   "R8", "medium", "At an error rate of 4e-3 a 32-bit saturating counter stops after 16 s.", "A snapshot restarts the counters in the cycle it copies them and keeps that cycle's count.", "Top run ``+test=counters``: the snapshots must add up to the model's totals."
+   "R9", "medium", "24,000 cells and the macros already fill 53% of a 104 um engine at synthesis, before hold buffers and 8 to 24% growth to routing.", "Engine about 112 um square, sized from the routed estimate, and top about 490 by 245 um.", "First synthesis count (24,798 cells with three decoders) and the floorplan check on the placed engine (51.0%), in the record *First synthesis and the decoder count*. The routed engine is at 50%. The utilization script on the routed database is not written yet."
+   "R10", "medium", "300 ps of trunk, an unproven 215 ps engine tree and the 5% derate give 590 to 630 ps against 595 ps, and M7 is vertical.", "East-west legs on M6 and north-south on M7, faster Vt allowed for clock buffers, engine share at most 235 ps with 30 ps for derate and 30 ps margin.", "Trial tree on the placed engine: mean insertion 183 ps and skew 14 ps at SS, inside the 235 ps share. The flat insertion and skew script across both levels is not written yet."
+   "R11", "medium", "At about 1.6 W/mm2 with 50 um bumps the top's drop was 2.7%, over its 2.25% share.", "Split 0.5% engine and 2.5% top, bumps of one rail at most 40 um apart, fed over the pads' full width.", "Sign-off ir at both levels with the planned bump positions. Not run yet."
 
 Findings not taken
 ==================
@@ -47,11 +47,11 @@ Cases from the second review
    :header: "Case", "Failing case", "Specification now", "Covered by"
    :widths: 5, 27, 38, 30
 
-   "1", "Two crossing codewords issued in one cycle flip their shared bit twice.", "Cannot happen. Only one group issues in a cycle, and the busy rule keeps adjacent groups out of the correction path together.", "crossing_shared, with one error on a bit shared by two codewords that are ready together."
-   "2", "A misplaced line_sob destroys complete blocks still in the window.", "The new block overwrites the cut block's slot and syndrome entries, the cut words are discarded, and earlier blocks leave when due.", "misplaced_sob, with cuts at every word position."
-   "3", "After a long pause words are due before they arrive.", "Each word leaves at the later of its due cycle and its arrival plus MIN_LATENCY.", "gaps_and_stop, with pauses longer than the window at every word position."
-   "4", "The uncorrectable count can count failed attempts.", "A codeword is counted once, at its final check, if its syndrome is nonzero. Failed decodes are never counted, and late flips are counted on their own.", "Every engine run compares the counts with the model, with a directed codeword that fails twice and is then cleaned by a crossing correction."
-   "5", "Engines leave reset in different cycles and miss the first block.", "Equal reset stages to every engine, and the distributor forwards nothing until the first line_sob after every engine is out of reset.", "Top run with a core reset alone, released at every word position of a block."
+   "1", "Two crossing codewords issued in one cycle flip their shared bit twice.", "Cannot happen. Only one group issues in a cycle, and the busy rule keeps adjacent groups out of the correction path together.", "Engine run ``+case=shared_error``, one error on a bit shared by two codewords that are ready together."
+   "2", "A misplaced line_sob destroys complete blocks still in the window.", "The new block overwrites the cut block's slot and syndrome entries, the cut words are discarded, and earlier blocks leave when due.", "Engine run ``+case=long_pause,misplaced_sob``, with cuts after 10, 1 and 31 words, stray words, and a cut after a long pause."
+   "3", "After a long pause words are due before they arrive.", "Each word leaves at the later of its due cycle and its arrival plus MIN_LATENCY.", "Engine runs ``+case=long_pause,misplaced_sob`` (540-cycle pauses before words 1, 16 and 31) and ``+case=newest_half +enable=0 +pause=600`` (a 600-cycle pause at every word position)."
+   "4", "The uncorrectable count can count failed attempts.", "A codeword is counted once, at its final check, if its syndrome is nonzero. Failed decodes are never counted, and late flips are counted on their own.", "Every engine run compares the totals with the model. Run ``+case=rescue`` holds three-error codewords whose decodes fail until a crossing codeword removes an error."
+   "5", "Engines leave reset in different cycles and miss the first block.", "Equal reset stages to every engine, and the distributor forwards nothing until the first line_sob after every engine is out of reset.", "Top run ``+test=release``, a core reset alone released at every word position of a block."
 
 Architecture change after the reviews
 =====================================
@@ -64,8 +64,8 @@ rule). We worked the change through the same way.
    :header: "Case considered", "Outcome", "Covered by"
    :widths: 35, 40, 25
 
-   "A slot next to a busy one is passed over at every visit under dense corrections.", "Visits are lost but nothing deadlocks, since no item in the path waits for the scheduler. Neighbours are at least 7 visits apart.", "Workload run reporting passes per group, and dense_neighbours, with heavy errors in alternate groups."
-   "Wrap between slots 15 and 0.", "Neighbours are taken mod 16 and are 7 visits apart like any pair. The oldest and newest groups may block each other, which costs nothing because one is stopped and the other not ready.", "slot_wrap, with errors on bits shared by the groups in slots 15 and 0."
+   "A slot next to a busy one is passed over at every visit under dense corrections.", "Visits are lost but nothing deadlocks, since no item in the path waits for the scheduler. Neighbours are at least 7 visits apart.", "Engine runs ``+case=same_entry,burst`` (dense corrections in adjacent groups) and ``+case=shared_error``."
+   "Wrap between slots 15 and 0.", "Neighbours are taken mod 16 and are 7 visits apart like any pair. The oldest and newest groups may block each other, which costs nothing because one is stopped and the other not ready.", "Engine run ``+case=workload``: 48 blocks, so the slots wrap three times, with about six errors in every block, each on codewords of adjacent slots."
    "Groups h and h+2 both correct entries of group h+1.", "Allowed. Deltas are XORs applied in queue order, and group h+1 cannot start while either is busy.", "Workload run against the model."
-   "The check waits for busy neighbours past the rewrite of its slot.", "The check has about 60 cycles of slack, and the testbench flags any check that has not run when its entries are rewritten.", "Assertion in every engine run."
-   "Fewer decodes per codeword (about 6 against the plan's 8).", "Accepted. D = 6 gives about 7 if the first synthesis allows it.", "Passes per codeword measured in the workload run."
+   "The check waits for busy neighbours past the rewrite of its slot.", "The check has about 46 cycles of slack and takes at most 17 read cycles with three decoders. An RTL assertion fires in any run where a check has not finished when its slot's next block completes.", "Assertion in every engine run."
+   "Fewer decodes per codeword (about 5 with three decoders, against twice the decoder count, 6).", "Accepted and listed as a shortfall. The live window is shorter than the plan assumed (*Massasauga-FEC specification*, section Decodes per codeword).", "Estimate only. No committed run measures passes per codeword yet."

@@ -341,7 +341,9 @@ timed as an AHB input and used without a synchronizer, so the slave leaves
 reset on the same edge as its master and a transfer in the first cycle after
 it is accepted. A fabric reset
 
-* returns the fabric registers and STATUS to reset values and ``ahb_irq`` to 0
+* returns the fabric registers and STATUS[9:8] to reset values and ``ahb_irq``
+  to 0. STATUS[0] is not reset: its synchronizer keeps following the core, so
+  with the core alive it reads 1 straight after a fabric reset
 * abandons a snapshot in progress. The core may or may not take it, so the
   hold registers hold either the previous or the new snapshot, never a mix,
   since all 16 are copied in one cycle.
@@ -417,15 +419,16 @@ reset. No edge is lost at the start because ``ahb_hresetn`` is synchronous.
 Values fixed by the RTL
 =======================
 
-These values are set by the RTL and entered here when it is written.
+These values are set by the RTL. Cycle counts across the two clocks depend on
+their phase and were seen in simulation at 0.980 ns and 2.5 ns.
 
 =================================================  ===========================================
 Value                                              Entry
 =================================================  ===========================================
-MIN_LATENCY (engine, at most 16)                   set by the RTL, entered here
+MIN_LATENCY (engine, at most 16)                   6
 DECODER_STAGES                                     4
 RESET_STAGES                                       3 in the top, and 1 more inside each engine
-SNAPSHOT write to STATUS[1] low, fabric cycles     set by the RTL, entered here
-configuration transfer, fabric cycles              set by the RTL, entered here
-core reset end to STATUS[0] high, fabric cycles    16 core cycles plus synchronizer, entered here
+SNAPSHOT write to STATUS[1] low, fabric cycles     9 to 10
+configuration transfer, fabric cycles              6 to 8
+core reset end to STATUS[0] high                   at least 20 core cycles, then 2 to 3 fabric cycles
 =================================================  ===========================================

@@ -182,7 +182,7 @@ about 0.26 bits a cycle, while the dispatcher takes one result a cycle, so in
 normal traffic the queues stay a few entries deep and F covers a burst of
 several tens of queued results. A flip that still arrives after its word was
 read is dropped and counted as uncorrectable (a late correction). The late
-flip count of the full-rate workload will be entered here.
+flip count of the full-rate workload is not measured yet, since no bench run counts late flips apart from the uncorrectable total.
 
 Slot reuse
 ----------
@@ -338,8 +338,7 @@ to drain, about 28 cycles when the slots between are live, so in normal
 traffic few visits are lost. Under sustained dense corrections a slot between
 two busy neighbours can lose several visits in a row. It cannot deadlock,
 because no item in the path waits for the scheduler, so the path drains
-whenever nothing new enters. The fewest passes any ready group gets in the
-workload run will be entered here.
+whenever nothing new enters. The fewest passes any ready group gets is not measured by a committed run yet.
 
 Throttle
 --------
@@ -395,7 +394,7 @@ Uncorrectable check
 Every valid group is checked once, when block g reaches CHECK_AGE =
 STOP_AGE + 16 = 480 and groups g-1, g and g+1 are not busy. It waits while
 they are. The check reads each of the group's 16 entries once and counts each
-nonzero syndrome once. Checks run one at a time, oldest group first. Failed
+nonzero syndrome once. Checks run one at a time, the lowest slot number first when several are due. Failed
 decodes are never counted.
 
 Decoder issue keeps its read ports, so a codeword is never held back by the
@@ -557,8 +556,10 @@ We take about 112 x 112 um, which holds 52% up to 21% growth and would reach
 53% at 24%. The SRAMs have 784 inputs with the masks tied, and tying the 29
 unused data bits of each syndrome bank leaves 552 that switch, which puts the
 hold buffers toward the low end of the range. The outline is fixed from the
-first synthesis count. The first synthesis count of the engine will be entered
-here, and so will the placed and routed utilization.
+first synthesis count. The engine synthesized to 24,797 cells with three
+decoders (commit 6f7ec3b). It was 48.4% utilized after placement and scan
+stitching and 50% on the routed database, as the router reports it, so the
+112 um outline holds the 52% target with a small margin.
 
 The data banks stand in two stacks of two against the west and east edges with
 their pins facing inward. The syndrome banks stand in four facing pairs along
@@ -599,8 +600,8 @@ floorplan check counts them. The line input registers stand in the west
 margin and the output registers in the east margin. The AHB pins enter at the
 south edge below the middle channel, the fabric logic sits at its south end,
 and the core side of the register file at the spine's centre. Engine k's lane
-enters the spine at the engine's pin centre. The first synthesis count of the
-top will be entered here.
+enters the spine at the engine's pin centre. The top's own logic synthesized
+to 12,242 cells (commit 6f7ec3b), 2% over its estimate.
 
 Clocking
 ========
@@ -637,8 +638,10 @@ total against the 100 ps cap                   100
 
 The engine's share is confirmed by a trial tree on the placed engine before
 the top's tree is built. Clock buffers may be a faster Vt than the flops. The
-engine's trial insertion and skew will be entered here, and so will the flat
-insertion and skew across both levels.
+engine's trial tree gave a mean insertion of 183 ps at SS (110 ps at FF) and
+14 ps of skew, against its share of 235 ps and 45 ps. On the routed engine
+sign-off reads a latency of 174.5 ps and a skew of 16.1 ps. The flat insertion
+and skew across both levels are not measured yet.
 
 Fabric clock and crossings
 --------------------------
@@ -665,7 +668,7 @@ give 14.4 mW per engine, 1.15 W/mm2 over 112 x 112 um, and the clock adds about
 drop between bumps scales with the square of their pitch, so 40 um gives about
 2.7 x 0.64 = 1.7%, inside the top's 2.5%. The review put an engine's own drop
 near 0.2%. These figures rest on the typical-only fakeregfile views and are
-estimates. The sign-off drop of both levels will be entered here.
+estimates. The sign-off drop has not been run at either level yet.
 
 Timing budgets
 ==============
@@ -685,8 +688,9 @@ Ports                         Budget                   Left inside, less uncerta
 
 SLVT stays at or below 15% of each level's cells in the base. The ECO changes
 at most 3% of instances, so even if every changed cell became SLVT the ECO
-revision would stay at or below 18% against the 25% cap. The base SLVT share
-of each level will be entered here.
+revision would stay at or below 18% against the 25% cap. The flow does not use
+SLVT cells at all so far, so the base share is 0% at both levels after
+placement and 0% on the routed engine.
 
 Scan and test
 =============
@@ -699,8 +703,9 @@ enable, for wide register groups with one enable (result FIFO entries, the
 generator's F capture, the counter hold registers).
 
 Engine k carries chains 4k to 4k+3, the top's core flops chains 32 to 34 and
-its fabric flops chain 35. The chain lengths will be entered here after the
-first scan insertion.
+its fabric flops chain 35. After stitching by location the engine's four
+chains hold 1,266 flops each, the top's core chains 1,474 each and its fabric
+chain 209 (commit 6f7ec3b).
 
 ECO
 ===
