@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Runs every landing check, keeps going after a failure, and ends with the count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/checks
+passed=0
+failed=0
+failures=()
+
+check() {
+  local name=$1
+  shift
+  local log=build/checks/$name.log
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -20 "$log" | sed 's/^/    /'
+  fi
+}
+
+
+# MODEL
+check model python3 model/test_model.py
+
+# FUNCTION
+check engine_function signoff run signoff/fec_engine.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_engine_function
+check top_function signoff run signoff/fec_top.toml --only lock,design,bench --out build/signoff/ci_top_function
+
+# ENGINE FLOW THROUGH PLACEMENT
+check engine_flow make fec_engine-check
+check engine_equivalence make fec_engine-equiv
+check engine_early make fec_engine-early
+
+# TOP
+check top_flow make fec_top-check
+check top_early make fec_top-early
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
