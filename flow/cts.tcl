@@ -40,9 +40,31 @@ set_propagated_clock [all_clocks]
 # Each bank gets a buffer of its own beside the leaf buffer nearest to its
 # clock pins, fed from the same net, so the bank is clocked with the flops
 # around it. A shared leaf would carry the 25 fF of each bank clock pin.
+# Only leaves whose path to the clock port passes no clock gate qualify. A
+# bank hung below a gate would see the clock only while that gate's enable
+# is high.
+proc on_free_tree {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]] || [$driver findITerm A] eq "NULL"} {
+      return 0
+    }
+    set inst $driver
+  }
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $clock_buffers} {
+  if {[[$inst getMaster] getName] ni $clock_buffers || ![on_free_tree $inst]} {
     continue
   }
   set net [[$inst findITerm Y] getNet]

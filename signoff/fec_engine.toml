@@ -45,3 +45,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the engine keeps the plan's scan_mode pin so every level has the same test interface; its only test-mode logic is the top's reset synchronizer bypass, and clock gates take scan_en"
