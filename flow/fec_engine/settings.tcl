@@ -16,10 +16,12 @@ set pin_layer M5
 set pin_pitch 0.384
 
 # POWER GRID
+# At 2.88 um only two or three straps crossed each syndrome bank, and the
+# first sign-off read 0.79% of static drop there against the engine's 0.5%.
 set strap_layer M5
 set strap_width 0.12
 set strap_spacing 0.072
-set strap_pitch 2.88
+set strap_pitch 1.44
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
