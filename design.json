@@ -53,9 +53,11 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=workload +case=lanes",
+      "+test=workload +case=single_pass",
       "+test=registers",
       "+test=counters",
       "+test=core_reset",
+      "+test=slow_bus +fabric_ns=200",
       "+test=fabric_reset +fabric_phase_ns=1.7071",
       "+test=min_reset +verilator+rand+reset+2 +seed=5",
       "+test=transfer_reset +fabric_phase_ns=0.6180",

@@ -537,19 +537,22 @@ def case_misplaced_sob():
     return stream, [place], {}
 
 
+# Forward rescues fail with one pass a group, since the rescuing group becomes ready
+# after the rescued one has had its pass. Backward rescues still succeed.
+def place_single_pass(errors):
+    rng = errors.rng
+    groups = list(range(3, len(errors.window.chain) - 4))
+    placed = 0
+    while placed < 12:
+        placed += rescue_structure(errors, rng.choice(groups), placed % 2 == 0)
+    errors.stuck_pair(rng.choice(groups), rng.randrange(ROWS))
+    errors.scatter(full_chain(errors), 100)
+
+
 def case_single_pass():
     stream = Stream([114])
     stream.blocks(36)
-
-    def place(errors):
-        rng = errors.rng
-        groups = list(range(3, len(errors.window.chain) - 4))
-        placed = 0
-        while placed < 12:
-            placed += rescue_structure(errors, rng.choice(groups), placed % 2 == 0)
-        errors.stuck_pair(rng.choice(groups), rng.randrange(ROWS))
-        errors.scatter(full_chain(errors), 100)
-    return stream, [place], {'passes': 1}
+    return stream, [place_single_pass], {'passes': 1}
 
 
 def case_disabled():
@@ -606,9 +609,41 @@ ENGINE_CASES = [
     ('disabled', case_disabled),
 ]
 
+# Three errors on one codeword of group g + 1 (forward) or g - 1, each shared with a
+# codeword of group g that holds nothing else. Only group g can correct them.
+def fan(errors, g, forward):
+    rng = errors.rng
+    for _ in range(100):
+        c = rng.randrange(ROWS)
+        if forward:
+            rows = rng.sample(range(ROWS), 3)
+            bits = [(g, r, rng.choice([j for j in range(HALF) if (r + j) % ROWS == c])) for r in rows]
+            helpers = rows
+        else:
+            bits = [(g - 1, c, j) for j in rng.sample(range(HALF), 3)]
+            helpers = [(c + j) % ROWS for _, _, j in bits]
+        roles = {(g + 1 if forward else g - 1, c): 3}
+        roles.update({(g, r): 1 for r in helpers})
+        if len(set(helpers)) == 3 and errors.claim(roles, bits):
+            return True
+    return False
+
+
+def case_top_single_pass():
+    stream = Stream([400 + lane for lane in range(LANES)])
+    stream.blocks(36)
+
+    def place(errors):
+        for g in range(3, len(errors.window.chain) - 4):
+            assert fan(errors, g, g % 2 == 0)
+        place_single_pass(errors)
+    return stream, [place] * LANES, {'passes': 1}
+
+
 TOP_CASES = [
     ('workload', case_top_workload),
     ('lanes', case_top_lanes),
+    ('single_pass', case_top_single_pass),
 ]
 
 

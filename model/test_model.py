@@ -228,6 +228,25 @@ def test_single_pass_and_disabled():
                                          for value in group if value)
 
 
+def test_fan_is_corrected_by_its_own_group():
+    # Codeword (5, 9) holds three errors, each shared with a codeword of group 4 that holds
+    # nothing else, so group 4 makes every correction, even with a single pass.
+    rng = random.Random(12)
+    blocks, _ = encode_blocks(CODE, rng, 10)
+    clean = full_rate(blocks)
+    chain = Window(CODE, clean).chain
+    cycles = list(clean)
+    for bit in [(4, 1, 8), (4, 6, 19), (4, 12, 45)]:
+        flip(cycles, chain, *bit)
+    window = Window(CODE, cycles, passes=1)
+    assert CODE.decode(window.initial[5][9]) is None
+    result = window.solve()
+    assert result.data_exact and result.corrected == 3 and result.uncorrectable == 0
+    trace = []
+    window.run(random.Random(13), 'limited', trace)
+    assert {i for i, _, _, positions in trace if positions} == {4}
+
+
 def test_stuck_errors_leave_the_stream_and_count():
     rng = random.Random(10)
     blocks, _ = encode_blocks(CODE, rng, 10)

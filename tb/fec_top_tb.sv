@@ -1445,6 +1445,38 @@ module fec_top_tb;
     check_totals("enable = 1 after a core reset");
   endtask
 
+  // TEST: CORE RESET ALONE WITH A SLOW BUS
+  // With the bus at a few MHz, STATUS[0] rises and sends CTRL again several hundred
+  // core cycles after a core reset. The engines run on the reset configuration
+  // (enable = 1) until then, so the first blocks after the reset are corrected
+  // although CTRL.enable is 0.
+  task automatic test_slow_bus();
+    start_up();
+    configure(0, 4'd0);
+    error_bits = '{1, 2, 1, 2, 2, 1, 2, 1};
+    source_mode = SOURCE_STREAM;
+    wait_blocks(4);
+
+    // long enough for the bus to see STATUS[0] fall
+    core_reset(int'(6.0 * fabric_period / core_period));
+    engines_correct = 1;
+    wait_blocks(1);
+    errors_on = 1;
+    wait_blocks(2);
+    errors_on = 0;
+
+    // the transfer that STATUS[0] starts brings enable = 0 back
+    wait_status(32'h1, 32'h1, 200, "core_ready after the core reset");
+    fabric_idle(2);
+    wait_status(32'h4, 32'h0, 100, "the configuration sent");
+    engines_correct = 0;
+    wait_blocks(1);
+    errors_on = 1;
+    wait_blocks(3);
+    stop_stream();
+    drain();
+  endtask
+
   // TEST: FABRIC RESET ALONE IN MID TRAFFIC
   task automatic test_fabric_reset();
     start_up();
@@ -1792,6 +1824,7 @@ module fec_top_tb;
       "registers":     test_registers();
       "counters":      test_counters();
       "core_reset":    test_core_reset();
+      "slow_bus":      test_slow_bus();
       "fabric_reset":  test_fabric_reset();
       "min_reset":     test_min_reset();
       "transfer_reset": test_transfer_reset();
