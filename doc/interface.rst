@@ -377,7 +377,12 @@ synchronizer. Both clocks must run during either reset.
 Minimum lengths
 ---------------
 
-``core_rst_n`` must be low for at least 4 core cycles.
+``core_rst_n`` must be low for at least 4 core cycles. The fabric learns of a
+core reset only through STATUS[0], which stays low for at least 20 core cycles
+after the reset ends. At the specified 2.5 ns fabric clock that is at least 8
+fabric cycles, so the fabric always sees it and re-sends the configuration.
+With a slower bus clock a core reset must also last at least 4 fabric cycles,
+or the fabric can miss it and the core keeps the reset configuration.
 
 =======================================================================  ===========
 Need                                                                     Core cycles

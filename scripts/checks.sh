@@ -29,7 +29,7 @@ check model python3 model/test_model.py
 
 # FUNCTION
 check engine_function signoff run signoff/fec_engine.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_engine_function
-check top_function signoff run signoff/fec_top.toml --only lock,design,bench --out build/signoff/ci_top_function
+check top_function signoff run signoff/fec_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_top_function
 
 # ENGINE FLOW THROUGH PLACEMENT
 check engine_flow make fec_engine-check
