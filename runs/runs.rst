@@ -18,9 +18,18 @@ utilization is standard cells and macros over the core after placement.
    "trial-2", "06b1e98", "fec_top", "stitch", "-11.5", "-11.5", "not run", "not run", "not run", "11,576", "87.2%"
    "trial-3", "0fe6d12", "fec_engine", "stitch", "+44.3", "0", "not run", "not run", "not run", "27,036", "51.0%"
    "trial-3", "0fe6d12", "fec_top", "stitch", "+86.4", "0", "not run", "not run", "not run", "12,220", "87.2%"
+   "trial-4", "6f7ec3b", "fec_engine", "stitch", "+53.6", "0", "not run", "not run", "not run", "24,797", "48.4%"
+   "trial-4", "6f7ec3b", "fec_top", "stitch", "+49.1", "0", "not run", "not run", "not run", "12,242", "87.2%"
+   "route-1", "6f7ec3b", "fec_engine", "whole sign-off", "+59.2", "0", "+12.8", "0", "0", "24,785", "50.0%"
+   "route-2", "16e3bf7", "fec_engine", "whole sign-off", "+43.3", "0", "+10.5", "0", "0", "24,785", "50.0%"
+   "route-3", "e698a3d", "fec_engine", "SIGNOFF PASS", "+44.6", "0", "+11.4", "0", "0", "24,785", "50.1%"
 
 Records
 -------
 
 * `First synthesis and the decoder count <first_synthesis.rst>`_
 * `Placed timing of the trial netlist <trial_placement.rst>`_
+* `First routed engine <engine_route.rst>`_
+
+Slack of the route runs is sign-off's, extracted, at SS for setup and FF for
+hold. Trial runs are the router's own figures after placement.
