@@ -17,6 +17,7 @@ export DONT_USE PLACE_DONT_USE
 
 .PHONY: all ci test clean pictures FORCE $(foreach level,$(LEVELS),$(level) $(addprefix $(level)-,$(STAGES) views check early picture))
 .PHONY: $(addprefix fec_engine-,cts groute route fill final routed-views equiv)
+.PHONY: $(addprefix fec_top-,cts groute route fill final routed-picture flat-clock)
 .DELETE_ON_ERROR:
 
 all: fec_top-stitch
@@ -32,10 +33,10 @@ endef
 design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(1)))
 
 # LEVEL RULES
-# $(1) is the level. The top reads the placed engine's views as a macro.
+# $(1) is the level. The top reads the routed engine's views as a macro.
 define level_rules
-$(1)_MACRO_LEFS := $$(RAM_LEF) $$(if $$(filter fec_top,$(1)),build/fec_engine/views/fec_engine.lef)
-$(1)_MACRO_LIBS := $$(RAM_LIB) $$(if $$(filter fec_top,$(1)),build/fec_engine/views/fec_engine_slow.lib)
+$(1)_MACRO_LEFS := $$(RAM_LEF) $$(if $$(filter fec_top,$(1)),build/fec_engine/routed_views/fec_engine.lef)
+$(1)_MACRO_LIBS := $$(RAM_LIB) $$(if $$(filter fec_top,$(1)),build/fec_engine/routed_views/fec_engine_slow.lib)
 $(1)_FILES := $$(call design_files,$$(DESIGN_$(1)))
 $(1)_BLACKBOX := $$(if $$(filter fec_top,$(1)),fec_engine)
 $(1)_SETTINGS := flow/$(1)/settings.tcl flow/load.tcl flow/kit.mk constraints/$(1).sdc \
@@ -113,8 +114,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ENGINE VIEWS
 # Each corner's view is written in a session of its own, from constraints
-# without drivers, so that no corner's arcs leak into another. The top reads
-# the placed engine's views, and the routed ones are written beside them.
+# without drivers, so that no corner's arcs leak into another. The placed
+# views served the top's first placements, and it now reads the routed ones.
 define engine_views
 	@mkdir -p $(@D)
 	for corner in slow fast typical; do \
@@ -182,6 +183,64 @@ fec_engine-route: build/fec_engine/11_route.odb
 fec_engine-fill: build/fec_engine/12_fill.odb
 fec_engine-final: build/fec_engine/final.def build/fec_engine/final.gds fec_engine-routed-views
 
+# TOP CLOCK TREE AND ROUTING
+# The top builds its own trunk, and routes without the blockage that the
+# engine puts over its banks' pins, which would cover the engines' own pins.
+build/fec_top/cts.sum: build/fec_top/8_stitch.odb flow/fec_top/cts.tcl tools/fec_top.router.tcl $(fec_top_SETTINGS) FORCE
+	$(content_sum)
+build/fec_top/9_cts.odb: build/fec_top/cts.sum
+	$(call place_route,fec_top,fec_top/cts,$(ROUTE_CORNERS))
+
+build/fec_top/groute.sum: build/fec_top/9_cts.odb flow/groute.tcl $(fec_top_SETTINGS) FORCE
+	$(content_sum)
+build/fec_top/10_groute.odb: build/fec_top/groute.sum
+	$(call place_route,fec_top,groute,$(ROUTE_CORNERS))
+
+build/fec_top/route.sum: build/fec_top/10_groute.odb flow/fec_top/route.tcl $(fec_top_SETTINGS) FORCE
+	$(content_sum)
+build/fec_top/11_route.odb: private THREADS := 8
+build/fec_top/11_route.odb: build/fec_top/route.sum
+	$(call place_route,fec_top,fec_top/route,$(ROUTE_CORNERS))
+
+build/fec_top/fill.sum: build/fec_top/11_route.odb flow/fill.tcl $(fec_top_SETTINGS) FORCE
+	$(content_sum)
+build/fec_top/12_fill.odb: build/fec_top/fill.sum
+	$(call place_route,fec_top,fill)
+
+build/fec_top/final.sum: build/fec_top/12_fill.odb flow/final.tcl $(fec_top_SETTINGS) FORCE
+	$(content_sum)
+build/fec_top/final.def build/fec_top/final.v build/fec_top/final.spef &: build/fec_top/final.sum
+	$(call place_route,fec_top,final,$(ROUTE_CORNERS))
+
+# The engines' layout comes from the engine's own stream.
+build/fec_top/klayout.lyt: flow/kit.mk build/fec_engine/routed_views/fec_engine.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(TECH_LEF) $(CELL_LEF) $(fec_top_MACRO_LEFS) --reference-dir $(@D)
+build/fec_top/final.gds: build/fec_top/final.def build/fec_top/klayout.lyt build/fec_engine/final.gds
+	GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' klayout -zz -rd design_name=fec_top -rd in_def=$< \
+	  -rd in_files="$(CELL_GDS) build/fec_engine/final.gds" -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/klayout.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; false)
+
+fec_top-cts: build/fec_top/9_cts.odb
+fec_top-groute: build/fec_top/10_groute.odb
+fec_top-route: build/fec_top/11_route.odb
+fec_top-fill: build/fec_top/12_fill.odb
+fec_top-final: build/fec_top/final.def build/fec_top/final.gds
+
+# FLAT CLOCK
+# Insertion and spread at every flop of both levels, timed as sign-off times
+# them, with the engines' own netlists and parasitics in place of their
+# views. It reads what the sign-off runs of both levels extracted.
+ENGINE_SIGNOFF ?= build/signoff/fec_engine
+TOP_SIGNOFF ?= build/signoff/top_timing
+fec_top-flat-clock:
+	for corner in SS FF; do \
+	  CORNER=$$corner ENGINE_SIGNOFF=$(ENGINE_SIGNOFF) TOP_SIGNOFF=$(TOP_SIGNOFF) \
+	  sta -no_splash -exit scripts/flat_clock.tcl > build/fec_top/flat_clock_$$corner.log 2>&1 \
+	    || { tail -20 build/fec_top/flat_clock_$$corner.log; exit 1; }; \
+	  grep "^$$corner " build/fec_top/flat_clock_$$corner.log; \
+	done
+
 # EQUIVALENCE
 # The engine's last netlist in CI, scan stitched, against its RTL.
 build/fec_engine/8_stitch.v: build/fec_engine/8_stitch.odb ;
@@ -192,8 +251,9 @@ build/fec_engine/equiv/equivalent: build/fec_engine/equiv.sum
 fec_engine-equiv: build/fec_engine/equiv/equivalent
 
 # PICTURES
-# doc/images holds the placed layouts, drawn from their DEF. LEF paths must
-# be absolute, since the reader takes them relative to the DEF.
+# doc/images holds the placed layouts and the routed top, drawn from their
+# DEF. LEF paths must be absolute, since the reader takes them relative to
+# the DEF.
 define draw_layout
 	@mkdir -p $(@D)
 	klayout -zz -r scripts/layout_image.py -rd layout=$< -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(1))" \
@@ -206,16 +266,19 @@ doc/images/fec_engine_placed.png: build/fec_engine/8_stitch.def scripts/layout_i
 	$(call draw_layout,$(fec_engine_MACRO_LEFS))
 doc/images/fec_top_placed.png: build/fec_top/8_stitch.def scripts/layout_image.py
 	$(call draw_layout,$(fec_top_MACRO_LEFS))
+doc/images/fec_top_routed.png: build/fec_top/final.def scripts/layout_image.py
+	$(call draw_layout,$(fec_top_MACRO_LEFS))
 fec_engine-picture: doc/images/fec_engine_placed.png
 fec_top-picture: doc/images/fec_top_placed.png
+fec_top-routed-picture: doc/images/fec_top_routed.png
 pictures: fec_engine-picture fec_top-picture
 
 # EARLY SIGN-OFF
-# The engine is judged on its placed layout, the top on its netlist.
+# Both levels are judged on their placed layout, which holds the taps.
 fec_engine-early: build/fec_engine/8_stitch.odb
 	signoff run signoff/fec_engine.toml --early build/fec_engine/8_stitch.def
-fec_top-early: build/fec_top/1_synth.v
-	signoff run signoff/fec_top.toml --early build/fec_top/1_synth.v
+fec_top-early: build/fec_top/8_stitch.def
+	signoff run signoff/fec_top.toml --early build/fec_top/8_stitch.def
 
 # CI
 ci: fec_engine-check fec_engine-equiv fec_engine-early fec_top-early

@@ -26,6 +26,12 @@ if {$mode eq "func"} {
   # core reset through its synchronizer.
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
+  # With the chains closed no register takes scan data and nothing reads the
+  # scan outputs. The engines' timing views keep their scan arcs, and each
+  # engine pin already owns half the period, so these ports are judged for
+  # setup in shift mode alone. Hold stays checked.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
 } elseif {$mode eq "shift"} {
   # Shift mode loads the chains with every clock gate open and the core reset
   # taken straight from its pin.

@@ -20,7 +20,8 @@ top = placed.top_cell()
 # PICTURE
 # Instances are drawn as filled boxes by kind, which reads better at this
 # size than the metal. Vias of the supply grid come in as cells and are left
-# out. A cell taller than four rows is a macro.
+# out, and so are fillers, which would cover every row of a routed layout. A
+# cell taller than four rows is a macro.
 kinds = {"cell": 0x6fa8dc, "tap": 0x999999, "macro": 0xf6b26b, "die": 0x000000}
 picture = pya.Layout()
 picture.dbu = placed.dbu
@@ -28,7 +29,7 @@ canvas = picture.create_cell(top.name)
 layers = {kind: picture.layer(number, 0) for number, kind in enumerate(kinds, 1)}
 row_height = round(0.27 / placed.dbu)
 for instance in top.each_inst():
-    if instance.cell.name.startswith("VIA"):
+    if instance.cell.name.startswith(("VIA", "FILLER")):
         continue
     box = instance.bbox()
     if box.height() > 4 * row_height:

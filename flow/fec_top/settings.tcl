@@ -38,7 +38,7 @@ set short_row 14.0
 
 # GLOBAL PLACEMENT
 set routing_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 set place_density 0.55
 
 # SCAN
@@ -47,6 +47,36 @@ set place_density 0.55
 set scan_chains {core_clk {32 33 34} fabric_clk {35}}
 set scan_strip 5.4
 set asynchronous_inputs {core_rst_n}
+
+# CLOCK TREE
+# The trunk runs from the core_clk pin north on M7 and east on M6 to the
+# spine's centre, with a buffer about every 80 um, and splits in two twice
+# on its way to the four engine columns. The tap stages hold the top's
+# registers back by about the engines' own insertion, so that the flops of
+# both levels are clocked together.
+set clock_estimate_layers {M6 M7}
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_step 80.0
+set column_buffer BUFx12f_ASAP7_75t_L
+set tap_buffer BUFx12f_ASAP7_75t_L
+set tap_stages 3
+set gate_stages 2
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 40
+
+# TIMING REPAIR
+# Sign-off read hold 9 ps worse than the router on a scan path into the
+# register file's gated counters, so hold keeps 15 ps.
+set setup_margin 10
+set hold_margin 25
+
+# ROUTING
+set layer_adjustment 0.25
+set route_setup_miss 20
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # TARGETS
 set channel_max 12.0
