@@ -552,14 +552,31 @@ Growth of cells  Cells + macros (um2)  Side at 52% (um)
 24%              6,642                 113.0
 ===============  ====================  ================
 
-We take about 112 x 112 um, which holds 52% up to 21% growth and would reach
-53% at 24%. The SRAMs have 784 inputs with the masks tied, and tying the 29
-unused data bits of each syndrome bank leaves 552 that switch, which puts the
-hold buffers toward the low end of the range. The outline is fixed from the
-first synthesis count. The engine synthesized to 24,797 cells with three
-decoders (commit 6f7ec3b). It was 48.4% utilized after placement and scan
-stitching and 50% on the routed database, as the router reports it, so the
-112 um outline holds the 52% target with a small margin.
+We first took about 112 x 112 um, which holds 52% up to 21% growth. The
+engine synthesized to 24,797 cells with three decoders (commit 6f7ec3b), and
+on that outline it was 48.4% utilized after placement and scan stitching and
+50% once routed, so the outline was set again at RTL freeze from the routed
+area.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed engine on the 112.32 um outline held 6,196 um2 of standard cells
+and macros, as the router counts them. At 52% that needs 11,915 um2 of core,
+a square of 109.2 um. The core side is rounded to whole rows (0.27 um) and
+whole sites (0.054 um), and the die adds a margin of one 0.54 um step all
+round.
+
+==============  ==================  ==========
+Outline         Size (um)           Area (um2)
+==============  ==================  ==========
+Core            109.08 x 109.08     11,898
+Die             110.16 x 110.16     12,135
+==============  ==================  ==========
+
+Routed on this outline the engine is at 52% (run route-4). These two figures
+are the engine's outline from RTL freeze on, and a change to them needs a
+report that asks for it.
 
 The data banks stand in two stacks of two against the west and east edges with
 their pins facing inward. The syndrome banks stand in four facing pairs along
@@ -580,17 +597,19 @@ is at most 12 um wide.
 
 ::
 
-   width  = 4 x 112 + 5 x 8.4      = 490 um
-   height = 2 x 112 + 9 + 2 x 6    = 245 um
+   width  = 4 x 110.16 + 3 x 6.048 + 2 x 11.448  = 481.68 um
+   height = 2 x 110.16 + 11.88 + 2 x 4.32        = 240.84 um
 
-The five vertical channels are 8.4 um, the spine 9 um and the north and south
-margins 6 um, so the die is 490 x 245 um with an aspect of 2.00 against the
-specification's 1.98 to 2.02.
+The three channels between engine columns are 6.048 um, the west and east
+margins 11.448 um, the spine 11.88 um and the north and south margins
+4.32 um, so the die is 481.68 x 240.84 um with an aspect of 2.00 against the
+specification's 1.98 to 2.02. The width is a whole number of 0.432 um steps
+(sites and M5 tracks) and the height a whole number of rows.
 
 At any cut across the spine between engine columns, the line lanes of the
 engines east of the cut and the output lanes of the engines west of it add up
-to 8 x 64 = 512 bits, plus the flags. A 9 um spine has about 187 M4 tracks
-(48 nm pitch) and 140 M6 tracks (64 nm), so the bus spills onto M6 over the
+to 8 x 64 = 512 bits, plus the flags. The 11.88 um spine has about 247 M4 tracks
+(48 nm pitch) and 185 M6 tracks (64 nm), so the bus spills onto M6 over the
 engines' spine-side halves, where the top owns M6 and M7. The engines'
 crossbars stay on M1 to M5 and never share tracks with it.
 
@@ -609,13 +628,14 @@ Clocking
 Core clock
 ----------
 
-``core_clk`` enters at the southwest corner. A trunk with a double-width,
-double-spacing rule (M6 for east-west legs, M7 for north-south) runs to the
-spine's centre, and a balanced binary split along the spine feeds the eight
+``core_clk`` enters at the southwest corner. A trunk at the least width and
+twice the spacing (M6 for east-west legs, M7 for north-south) runs to the
+spine's centre, because the kit's M6 and M7 take no width between 0.032 and
+0.16 um, and a balanced binary split along the spine feeds the eight
 engine clock pins and the top's register groups with equal wire length. From
-the corner to the spine centre is 245 + 122.5 = 367.5 um, and the split to an
-engine column adds 120.4 + 60.2 = 180.6 um, about 550 um to every engine pin.
-The macros' clock pins hang on the register tree.
+the corner to the spine centre is 120.4 + 240.8 = 361.2 um, and the split to
+an engine column adds 116.2 + 58.1 = 174.3 um, about 535 um to every engine
+pin. The macros' clock pins hang on the register tree.
 
 ============================================  ======
 Insertion delay                               ps
@@ -663,7 +683,7 @@ are its power pins, and the top drops vias to them through M6 and M7.
 
 The 3% static drop per rail is split 0.5% inside an engine and 2.5% in the top,
 because the drops add. The SRAM budgets (2.0 mW per 128x64, 0.8 mW per 32x46)
-give 14.4 mW per engine, 1.15 W/mm2 over 112 x 112 um, and the clock adds about
+give 14.4 mW per engine, 1.19 W/mm2 over 110 x 110 um, and the clock adds about
 0.5 W/mm2. The plan review found 2.7% at that density with 50 um bumps. The
 drop between bumps scales with the square of their pitch, so 40 um gives about
 2.7 x 0.64 = 1.7%, inside the top's 2.5%. The review put an engine's own drop

@@ -1,8 +1,8 @@
 # FLOORPLAN
 # The outline holds 52% of standard cells and macros after routing. Rows are
 # 0.27 um and sites 0.054 um, so the die and the core margin are whole rows.
-set die_width 112.32
-set die_height 112.32
+set die_width 110.16
+set die_height 110.16
 set core_margin 0.54
 
 # MACRO PLACEMENT

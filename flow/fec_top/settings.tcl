@@ -1,10 +1,10 @@
 # FLOORPLAN
 # A 2:1 die. Engines stand in two rows of four with channels of at most
 # 12 um: 6.048 um between engines, 11.9 um on the spine and about 11.4 um
-# in the west and east margins. 490.32 um is a whole number of 0.432 um
-# steps (sites and M5 tracks), 245.16 um a whole number of rows.
-set die_width 490.32
-set die_height 245.16
+# in the west and east margins. 481.68 um is a whole number of 0.432 um
+# steps (sites and M5 tracks), 240.84 um a whole number of rows.
+set die_width 481.68
+set die_height 240.84
 set core_margin 0.54
 
 # MACRO PLACEMENT
