@@ -888,7 +888,12 @@ module fec_top_tb;
   task automatic start_up();
     core_rst_n = 0;
     ahb_hresetn <= 0;
-    core_wait(20);
+    // On a slow bus 20 core cycles are less than the 4 fabric cycles that
+    // ahb_hresetn must be low.
+    fork
+      core_wait(20);
+      repeat (4) @(posedge fabric_clk);
+    join
     @(posedge fabric_clk);
     ahb_hresetn <= 1;
     @(posedge fabric_clk);
