@@ -1,0 +1,3 @@
+# X CHECK
+# $(1) file list, $(2) top module, $(3) seed
+simulate_list = $(SIMULATE) -f $(1) --top $(2) --seed $(3)
