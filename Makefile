@@ -15,9 +15,9 @@ export SYNTH_LIBS SYNTH_EFFORT
 export SYNTH_DONT_USE
 export DONT_USE PLACE_DONT_USE
 
-.PHONY: all ci test clean pictures FORCE $(foreach level,$(LEVELS),$(level) $(addprefix $(level)-,$(STAGES) views check early picture))
+.PHONY: all ci test clean pictures signoff fec_top-bumps FORCE $(foreach level,$(LEVELS),$(level) $(addprefix $(level)-,$(STAGES) views check early picture))
 .PHONY: $(addprefix fec_engine-,cts groute route fill final routed-views equiv)
-.PHONY: $(addprefix fec_top-,cts groute route fill final routed-picture flat-clock)
+.PHONY: $(addprefix fec_top-,cts groute route fill final routed-views routed-picture)
 .DELETE_ON_ERROR:
 
 all: fec_top-stitch
@@ -112,29 +112,30 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# ENGINE VIEWS
+# VIEWS
 # Each corner's view is written in a session of its own, from constraints
 # without drivers, so that no corner's arcs leak into another. The placed
-# views served the top's first placements, and it now reads the routed ones.
-define engine_views
+# engine views served the top's first placements, and it now reads the
+# routed ones. $(1) is placed or routed, $(2) the level.
+define level_views
 	@mkdir -p $(@D)
 	for corner in slow fast typical; do \
-	  LEVEL=fec_engine BUILD=build/fec_engine CORNER=$$corner VIEWS=$(1) MACRO_LEFS="$(fec_engine_MACRO_LEFS)" MACRO_LIBS="$(fec_engine_MACRO_LIBS)" \
-	  $(PLACE_ROUTE) -log build/fec_engine/$(1)_views_$$corner.log flow/views.tcl > /dev/null 2>&1 \
-	    || { tail -30 build/fec_engine/$(1)_views_$$corner.log; exit 1; }; \
+	  LEVEL=$(2) BUILD=build/$(2) CORNER=$$corner VIEWS=$(1) MACRO_LEFS="$($(2)_MACRO_LEFS)" MACRO_LIBS="$($(2)_MACRO_LIBS)" \
+	  $(PLACE_ROUTE) -log build/$(2)/$(1)_views_$$corner.log flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -30 build/$(2)/$(1)_views_$$corner.log; exit 1; }; \
 	done
 endef
 
 build/fec_engine/views.sum: build/fec_engine/8_stitch.odb flow/views.tcl $(fec_engine_SETTINGS) FORCE
 	$(content_sum)
 build/fec_engine/views/fec_engine_slow.lib build/fec_engine/views/fec_engine.lef &: build/fec_engine/views.sum
-	$(call engine_views,placed)
+	$(call level_views,placed,fec_engine)
 fec_engine-views: build/fec_engine/views/fec_engine_slow.lib
 
 build/fec_engine/routed_views.sum: build/fec_engine/12_fill.odb build/fec_engine/final.spef flow/views.tcl $(fec_engine_SETTINGS) FORCE
 	$(content_sum)
 build/fec_engine/routed_views/fec_engine_slow.lib build/fec_engine/routed_views/fec_engine.lef &: build/fec_engine/routed_views.sum
-	$(call engine_views,routed)
+	$(call level_views,routed,fec_engine)
 fec_engine-routed-views: build/fec_engine/routed_views/fec_engine_slow.lib
 
 # ENGINE CLOCK TREE AND ROUTING
@@ -221,25 +222,17 @@ build/fec_top/final.gds: build/fec_top/final.def build/fec_top/klayout.lyt build
 	  -rd in_files="$(CELL_GDS) build/fec_engine/final.gds" -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/klayout.lyt \
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; false)
 
+build/fec_top/routed_views.sum: build/fec_top/12_fill.odb build/fec_top/final.spef flow/views.tcl $(fec_top_SETTINGS) FORCE
+	$(content_sum)
+build/fec_top/routed_views/fec_top_slow.lib build/fec_top/routed_views/fec_top.lef &: build/fec_top/routed_views.sum
+	$(call level_views,routed,fec_top)
+fec_top-routed-views: build/fec_top/routed_views/fec_top_slow.lib
+
 fec_top-cts: build/fec_top/9_cts.odb
 fec_top-groute: build/fec_top/10_groute.odb
 fec_top-route: build/fec_top/11_route.odb
 fec_top-fill: build/fec_top/12_fill.odb
-fec_top-final: build/fec_top/final.def build/fec_top/final.gds
-
-# FLAT CLOCK
-# Insertion and spread at every flop of both levels, timed as sign-off times
-# them, with the engines' own netlists and parasitics in place of their
-# views. It reads what the sign-off runs of both levels extracted.
-ENGINE_SIGNOFF ?= build/signoff/fec_engine
-TOP_SIGNOFF ?= build/signoff/top_timing
-fec_top-flat-clock:
-	for corner in SS FF; do \
-	  CORNER=$$corner ENGINE_SIGNOFF=$(ENGINE_SIGNOFF) TOP_SIGNOFF=$(TOP_SIGNOFF) \
-	  sta -no_splash -exit scripts/flat_clock.tcl > build/fec_top/flat_clock_$$corner.log 2>&1 \
-	    || { tail -20 build/fec_top/flat_clock_$$corner.log; exit 1; }; \
-	  grep "^$$corner " build/fec_top/flat_clock_$$corner.log; \
-	done
+fec_top-final: build/fec_top/final.def build/fec_top/final.gds fec_top-routed-views
 
 # EQUIVALENCE
 # The engine's last netlist in CI, scan stitched, against its RTL.
@@ -280,11 +273,30 @@ fec_engine-early: build/fec_engine/8_stitch.odb
 fec_top-early: build/fec_top/8_stitch.def
 	signoff run signoff/fec_top.toml --early build/fec_top/8_stitch.def
 
+# BUMPS
+# The top's sign-off feeds its mesh at the bumps, which follow the routed
+# M9 straps. This rewrites the list in the configuration.
+fec_top-bumps: build/fec_top/final.def
+	python3 scripts/bump_sources.py $< signoff/fec_top.toml
+
+# SIGN-OFF
+# Every level from a clean build to GDS, the whole sign-off at each, and the
+# project's own scripts, with each step's time and memory in build/usage.
+signoff:
+	scripts/signoff.sh
+
 # CI
 ci: fec_engine-check fec_engine-equiv fec_engine-early fec_top-early
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
+
+# PROJECT CHECKS
+# Scan shift on the routed netlists and the four-state check of the outputs,
+# then flat timing across both levels and the targets that sign-off does not
+# measure, from what the sign-off runs of both levels extracted.
+include scripts/verify.mk
+include scripts/measure.mk
 
 # LANDING CHECKS
 test:

@@ -28,7 +28,7 @@ file mkdir $views
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
 # ABSTRACT
-# Every layer the engine routes on is closed to the top, but for its pins.
+# Every layer the block routes on is closed to the level above, but for its pins.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }

@@ -19,7 +19,14 @@ foreach region [$block getRegions] {
 }
 
 # PORT BUFFERS
+# buffer_ports passes over core_rst_n, whose wire is bounded only by a
+# maximum delay, so the reset gets its buffer beside the pin.
 buffer_ports
+set reset_pin [lindex [[$block findBTerm core_rst_n] getBPins] 0]
+set reset_box [$reset_pin getBBox]
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins -of_objects [get_nets core_rst_n]] \
+  -location [list [expr {[$reset_box xMin] / 1000.0}] [expr {[$reset_box yMax] / 1000.0 + 1.0}]] \
+  -buffer_name input_core_rst_n -net_name core_rst_n_buffered
 detailed_placement
 
 # CLOCK WIRES

@@ -28,8 +28,11 @@ set m6_width 0.288
 set m6_pitch 10.8
 set m7_width 0.544
 set m7_pitch 21.6
-set mesh_width 1.6
-set mesh_pitch 20.0
+# With 1.6 um mesh straps at 20 um the first sign-off read 9.4% of static
+# drop against the top's 2.5%. Straps of the layers' widest 2 um at 10 um
+# read 1.2%.
+set mesh_width 2.0
+set mesh_pitch 10.0
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
