@@ -49,7 +49,8 @@ Port               Dir  Width  Clock   Description
 
 Chains 4k to 4k+3 run through engine k, chains 32 to 34 through the top's core
 flops and chain 35 through its fabric flops. In shift mode both clocks run at
-10 ns.
+10 ns. ``scan_out`` is defined only in shift mode. In functional mode it
+follows the last flop of each chain, and nothing may sample it.
 
 Engine (``fec_engine``)
 -----------------------

@@ -1,0 +1,118 @@
+===========================
+Massasauga-FEC integration
+===========================
+
+The receive FEC is delivered as one hardened block, ``fec_top``, of 481.68 x
+240.84 um in ASAP7. It holds eight copies of the hardened engine,
+``fec_engine`` (110.16 x 110.16 um), in two rows of four along a central spine,
+and routes signals on M2 to M7. M8 and M9 carry its supply mesh under the
+bumps. What the ports do is in *Massasauga-FEC interface*, and the plan in
+*Massasauga-FEC specification*.
+
+Deliverables
+============
+
+``make fec_top-final`` rebuilds both levels from the repository and leaves the
+hand-off files in ``build/``.
+
+=====================  ==========================================  ==========================================
+View                   Top                                         Engine
+=====================  ==========================================  ==========================================
+GDS                    ``build/fec_top/final.gds``                 ``build/fec_engine/final.gds``
+Netlist                ``build/fec_top/final.v``                   ``build/fec_engine/final.v``
+Parasitics             ``build/fec_top/final.spef``                ``build/fec_engine/final.spef``
+Abstract               ``build/fec_top/routed_views/fec_top.lef``  ``build/fec_engine/routed_views/fec_engine.lef``
+Timing (per corner)    ``build/fec_top/routed_views/*.lib``        ``build/fec_engine/routed_views/*.lib``
+Constraints            ``constraints/fec_top.sdc``                 ``constraints/fec_engine.sdc``
+=====================  ==========================================  ==========================================
+
+The timing views are written one corner to a session (slow, fast, typical),
+from the constraints' ``view`` mode, which leaves out the input drivers so
+that no driver is counted into the arcs. The register files have no layout,
+so both GDS files leave them as empty cells, and their timing is a typical
+view with a 10% derate.
+
+Placement
+=========
+
+* Pins: the line input on the west edge (M4), the deframer output on the east
+  edge (M4), and ``core_clk``, ``core_rst_n``, the AHB-Lite port, ``fabric_clk``
+  and the scan pins on the south edge (M7).
+* ``core_clk`` and ``core_rst_n`` sit at the southwest corner, beside the die's
+  clock generator.
+* The block takes M1 to M7 for its own wiring. Nothing of the chip may route
+  over it below M8.
+
+Clocks and constraints
+======================
+
+=============  ==========  ===========  =====================  ====================
+Clock          Functional  Scan shift   Setup uncertainty      Hold uncertainty
+=============  ==========  ===========  =====================  ====================
+``core_clk``   0.980 ns    10 ns        30 ps                  8 ps
+``fabric_clk`` 2.5 ns      10 ns        75 ps                  8 ps
+=============  ==========  ===========  =====================  ====================
+
+The clocks are asynchronous to each other. The port delays count from the
+mean clock arrival at the block's registers, so the chip's own tree must
+balance its flops to that arrival.
+
+================================  ===========================
+Port group                        Delay outside the block
+================================  ===========================
+``line_*`` inputs                 330 ps
+``dfr_*`` outputs                 470 ps
+AHB-Lite inputs and outputs       1.1 ns
+``scan_*`` (functional mode)      half the clock period
+================================  ===========================
+
+``constraints/fec_top.sdc`` takes the mode from the environment variable
+``SDC_MODE`` (``func`` or ``shift``). In functional mode ``scan_en`` and
+``scan_mode`` are held at 0.
+
+Resets
+======
+
+* ``core_rst_n`` is asynchronous and must be low for at least 4 core cycles,
+  and for at least 4 fabric cycles when ``fabric_clk`` is slower than its
+  2.5 ns.
+* ``ahb_hresetn`` is synchronous to ``fabric_clk`` and must be low for at least
+  4 fabric cycles.
+
+Either reset can be applied alone. *Massasauga-FEC interface*, section
+Resets, gives what each one clears.
+
+Test
+====
+
+There are 36 scan chains, clocked on the rising edge. Chains 0 to 31 run
+through the engines (four each, ``scan_in[4k]`` to ``scan_in[4k+3]`` for engine
+k), chains 32 to 34 through the top's core flops, and chain 35 through its
+fabric flops. The scan flops have an inverting output, so a chain inverts its
+data once for each flop. In shift mode ``scan_en`` and ``scan_mode`` are 1, every
+clock gate is open and ``core_rst_n`` bypasses its synchronizer.
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS, at 0.7 V nominal (0.63 V at the
+slow corner). The M8 and M9 mesh has straps of 2 um at a 10 um pitch, VDD and
+VSS alternating.
+
+Bumps
+-----
+
+Until the package gives its bump map, the block is signed off with bumps of
+16 um on a 40 um grid for each rail:
+
+* VDD bumps centred at x = 20.54 + 40 i um and y = 30 + 40 j um;
+* VSS bumps centred at x = 30.54 + 40 i um and y = 50 + 40 j um;
+* each bump lands on the M9 strap of its rail nearest its grid column, where
+  the whole pad lies on the strap (VDD straps run from y = 9.54 to 231.54 um,
+  VSS straps from 4.54 to 236.54 um).
+
+That gives 60 bumps of each rail.
+
+``scripts/bump_sources.py`` turns this rule into the sign-off's feed points
+from the routed mesh. The static IR drop limit of 3% per rail is shared
+between the levels: 0.5% inside the engine and 2.5% in the top's mesh.
