@@ -40,6 +40,13 @@ check engine_early make fec_engine-early
 check top_flow make fec_top-check
 check top_early make fec_top-early
 
+# SCAN AND FOUR-STATE CHECKS
+# Each runs on the design and on a broken copy, which it must catch.
+check four_state make xcheck
+check four_state_unreset make xcheck-unreset
+check scan_shift_engine make scan-shift-engine
+check scan_shift_broken make scan-shift-broken
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

@@ -1,0 +1,125 @@
+include tools/verify.mk
+
+.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-broken xcheck xcheck-unreset
+
+# SCAN SHIFT
+# The routed netlists are only read here. They are named in recipes and sums,
+# never as prerequisites, so that no target of this file can start a layout.
+SCAN_SEED ?= 1
+SCAN_BENCH := tb/fec_scan_shift_tb.sv
+SCAN_MODELS := rtl/models/fakeregfile_128x64.v rtl/models/fakeregfile_32x46.v
+SCAN_LIBERTY = $(TYPICAL_LIBS)
+SCAN_RUN = +verilator+rand+reset+2 +verilator+seed+$(SCAN_SEED)
+# The data-flow optimizer is off. It took a fifth of the top's conversion
+# time, and the shift itself runs for about a second.
+VERILATE = verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -fno-dfg \
+  -Wno-lint -Wno-style -j $(THREADS) --top-module fec_scan_shift_tb
+
+SCAN_NETLISTS_engine := build/fec_engine/final.v
+SCAN_NETLISTS_top := build/fec_engine/final.v build/fec_top/final.v
+SCAN_TOP_engine := fec_engine
+SCAN_TOP_top := fec_top
+SCAN_DEFINES_top := -DSCAN_TOP
+
+# Chains, cell models and the netlist copy of a level are traced again when
+# a netlist changes, and the bench is compiled again when one of them does.
+.SECONDARY: $(foreach level,engine top,$(addprefix build/scan/$(level)/,inputs.sum traced bench.sum))
+
+build/scan/%/inputs.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SCAN_NETLISTS_$*) $(SCAN_LIBERTY) $(SCAN_MODELS) scripts/scan_chains.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/scan/%/traced: build/scan/%/inputs.sum
+	python3 scripts/scan_chains.py trace --top $(SCAN_TOP_$*) --out $(@D) $(addprefix --model ,$(SCAN_MODELS)) \
+	  $(addprefix --liberty ,$(SCAN_LIBERTY)) $(SCAN_NETLISTS_$*)
+	@touch $@
+
+build/scan/%/bench.sum: build/scan/%/traced FORCE
+	@sha256sum $(addprefix $(@D)/,chains.svh cells.v netlist.v) $(SCAN_BENCH) $(SCAN_MODELS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/scan/%/obj/shift: build/scan/%/bench.sum
+	@rm -rf $(@D)
+	$(VERILATE) $(SCAN_DEFINES_$*) -Ibuild/scan/$* --Mdir $(@D) -o shift build/scan/$*/cells.v \
+	  $(SCAN_MODELS) build/scan/$*/netlist.v $(SCAN_BENCH) > build/scan/$*/build.log 2>&1 \
+	  || (tail -20 build/scan/$*/build.log; false)
+
+scan-shift-engine scan-shift-top: scan-shift-%: build/scan/%/obj/shift
+	@$< $(SCAN_RUN) > build/scan/$*/shift.log 2>&1; status=$$?; \
+	  grep -E "^chain [0-9]+ on|scan shift:" build/scan/$*/shift.log; \
+	  [ $$status -eq 0 ] && grep -q "^scan shift: all" build/scan/$*/shift.log
+
+scan-shift: scan-shift-engine scan-shift-top
+
+# BROKEN CHAIN
+# A copy of the engine's netlist with one flop taken out of a chain runs
+# against the chains of the real netlist, and must fail on that chain alone.
+SCAN_BREAK_CHAIN ?= 1
+SCAN_BREAK_POSITION ?= 600
+
+build/scan/broken/final.v: build/scan/engine/traced
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains.py break --chains build/scan/engine/chains.json --chain $(SCAN_BREAK_CHAIN) \
+	  --position $(SCAN_BREAK_POSITION) --out $@ build/scan/engine/netlist.v
+
+build/scan/broken/bench.sum: build/scan/broken/final.v FORCE
+	@sha256sum $< $(addprefix build/scan/engine/,chains.svh cells.v) $(SCAN_BENCH) $(SCAN_MODELS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/scan/broken/obj/shift: build/scan/broken/bench.sum
+	@rm -rf $(@D)
+	$(VERILATE) -Ibuild/scan/engine --Mdir $(@D) -o shift build/scan/engine/cells.v \
+	  $(SCAN_MODELS) build/scan/broken/final.v $(SCAN_BENCH) > build/scan/broken/build.log 2>&1 \
+	  || (tail -20 build/scan/broken/build.log; false)
+
+scan-shift-broken: build/scan/broken/obj/shift
+	@$< $(SCAN_RUN) > build/scan/broken/shift.log 2>&1; status=$$?; \
+	  grep -E "^chain [0-9]+|scan shift:" build/scan/broken/shift.log; \
+	  if [ $$status -ne 0 ] && grep -q "scan shift: 1 of [0-9]* chains failed" build/scan/broken/shift.log \
+	    && grep -q "^chain $(SCAN_BREAK_CHAIN) on .*FAILED" build/scan/broken/shift.log; then \
+	    echo "scan-shift-broken: chain $(SCAN_BREAK_CHAIN) was caught"; \
+	  else \
+	    echo "scan-shift-broken: chain $(SCAN_BREAK_CHAIN) was not caught"; exit 1; \
+	  fi
+
+# X CHECK
+# The RTL instantiates the kit's clock gate, so the kit's model of it joins
+# the design's files.
+XCHECK_SEED ?= 1
+XCHECK_BENCH := tb/fec_top_xcheck_tb.sv
+XCHECK_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XCHECK_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+xcheck:
+	@mkdir -p build/xcheck
+	@printf '%s\n' $(XCHECK_CELLS) $(XCHECK_FILES) $(SCAN_MODELS) $(XCHECK_BENCH) > build/xcheck/rtl.f
+	@$(call simulate_list,build/xcheck/rtl.f,fec_top_xcheck_tb,$(XCHECK_SEED)) > build/xcheck/xcheck.log 2>&1; \
+	  status=$$?; grep -E "^xcheck:|unknown" build/xcheck/xcheck.log | head -12; \
+	  [ $$status -eq 0 ] && grep -q "^xcheck: passed" build/xcheck/xcheck.log
+
+# UNRESET FLOP
+# The same bench on a copy of one RTL file whose control flop has lost its
+# reset must end with an unknown control output.
+XCHECK_UNRESET_FILE ?= rtl/fec_regfile.sv
+XCHECK_UNRESET_EDIT ?= /status_over <= 2'b00;/d
+XCHECK_UNRESET_COPY = build/xcheck/unreset/$(notdir $(XCHECK_UNRESET_FILE))
+
+xcheck-unreset:
+	@mkdir -p build/xcheck/unreset
+	sed "$(XCHECK_UNRESET_EDIT)" $(XCHECK_UNRESET_FILE) > $(XCHECK_UNRESET_COPY)
+	@if cmp -s $(XCHECK_UNRESET_FILE) $(XCHECK_UNRESET_COPY); then \
+	  echo "xcheck-unreset: the edit left $(XCHECK_UNRESET_FILE) as it was"; exit 1; fi
+	@diff $(XCHECK_UNRESET_FILE) $(XCHECK_UNRESET_COPY) || true
+	@printf '%s\n' $(XCHECK_CELLS) $(patsubst $(XCHECK_UNRESET_FILE),$(XCHECK_UNRESET_COPY),$(XCHECK_FILES)) \
+	  $(SCAN_MODELS) $(XCHECK_BENCH) > build/xcheck/unreset.f
+	@grep -qx "$(XCHECK_UNRESET_COPY)" build/xcheck/unreset.f || \
+	  { echo "xcheck-unreset: $(XCHECK_UNRESET_FILE) is not among the design's files"; exit 1; }
+	@$(call simulate_list,build/xcheck/unreset.f,fec_top_xcheck_tb,$(XCHECK_SEED)) > build/xcheck/unreset.log 2>&1; \
+	  status=$$?; grep -E "unknown control output" build/xcheck/unreset.log | head -3; \
+	  grep -E "^xcheck:|xcheck: [0-9]+ failures" build/xcheck/unreset.log; \
+	  if [ $$status -ne 0 ] && grep -q "unknown control output" build/xcheck/unreset.log; then \
+	    echo "xcheck-unreset: the unreset flop was caught"; \
+	  else \
+	    echo "xcheck-unreset: the unreset flop was not caught"; exit 1; \
+	  fi
