@@ -180,6 +180,7 @@ module fec_top_tb;
   int  error_bits [8] = '{default: 0};      // isolated errors per block and lane
   bit  errors_on = 0;
   int  grid_lane = -1;                      // next block carries a stopping set in this lane
+  int  shared_bank_errors = 0;              // errors per block and lane on codeword pairs of one bank
   bit  engines_correct = 1;                 // the engines' configuration corrects
 
   logic [63:0] clean_block [8][32];
@@ -192,11 +193,13 @@ module fec_top_tb;
   int  block_serial = 0;
   int  grid_hold [8] = '{default: 0};       // blocks of a lane kept free of other errors
   bit  codeword_hit [8][4][16];             // [lane][block serial mod 4][row]
+  int  codeword_errors [8][4][16];
 
   longint injected_corrected [8] = '{default: 0};
   longint injected_uncorrectable [8] = '{default: 0};
 
   logic [511:0] line_expect = '0;           // the word an engine delivers, beside line_data
+  logic [511:0] line_errors = '0;           // injected bits of that word
   int  line_word = -1;                      // word index on the line now, -1 when idle or junk
 
   // case vectors
@@ -248,6 +251,27 @@ module fec_top_tb;
     end
   endfunction
 
+  // Bit j of a row, with j a multiple of 8, lies on two codewords whose rows differ by 0 or 8,
+  // so both sit in one syndrome bank and every delta of its correction goes to that bank's
+  // queue. No codeword takes more than two errors.
+  function automatic void place_shared_bank(int lane);
+    int placed = 0;
+    for (int attempt = 0; attempt < 64 * shared_bank_errors && placed < shared_bank_errors; attempt++) begin
+      int row = random_below(16);
+      int j = 8 * random_below(16);
+      int crossing = (row + j) % 16;
+      int word = 2 * row + (j >> 6);
+      if (codeword_errors[lane][block_serial % 4][row] >= 2) continue;
+      if (codeword_errors[lane][(block_serial + 1) % 4][crossing] >= 2) continue;
+      if (sent_block[lane][word][j & 63] !== clean_block[lane][word][j & 63]) continue;
+      flip_sent(lane, row, j, 0);
+      codeword_errors[lane][block_serial % 4][row]++;
+      codeword_errors[lane][(block_serial + 1) % 4][crossing]++;
+      injected_corrected[lane]++;
+      placed++;
+    end
+  endfunction
+
   function automatic void new_block();
     int rows [16];
     int diagonals [16];
@@ -258,9 +282,16 @@ module fec_top_tb;
       encode_lane(lane);
       sent_block[lane] = clean_block[lane];
       expect_block[lane] = clean_block[lane];
-      for (int row = 0; row < 16; row++) codeword_hit[lane][(block_serial + 1) % 4][row] = 0;
+      for (int row = 0; row < 16; row++) begin
+        codeword_hit[lane][(block_serial + 1) % 4][row] = 0;
+        codeword_errors[lane][(block_serial + 1) % 4][row] = 0;
+      end
     end
     if (!errors_on) return;
+    if (shared_bank_errors > 0) begin
+      for (int lane = 0; lane < 8; lane++) place_shared_bank(lane);
+      return;
+    end
 
     for (int lane = 0; lane < 8; lane++) begin
       if (grid_lane == lane) begin
@@ -342,6 +373,7 @@ module fec_top_tb;
     int     word;
     bit     optional;
     logic [511:0] data;
+    logic [511:0] errors;
   } entry_t;
 
   entry_t expect_q [$];
@@ -360,6 +392,8 @@ module fec_top_tb;
   int  releases_resolved = 0;
   bit  release_scan_mode = 0;
 
+  bit  allow_left = 0;                      // injected bits may leave uncorrected
+  longint left_bits [8] = '{default: 0};
   longint outputs_seen = 0;
   longint outputs_checked = 0;
   int  worst_latency = 0;
@@ -379,7 +413,7 @@ module fec_top_tb;
     return scheduled > e.arrival + minimum_high ? scheduled : e.arrival + minimum_high;
   endfunction
 
-  function automatic void accept_word(longint at, bit sob, logic [511:0] expected);
+  function automatic void accept_word(longint at, bit sob, logic [511:0] expected, logic [511:0] errors);
     entry_t e;
     if (sob) begin
       if (model_aligned && model_count > 0 && model_count < 32) cut_block(at);
@@ -395,6 +429,7 @@ module fec_top_tb;
     e.word = model_count;
     e.optional = 0;
     e.data = expected;
+    e.errors = errors;
     expect_q.push_back(e);
     model_count++;
   endfunction
@@ -442,7 +477,7 @@ module fec_top_tb;
     model_wait_start = 0;
     model_aligned = 0;
     for (int i = index; i < history.size(); i++)
-      accept_word(history[i].arrival, history[i].word == 1, history[i].data);
+      accept_word(history[i].arrival, history[i].word == 1, history[i].data, history[i].errors);
     history.delete();
   endfunction
 
@@ -492,6 +527,9 @@ module fec_top_tb;
       else if (sob !== reference[512]) fail($sformatf("dfr_sob %0d on output %0d, the case has %0d", sob, case_out_index, reference[512]));
       else if (case_check_data && data !== reference[511:0]) report_data(reference[511:0], data, head);
       case_out_index++;
+    end else if (allow_left && !$isunknown(data) && ((data ^ head.data) & ~head.errors) == '0) begin
+      for (int lane = 0; lane < 8; lane++)
+        left_bits[lane] += $countones(data[64 * lane +: 64] ^ head.data[64 * lane +: 64]);
     end else if (data !== head.data) report_data(head.data, data, head);
   endfunction
 
@@ -545,7 +583,7 @@ module fec_top_tb;
       if (!candidate) begin
         model_wait_start = 0;
         model_aligned = 0;
-        foreach (history[i]) accept_word(history[i].arrival, history[i].word == 1, history[i].data);
+        foreach (history[i]) accept_word(history[i].arrival, history[i].word == 1, history[i].data, history[i].errors);
         history.delete();
       end else if (cycle > release_cycle + START_WINDOW + TOP_LATENCY + 8) begin
         fail($sformatf("nothing left the design after the core reset released at %0d", release_cycle));
@@ -563,8 +601,9 @@ module fec_top_tb;
         e.word = line_sob;
         e.optional = 0;
         e.data = line_expect;
+        e.errors = line_errors;
         history.push_back(e);
-      end else if (!model_reset) accept_word(cycle, line_sob, line_expect);
+      end else if (!model_reset) accept_word(cycle, line_sob, line_expect, line_errors);
     end
 
     cycle++;
@@ -574,6 +613,7 @@ module fec_top_tb;
   function automatic void drive_line();
     logic [515:0] word;
     line_word <= -1;
+    line_errors <= '0;
     if (source_mode == SOURCE_CASE) begin
       if (case_index < case_lines) begin
         word = case_in[case_index];
@@ -607,6 +647,7 @@ module fec_top_tb;
           line_sob <= source_word == 0;
           line_data <= sent_word(source_word);
           line_expect <= engines_correct ? expected_word(source_word) : sent_word(source_word);
+          line_errors <= sent_word(source_word) ^ expected_word(source_word);
           line_word <= source_word;
           source_word++;
           if (source_word == 32 && junk_words > 0) begin
@@ -973,6 +1014,7 @@ module fec_top_tb;
       total_uncorrectable[k] = 0;
       injected_corrected[k] = 0;
       injected_uncorrectable[k] = 0;
+      left_bits[k] = 0;
     end
   endtask
 
@@ -982,6 +1024,20 @@ module fec_top_tb;
                    32'(injected_corrected[k]));
       expect_equal($sformatf("%s: uncorrectable codewords of engine %0d", what, k), 32'(total_uncorrectable[k]),
                    32'(injected_uncorrectable[k]));
+    end
+  endtask
+
+  // With at most two errors a codeword every injected bit is flipped once at most. A flip that
+  // lands before its word leaves counts as corrected, and a bit that leaves wrong, from a late
+  // flip or a codeword never decoded, is counted as uncorrectable somewhere.
+  task automatic check_accounting(string what);
+    for (int k = 0; k < 8; k++) begin
+      expect_equal($sformatf("%s: corrected bits of engine %0d", what, k), 32'(total_corrected[k]),
+                   32'(injected_corrected[k] - left_bits[k]));
+      bench_support::checks++;
+      if ((total_uncorrectable[k] == 0) != (left_bits[k] == 0))
+        fail($sformatf("%s: engine %0d left %0d bits wrong and counted %0d uncorrectable", what, k, left_bits[k],
+                       total_uncorrectable[k]));
     end
   endtask
 
@@ -1379,6 +1435,28 @@ module fec_top_tb;
       if (expected_flags != (round == 0 ? 2'b00 : 2'b11)) fail("bench: threshold round did not reach the intended counts");
       check_totals("threshold rounds");
     end
+
+    // dense errors, each corrected through one syndrome bank
+    write_register(ADDR_CORR_THRESHOLD, 32'hFFFF_FFFF);
+    corr_threshold = 32'hFFFF_FFFF;
+    write_register(ADDR_UNCORR_THRESHOLD, 32'hFFFF_FFFF);
+    uncorr_threshold = 32'hFFFF_FFFF;
+    wait_status(32'h4, 32'h0, 100, "the configuration sent");
+    write_register(ADDR_STATUS, 32'h300);
+    expected_flags = 2'b00;
+    clear_totals();
+    allow_left = 1;
+    shared_bank_errors = 12;
+    source_mode = SOURCE_STREAM;
+    wait_blocks(1);
+    errors_on = 1;
+    wait_blocks(64);
+    stop_stream();
+    drain();
+    take_snapshot();
+    check_accounting("two errors a codeword in one syndrome bank");
+    shared_bank_errors = 0;
+    allow_left = 0;
   endtask
 
   // TEST: CORE RESET ALONE IN MID TRAFFIC
