@@ -1,15 +1,32 @@
 name,figure,value
 fec_engine,bench_latency_cycles,512
 fec_engine,bench_throughput_gbps,65.31
-fec_engine,cell_area_um2,4202.63
-fec_engine,core_area_um2,12374.3
-fec_engine,die_area_um2,12615.8
+fec_engine,cell_area_um2,4205.19
+fec_engine,core_area_um2,11898.4
+fec_engine,die_area_um2,12135.2
 fec_engine,excepted_endpoints,0
 fec_engine,exceptions,4
-fec_engine,hold_slack_ns,0.011428
+fec_engine,hold_slack_ns,0.011371
 fec_engine,period_ns,0.98
-fec_engine,power_mw,91.0879
-fec_engine,setup_slack_ns,0.044599
+fec_engine,power_mw,91.1089
+fec_engine,setup_slack_ns,0.071871
 fec_engine,synth_cells,24785
 fec_engine,timed_endpoints,21632
-fec_engine,wire_length_um,177305
+fec_engine,wire_length_um,177507
+fec_top,bench_cycles,2502
+fec_top,bench_latency_cycles,518
+fec_top,bench_throughput_gbps,522.4
+fec_top,cell_area_um2,3283.75
+fec_top,core_area_um2,115229
+fec_top,die_area_um2,116008
+fec_top,die_aspect,2
+fec_top,excepted_endpoints,514
+fec_top,exceptions,12
+fec_top,hold_slack_ns,0.020049
+fec_top,max_delays_ns,0.98
+fec_top,period_ns,0.98
+fec_top,power_mw,18.4635
+fec_top,setup_slack_ns,0.117193
+fec_top,synth_cells,12215
+fec_top,timed_endpoints,20841
+fec_top,wire_length_um,488975
