@@ -25,9 +25,9 @@ Findings of the plan review
    "R6", "medium", "A synchronizer on the fabric reset let the slave leave reset two edges after its master, so a write in the first cycle was answered OKAY and lost.", "ahb_hresetn is used directly as a synchronous reset, timed as an AHB input.", "Top run ``+test=fabric_reset``, with a write in the first cycle after ahb_hresetn rises."
    "R7", "medium", "With 32 sums the next block's word 0 overwrote group sums still waiting to be written.", "48 sums of 17 bits (A, B, F), and F is written in 16 cycles.", "Engine run ``+case=newest_half,diagonal``: every codeword of the diagonal case has one error in each half, at full rate, against the model."
    "R8", "medium", "At an error rate of 4e-3 a 32-bit saturating counter stops after 16 s.", "A snapshot restarts the counters in the cycle it copies them and keeps that cycle's count.", "Top run ``+test=counters``: the snapshots must add up to the model's totals."
-   "R9", "medium", "24,000 cells and the macros already fill 53% of a 104 um engine at synthesis, before hold buffers and 8 to 24% growth to routing.", "Engine about 112 um square, sized from the routed estimate, and top about 490 by 245 um.", "First synthesis count (24,798 cells with three decoders) and the floorplan check on the placed engine (51.0%), in the record *First synthesis and the decoder count*. The routed engine is at 50%. The utilization script on the routed database is not written yet."
-   "R10", "medium", "300 ps of trunk, an unproven 215 ps engine tree and the 5% derate give 590 to 630 ps against 595 ps, and M7 is vertical.", "East-west legs on M6 and north-south on M7, faster Vt allowed for clock buffers, engine share at most 235 ps with 30 ps for derate and 30 ps margin.", "Trial tree on the placed engine: mean insertion 183 ps and skew 14 ps at SS, inside the 235 ps share. The flat insertion and skew script across both levels is not written yet."
-   "R11", "medium", "At about 1.6 W/mm2 with 50 um bumps the top's drop was 2.7%, over its 2.25% share.", "Split 0.5% engine and 2.5% top, bumps of one rail at most 40 um apart, fed over the pads' full width.", "Sign-off ir at both levels with the planned bump positions. Not run yet."
+   "R9", "medium", "24,000 cells and the macros already fill 53% of a 104 um engine at synthesis, before hold buffers and 8 to 24% growth to routing.", "Engine sized from the routed estimate, first about 112 um square, then at RTL freeze 110.16 um from the routed area at 52%; top 481.68 by 240.84 um.", "First synthesis count (24,798 cells with three decoders), the floorplan check on the placed engine, and the utilization script on the routed engine: 52.1% (run route-4)."
+   "R10", "medium", "300 ps of trunk, an unproven 215 ps engine tree and the 5% derate give 590 to 630 ps against 595 ps, and M7 is vertical.", "East-west legs on M6 and north-south on M7, faster Vt allowed for clock buffers, engine share at most 235 ps with 30 ps for derate and 30 ps margin.", "Trial tree on the placed engine (183 ps mean insertion, 14 ps skew at SS), then the flat insertion and skew script across both levels on the routed top (run top-route-2): 480.3 ps and 38.6 ps at SS, 310.3 ps and 36.1 ps at FF."
+   "R11", "medium", "At about 1.6 W/mm2 with 50 um bumps the top's drop was 2.7%, over its 2.25% share.", "Split 0.5% engine and 2.5% top, bumps of one rail at most 40 um apart, fed over the pads' full width.", "Sign-off ir at both levels with the planned bump positions: engine 0.461% (route-4), top 1.83% VDD and 2.54% VSS (ir-3), the VSS miss listed in signoff/pending."
 
 Findings not taken
 ==================
@@ -68,4 +68,5 @@ rule). We worked the change through the same way.
    "Wrap between slots 15 and 0.", "Neighbours are taken mod 16 and are 7 visits apart like any pair. The oldest and newest groups may block each other, which costs nothing because one is stopped and the other not ready.", "Engine run ``+case=workload``: 48 blocks, so the slots wrap three times, with about six errors in every block, each on codewords of adjacent slots."
    "Groups h and h+2 both correct entries of group h+1.", "Allowed. Deltas are XORs applied in queue order, and group h+1 cannot start while either is busy.", "Workload run against the model."
    "The check waits for busy neighbours past the rewrite of its slot.", "The check has about 46 cycles of slack and takes at most 17 read cycles with three decoders. An RTL assertion fires in any run where a check has not finished when its slot's next block completes.", "Assertion in every engine run."
+   "A late flip into a slot that the next block already occupies (seen by reasoning, not by a run).", "Once the read pointer leaves a slot, a late flip is caught only by slot_unread, which the next block keeps set at full rate, so a flip arriving after its block was read out would count as corrected and could flip a bit of the new block. It needs about 30 cycles of backlog beyond the guard, which no stress run produced.", "Not covered. Listed as an open weakness."
    "Fewer decodes per codeword (about 5 with three decoders, against twice the decoder count, 6).", "Accepted and listed as a shortfall. The live window is shorter than the plan assumed (*Massasauga-FEC specification*, section Decodes per codeword).", "Estimate only. No committed run measures passes per codeword yet."

@@ -23,6 +23,10 @@ utilization is standard cells and macros over the core after placement.
    "route-1", "6f7ec3b", "fec_engine", "whole sign-off", "+59.2", "0", "+12.8", "0", "0", "24,785", "50.0%"
    "route-2", "16e3bf7", "fec_engine", "whole sign-off", "+43.3", "0", "+10.5", "0", "0", "24,785", "50.0%"
    "route-3", "e698a3d", "fec_engine", "SIGNOFF PASS", "+44.6", "0", "+11.4", "0", "0", "24,785", "50.1%"
+   "route-4", "ac68600", "fec_engine", "SIGNOFF PASS", "+71.9", "0", "+11.4", "0", "0", "24,785", "52.1%"
+   "top-route-1", "a576897", "fec_top", "whole sign-off, FAIL", "+104.2", "0", "+5.1", "0", "0", "12,217", "engines as macros"
+   "top-route-2", "354be92", "fec_top", "whole sign-off, FAIL", "+117.2", "0", "+20.0", "0", "0", "12,215", "engines as macros"
+   "ir-3", "03597c7", "fec_top", "ir, routing, slack", "+82.4", "0", "+20.4", "0", "not run", "12,215", "engines as macros"
 
 Records
 -------
@@ -30,6 +34,7 @@ Records
 * `First synthesis and the decoder count <first_synthesis.rst>`_
 * `Placed timing of the trial netlist <trial_placement.rst>`_
 * `First routed engine <engine_route.rst>`_
+* `First routed top and the 52% outline <top_route.rst>`_
 
 Slack of the route runs is sign-off's, extracted, at SS for setup and FF for
 hold. Trial runs are the router's own figures after placement.

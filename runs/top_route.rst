@@ -94,7 +94,7 @@ with sign-off's ir check alone:
    "M8, M9 2 um at 10 um", "7.27%", "7.05%"
    "and M6 at 5.4 um, M7 at 10.8 um", "3.66%", "3.90%"
    "and M6 at 2.7 um, M7 at 5.4 um", "1.91%", "2.58%"
-   "and M6 0.544 um wide (kept)", "1.83%", "2.54%"
+   "and M6 0.544 um wide (kept, run ir-3)", "1.83%", "2.54%"
    "and M8, M9 at 5 um", "1.47%", "1.68%"
 
 Halving the M6 and M7 pitch halved the drop, so the path from the mesh down
