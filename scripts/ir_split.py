@@ -31,9 +31,18 @@ def read_rail(log):
     if found["net"] != log.stem:
         fail(f"{log} reports net {found['net']}")
     try:
-        return {name: float(found[name]) for name in ("supply", "drop", "percent")}
+        rail = {name: float(found[name]) for name in ("supply", "drop", "percent")}
     except ValueError:
         fail(f"{log} has a figure that is not a number: {found}")
+    rail["drop_step"] = last_digit(found["drop"])
+    return rail
+
+
+def last_digit(printed):
+    """Value of the last printed digit of a figure such as 1.28e-02."""
+    mantissa, _, exponent = printed.lower().partition("e")
+    decimals = len(mantissa.partition(".")[2])
+    return 10.0 ** (int(exponent or 0) - decimals)
 
 
 # RAILS BY LEVEL
@@ -56,9 +65,10 @@ for level, folder in zip(LIMITS, sys.argv[1:3]):
     shares[level] = {}
     for name, rail in rails[level].items():
         share = 100.0 * rail["drop"] / nominal
-        # The log rounds its share to 0.01 points, so a larger gap means the
-        # fields were misread.
-        if abs(share - rail["percent"]) > 0.006:
+        # The log rounds its share to 0.01 points and its drop to three
+        # digits, so a larger gap means the fields were misread.
+        tolerance = 0.005 + 100.0 * rail["drop_step"] / 2 / nominal + 1e-9
+        if abs(share - rail["percent"]) > tolerance:
             fail(f"{folder}/ir/{name}.log: {rail['drop']} V over {nominal} V is {share:.3f}%, the log says {rail['percent']}%")
         shares[level][name] = share
 
