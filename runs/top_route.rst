@@ -96,6 +96,7 @@ with sign-off's ir check alone:
    "and M6 at 2.7 um, M7 at 5.4 um", "1.91%", "2.58%"
    "and M6 0.544 um wide (kept, run ir-3)", "1.83%", "2.54%"
    "and M8, M9 at 5 um", "1.47%", "1.68%"
+   "M8, M9 at 6 um (kept, run ir-4)", "1.57%", "1.82%"
 
 Halving the M6 and M7 pitch halved the drop, so the path from the mesh down
 to the engines' M5 pins was the bottleneck, not the mesh itself. The denser
@@ -103,11 +104,14 @@ straps still route with no marker, and sign-off reads setup +82.4 ps and hold
 +20.4 ps on that layout. M7 at 4.32 um cost 47 ps of setup at global route,
 beyond the 20 ps the route script accepts, and a mesh at 5 um passed the drop
 but left 285 spacing markers between VDD and VSS straps 0.5 um apart on M8
-and M9, so neither was kept. A mesh at 6 um was stopped before it finished.
+and M9, so neither was kept.
 
-VSS stays 0.04 points over its share and is listed in ``signoff/pending``.
-With the register files at the specification's budget the top would draw
-about 206 mW instead of 747 mW.
+M8 and M9 carry no signals, so the mesh costs no routing track. We made it
+as dense as the spacing rule allows, 2 um straps at 6 um with 1 um between
+the rails, and sign-off's ir check then read VDD 1.57% and VSS 1.82% (run
+ir-4). The router left no marker, and the top's own setup and hold read
++81.2 ps and +19.5 ps. With the register files at the specification's budget
+the top would draw about 206 mW instead of 747 mW.
 
 Not run
 -------

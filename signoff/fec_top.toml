@@ -38,128 +38,128 @@ reason = "every register is a 32-bit word and only word transfers are accepted, 
 # the mesh changes.
 [power]
 sources.VDD = [
-  ["M9", 20.54, 22.0], ["M9", 20.54, 26.0], ["M9", 20.54, 30.0], ["M9", 20.54, 34.0], ["M9", 20.54, 38.0],
-  ["M9", 20.54, 62.0], ["M9", 20.54, 66.0], ["M9", 20.54, 70.0], ["M9", 20.54, 74.0], ["M9", 20.54, 78.0],
-  ["M9", 20.54, 102.0], ["M9", 20.54, 106.0], ["M9", 20.54, 110.0], ["M9", 20.54, 114.0], ["M9", 20.54, 118.0],
-  ["M9", 20.54, 142.0], ["M9", 20.54, 146.0], ["M9", 20.54, 150.0], ["M9", 20.54, 154.0], ["M9", 20.54, 158.0],
-  ["M9", 20.54, 182.0], ["M9", 20.54, 186.0], ["M9", 20.54, 190.0], ["M9", 20.54, 194.0], ["M9", 20.54, 198.0],
+  ["M9", 18.54, 22.0], ["M9", 18.54, 26.0], ["M9", 18.54, 30.0], ["M9", 18.54, 34.0], ["M9", 18.54, 38.0],
+  ["M9", 18.54, 62.0], ["M9", 18.54, 66.0], ["M9", 18.54, 70.0], ["M9", 18.54, 74.0], ["M9", 18.54, 78.0],
+  ["M9", 18.54, 102.0], ["M9", 18.54, 106.0], ["M9", 18.54, 110.0], ["M9", 18.54, 114.0], ["M9", 18.54, 118.0],
+  ["M9", 18.54, 142.0], ["M9", 18.54, 146.0], ["M9", 18.54, 150.0], ["M9", 18.54, 154.0], ["M9", 18.54, 158.0],
+  ["M9", 18.54, 182.0], ["M9", 18.54, 186.0], ["M9", 18.54, 190.0], ["M9", 18.54, 194.0], ["M9", 18.54, 198.0],
   ["M9", 60.54, 22.0], ["M9", 60.54, 26.0], ["M9", 60.54, 30.0], ["M9", 60.54, 34.0], ["M9", 60.54, 38.0],
   ["M9", 60.54, 62.0], ["M9", 60.54, 66.0], ["M9", 60.54, 70.0], ["M9", 60.54, 74.0], ["M9", 60.54, 78.0],
   ["M9", 60.54, 102.0], ["M9", 60.54, 106.0], ["M9", 60.54, 110.0], ["M9", 60.54, 114.0], ["M9", 60.54, 118.0],
   ["M9", 60.54, 142.0], ["M9", 60.54, 146.0], ["M9", 60.54, 150.0], ["M9", 60.54, 154.0], ["M9", 60.54, 158.0],
   ["M9", 60.54, 182.0], ["M9", 60.54, 186.0], ["M9", 60.54, 190.0], ["M9", 60.54, 194.0], ["M9", 60.54, 198.0],
-  ["M9", 100.54, 22.0], ["M9", 100.54, 26.0], ["M9", 100.54, 30.0], ["M9", 100.54, 34.0], ["M9", 100.54, 38.0],
-  ["M9", 100.54, 62.0], ["M9", 100.54, 66.0], ["M9", 100.54, 70.0], ["M9", 100.54, 74.0], ["M9", 100.54, 78.0],
-  ["M9", 100.54, 102.0], ["M9", 100.54, 106.0], ["M9", 100.54, 110.0], ["M9", 100.54, 114.0], ["M9", 100.54, 118.0],
-  ["M9", 100.54, 142.0], ["M9", 100.54, 146.0], ["M9", 100.54, 150.0], ["M9", 100.54, 154.0], ["M9", 100.54, 158.0],
-  ["M9", 100.54, 182.0], ["M9", 100.54, 186.0], ["M9", 100.54, 190.0], ["M9", 100.54, 194.0], ["M9", 100.54, 198.0],
-  ["M9", 140.54, 22.0], ["M9", 140.54, 26.0], ["M9", 140.54, 30.0], ["M9", 140.54, 34.0], ["M9", 140.54, 38.0],
-  ["M9", 140.54, 62.0], ["M9", 140.54, 66.0], ["M9", 140.54, 70.0], ["M9", 140.54, 74.0], ["M9", 140.54, 78.0],
-  ["M9", 140.54, 102.0], ["M9", 140.54, 106.0], ["M9", 140.54, 110.0], ["M9", 140.54, 114.0], ["M9", 140.54, 118.0],
-  ["M9", 140.54, 142.0], ["M9", 140.54, 146.0], ["M9", 140.54, 150.0], ["M9", 140.54, 154.0], ["M9", 140.54, 158.0],
-  ["M9", 140.54, 182.0], ["M9", 140.54, 186.0], ["M9", 140.54, 190.0], ["M9", 140.54, 194.0], ["M9", 140.54, 198.0],
+  ["M9", 102.54, 22.0], ["M9", 102.54, 26.0], ["M9", 102.54, 30.0], ["M9", 102.54, 34.0], ["M9", 102.54, 38.0],
+  ["M9", 102.54, 62.0], ["M9", 102.54, 66.0], ["M9", 102.54, 70.0], ["M9", 102.54, 74.0], ["M9", 102.54, 78.0],
+  ["M9", 102.54, 102.0], ["M9", 102.54, 106.0], ["M9", 102.54, 110.0], ["M9", 102.54, 114.0], ["M9", 102.54, 118.0],
+  ["M9", 102.54, 142.0], ["M9", 102.54, 146.0], ["M9", 102.54, 150.0], ["M9", 102.54, 154.0], ["M9", 102.54, 158.0],
+  ["M9", 102.54, 182.0], ["M9", 102.54, 186.0], ["M9", 102.54, 190.0], ["M9", 102.54, 194.0], ["M9", 102.54, 198.0],
+  ["M9", 138.54, 22.0], ["M9", 138.54, 26.0], ["M9", 138.54, 30.0], ["M9", 138.54, 34.0], ["M9", 138.54, 38.0],
+  ["M9", 138.54, 62.0], ["M9", 138.54, 66.0], ["M9", 138.54, 70.0], ["M9", 138.54, 74.0], ["M9", 138.54, 78.0],
+  ["M9", 138.54, 102.0], ["M9", 138.54, 106.0], ["M9", 138.54, 110.0], ["M9", 138.54, 114.0], ["M9", 138.54, 118.0],
+  ["M9", 138.54, 142.0], ["M9", 138.54, 146.0], ["M9", 138.54, 150.0], ["M9", 138.54, 154.0], ["M9", 138.54, 158.0],
+  ["M9", 138.54, 182.0], ["M9", 138.54, 186.0], ["M9", 138.54, 190.0], ["M9", 138.54, 194.0], ["M9", 138.54, 198.0],
   ["M9", 180.54, 22.0], ["M9", 180.54, 26.0], ["M9", 180.54, 30.0], ["M9", 180.54, 34.0], ["M9", 180.54, 38.0],
   ["M9", 180.54, 62.0], ["M9", 180.54, 66.0], ["M9", 180.54, 70.0], ["M9", 180.54, 74.0], ["M9", 180.54, 78.0],
   ["M9", 180.54, 102.0], ["M9", 180.54, 106.0], ["M9", 180.54, 110.0], ["M9", 180.54, 114.0], ["M9", 180.54, 118.0],
   ["M9", 180.54, 142.0], ["M9", 180.54, 146.0], ["M9", 180.54, 150.0], ["M9", 180.54, 154.0], ["M9", 180.54, 158.0],
   ["M9", 180.54, 182.0], ["M9", 180.54, 186.0], ["M9", 180.54, 190.0], ["M9", 180.54, 194.0], ["M9", 180.54, 198.0],
-  ["M9", 220.54, 22.0], ["M9", 220.54, 26.0], ["M9", 220.54, 30.0], ["M9", 220.54, 34.0], ["M9", 220.54, 38.0],
-  ["M9", 220.54, 62.0], ["M9", 220.54, 66.0], ["M9", 220.54, 70.0], ["M9", 220.54, 74.0], ["M9", 220.54, 78.0],
-  ["M9", 220.54, 102.0], ["M9", 220.54, 106.0], ["M9", 220.54, 110.0], ["M9", 220.54, 114.0], ["M9", 220.54, 118.0],
-  ["M9", 220.54, 142.0], ["M9", 220.54, 146.0], ["M9", 220.54, 150.0], ["M9", 220.54, 154.0], ["M9", 220.54, 158.0],
-  ["M9", 220.54, 182.0], ["M9", 220.54, 186.0], ["M9", 220.54, 190.0], ["M9", 220.54, 194.0], ["M9", 220.54, 198.0],
-  ["M9", 260.54, 22.0], ["M9", 260.54, 26.0], ["M9", 260.54, 30.0], ["M9", 260.54, 34.0], ["M9", 260.54, 38.0],
-  ["M9", 260.54, 62.0], ["M9", 260.54, 66.0], ["M9", 260.54, 70.0], ["M9", 260.54, 74.0], ["M9", 260.54, 78.0],
-  ["M9", 260.54, 102.0], ["M9", 260.54, 106.0], ["M9", 260.54, 110.0], ["M9", 260.54, 114.0], ["M9", 260.54, 118.0],
-  ["M9", 260.54, 142.0], ["M9", 260.54, 146.0], ["M9", 260.54, 150.0], ["M9", 260.54, 154.0], ["M9", 260.54, 158.0],
-  ["M9", 260.54, 182.0], ["M9", 260.54, 186.0], ["M9", 260.54, 190.0], ["M9", 260.54, 194.0], ["M9", 260.54, 198.0],
+  ["M9", 222.54, 22.0], ["M9", 222.54, 26.0], ["M9", 222.54, 30.0], ["M9", 222.54, 34.0], ["M9", 222.54, 38.0],
+  ["M9", 222.54, 62.0], ["M9", 222.54, 66.0], ["M9", 222.54, 70.0], ["M9", 222.54, 74.0], ["M9", 222.54, 78.0],
+  ["M9", 222.54, 102.0], ["M9", 222.54, 106.0], ["M9", 222.54, 110.0], ["M9", 222.54, 114.0], ["M9", 222.54, 118.0],
+  ["M9", 222.54, 142.0], ["M9", 222.54, 146.0], ["M9", 222.54, 150.0], ["M9", 222.54, 154.0], ["M9", 222.54, 158.0],
+  ["M9", 222.54, 182.0], ["M9", 222.54, 186.0], ["M9", 222.54, 190.0], ["M9", 222.54, 194.0], ["M9", 222.54, 198.0],
+  ["M9", 258.54, 22.0], ["M9", 258.54, 26.0], ["M9", 258.54, 30.0], ["M9", 258.54, 34.0], ["M9", 258.54, 38.0],
+  ["M9", 258.54, 62.0], ["M9", 258.54, 66.0], ["M9", 258.54, 70.0], ["M9", 258.54, 74.0], ["M9", 258.54, 78.0],
+  ["M9", 258.54, 102.0], ["M9", 258.54, 106.0], ["M9", 258.54, 110.0], ["M9", 258.54, 114.0], ["M9", 258.54, 118.0],
+  ["M9", 258.54, 142.0], ["M9", 258.54, 146.0], ["M9", 258.54, 150.0], ["M9", 258.54, 154.0], ["M9", 258.54, 158.0],
+  ["M9", 258.54, 182.0], ["M9", 258.54, 186.0], ["M9", 258.54, 190.0], ["M9", 258.54, 194.0], ["M9", 258.54, 198.0],
   ["M9", 300.54, 22.0], ["M9", 300.54, 26.0], ["M9", 300.54, 30.0], ["M9", 300.54, 34.0], ["M9", 300.54, 38.0],
   ["M9", 300.54, 62.0], ["M9", 300.54, 66.0], ["M9", 300.54, 70.0], ["M9", 300.54, 74.0], ["M9", 300.54, 78.0],
   ["M9", 300.54, 102.0], ["M9", 300.54, 106.0], ["M9", 300.54, 110.0], ["M9", 300.54, 114.0], ["M9", 300.54, 118.0],
   ["M9", 300.54, 142.0], ["M9", 300.54, 146.0], ["M9", 300.54, 150.0], ["M9", 300.54, 154.0], ["M9", 300.54, 158.0],
   ["M9", 300.54, 182.0], ["M9", 300.54, 186.0], ["M9", 300.54, 190.0], ["M9", 300.54, 194.0], ["M9", 300.54, 198.0],
-  ["M9", 340.54, 22.0], ["M9", 340.54, 26.0], ["M9", 340.54, 30.0], ["M9", 340.54, 34.0], ["M9", 340.54, 38.0],
-  ["M9", 340.54, 62.0], ["M9", 340.54, 66.0], ["M9", 340.54, 70.0], ["M9", 340.54, 74.0], ["M9", 340.54, 78.0],
-  ["M9", 340.54, 102.0], ["M9", 340.54, 106.0], ["M9", 340.54, 110.0], ["M9", 340.54, 114.0], ["M9", 340.54, 118.0],
-  ["M9", 340.54, 142.0], ["M9", 340.54, 146.0], ["M9", 340.54, 150.0], ["M9", 340.54, 154.0], ["M9", 340.54, 158.0],
-  ["M9", 340.54, 182.0], ["M9", 340.54, 186.0], ["M9", 340.54, 190.0], ["M9", 340.54, 194.0], ["M9", 340.54, 198.0],
-  ["M9", 380.54, 22.0], ["M9", 380.54, 26.0], ["M9", 380.54, 30.0], ["M9", 380.54, 34.0], ["M9", 380.54, 38.0],
-  ["M9", 380.54, 62.0], ["M9", 380.54, 66.0], ["M9", 380.54, 70.0], ["M9", 380.54, 74.0], ["M9", 380.54, 78.0],
-  ["M9", 380.54, 102.0], ["M9", 380.54, 106.0], ["M9", 380.54, 110.0], ["M9", 380.54, 114.0], ["M9", 380.54, 118.0],
-  ["M9", 380.54, 142.0], ["M9", 380.54, 146.0], ["M9", 380.54, 150.0], ["M9", 380.54, 154.0], ["M9", 380.54, 158.0],
-  ["M9", 380.54, 182.0], ["M9", 380.54, 186.0], ["M9", 380.54, 190.0], ["M9", 380.54, 194.0], ["M9", 380.54, 198.0],
+  ["M9", 342.54, 22.0], ["M9", 342.54, 26.0], ["M9", 342.54, 30.0], ["M9", 342.54, 34.0], ["M9", 342.54, 38.0],
+  ["M9", 342.54, 62.0], ["M9", 342.54, 66.0], ["M9", 342.54, 70.0], ["M9", 342.54, 74.0], ["M9", 342.54, 78.0],
+  ["M9", 342.54, 102.0], ["M9", 342.54, 106.0], ["M9", 342.54, 110.0], ["M9", 342.54, 114.0], ["M9", 342.54, 118.0],
+  ["M9", 342.54, 142.0], ["M9", 342.54, 146.0], ["M9", 342.54, 150.0], ["M9", 342.54, 154.0], ["M9", 342.54, 158.0],
+  ["M9", 342.54, 182.0], ["M9", 342.54, 186.0], ["M9", 342.54, 190.0], ["M9", 342.54, 194.0], ["M9", 342.54, 198.0],
+  ["M9", 378.54, 22.0], ["M9", 378.54, 26.0], ["M9", 378.54, 30.0], ["M9", 378.54, 34.0], ["M9", 378.54, 38.0],
+  ["M9", 378.54, 62.0], ["M9", 378.54, 66.0], ["M9", 378.54, 70.0], ["M9", 378.54, 74.0], ["M9", 378.54, 78.0],
+  ["M9", 378.54, 102.0], ["M9", 378.54, 106.0], ["M9", 378.54, 110.0], ["M9", 378.54, 114.0], ["M9", 378.54, 118.0],
+  ["M9", 378.54, 142.0], ["M9", 378.54, 146.0], ["M9", 378.54, 150.0], ["M9", 378.54, 154.0], ["M9", 378.54, 158.0],
+  ["M9", 378.54, 182.0], ["M9", 378.54, 186.0], ["M9", 378.54, 190.0], ["M9", 378.54, 194.0], ["M9", 378.54, 198.0],
   ["M9", 420.54, 22.0], ["M9", 420.54, 26.0], ["M9", 420.54, 30.0], ["M9", 420.54, 34.0], ["M9", 420.54, 38.0],
   ["M9", 420.54, 62.0], ["M9", 420.54, 66.0], ["M9", 420.54, 70.0], ["M9", 420.54, 74.0], ["M9", 420.54, 78.0],
   ["M9", 420.54, 102.0], ["M9", 420.54, 106.0], ["M9", 420.54, 110.0], ["M9", 420.54, 114.0], ["M9", 420.54, 118.0],
   ["M9", 420.54, 142.0], ["M9", 420.54, 146.0], ["M9", 420.54, 150.0], ["M9", 420.54, 154.0], ["M9", 420.54, 158.0],
   ["M9", 420.54, 182.0], ["M9", 420.54, 186.0], ["M9", 420.54, 190.0], ["M9", 420.54, 194.0], ["M9", 420.54, 198.0],
-  ["M9", 460.54, 22.0], ["M9", 460.54, 26.0], ["M9", 460.54, 30.0], ["M9", 460.54, 34.0], ["M9", 460.54, 38.0],
-  ["M9", 460.54, 62.0], ["M9", 460.54, 66.0], ["M9", 460.54, 70.0], ["M9", 460.54, 74.0], ["M9", 460.54, 78.0],
-  ["M9", 460.54, 102.0], ["M9", 460.54, 106.0], ["M9", 460.54, 110.0], ["M9", 460.54, 114.0], ["M9", 460.54, 118.0],
-  ["M9", 460.54, 142.0], ["M9", 460.54, 146.0], ["M9", 460.54, 150.0], ["M9", 460.54, 154.0], ["M9", 460.54, 158.0],
-  ["M9", 460.54, 182.0], ["M9", 460.54, 186.0], ["M9", 460.54, 190.0], ["M9", 460.54, 194.0], ["M9", 460.54, 198.0],
+  ["M9", 462.54, 22.0], ["M9", 462.54, 26.0], ["M9", 462.54, 30.0], ["M9", 462.54, 34.0], ["M9", 462.54, 38.0],
+  ["M9", 462.54, 62.0], ["M9", 462.54, 66.0], ["M9", 462.54, 70.0], ["M9", 462.54, 74.0], ["M9", 462.54, 78.0],
+  ["M9", 462.54, 102.0], ["M9", 462.54, 106.0], ["M9", 462.54, 110.0], ["M9", 462.54, 114.0], ["M9", 462.54, 118.0],
+  ["M9", 462.54, 142.0], ["M9", 462.54, 146.0], ["M9", 462.54, 150.0], ["M9", 462.54, 154.0], ["M9", 462.54, 158.0],
+  ["M9", 462.54, 182.0], ["M9", 462.54, 186.0], ["M9", 462.54, 190.0], ["M9", 462.54, 194.0], ["M9", 462.54, 198.0],
 ]
 sources.VSS = [
-  ["M9", 35.54, 42.0], ["M9", 35.54, 46.0], ["M9", 35.54, 50.0], ["M9", 35.54, 54.0], ["M9", 35.54, 58.0],
-  ["M9", 35.54, 82.0], ["M9", 35.54, 86.0], ["M9", 35.54, 90.0], ["M9", 35.54, 94.0], ["M9", 35.54, 98.0],
-  ["M9", 35.54, 122.0], ["M9", 35.54, 126.0], ["M9", 35.54, 130.0], ["M9", 35.54, 134.0], ["M9", 35.54, 138.0],
-  ["M9", 35.54, 162.0], ["M9", 35.54, 166.0], ["M9", 35.54, 170.0], ["M9", 35.54, 174.0], ["M9", 35.54, 178.0],
-  ["M9", 35.54, 202.0], ["M9", 35.54, 206.0], ["M9", 35.54, 210.0], ["M9", 35.54, 214.0], ["M9", 35.54, 218.0],
-  ["M9", 65.54, 42.0], ["M9", 65.54, 46.0], ["M9", 65.54, 50.0], ["M9", 65.54, 54.0], ["M9", 65.54, 58.0],
-  ["M9", 65.54, 82.0], ["M9", 65.54, 86.0], ["M9", 65.54, 90.0], ["M9", 65.54, 94.0], ["M9", 65.54, 98.0],
-  ["M9", 65.54, 122.0], ["M9", 65.54, 126.0], ["M9", 65.54, 130.0], ["M9", 65.54, 134.0], ["M9", 65.54, 138.0],
-  ["M9", 65.54, 162.0], ["M9", 65.54, 166.0], ["M9", 65.54, 170.0], ["M9", 65.54, 174.0], ["M9", 65.54, 178.0],
-  ["M9", 65.54, 202.0], ["M9", 65.54, 206.0], ["M9", 65.54, 210.0], ["M9", 65.54, 214.0], ["M9", 65.54, 218.0],
-  ["M9", 105.54, 42.0], ["M9", 105.54, 46.0], ["M9", 105.54, 50.0], ["M9", 105.54, 54.0], ["M9", 105.54, 58.0],
-  ["M9", 105.54, 82.0], ["M9", 105.54, 86.0], ["M9", 105.54, 90.0], ["M9", 105.54, 94.0], ["M9", 105.54, 98.0],
-  ["M9", 105.54, 122.0], ["M9", 105.54, 126.0], ["M9", 105.54, 130.0], ["M9", 105.54, 134.0], ["M9", 105.54, 138.0],
-  ["M9", 105.54, 162.0], ["M9", 105.54, 166.0], ["M9", 105.54, 170.0], ["M9", 105.54, 174.0], ["M9", 105.54, 178.0],
-  ["M9", 105.54, 202.0], ["M9", 105.54, 206.0], ["M9", 105.54, 210.0], ["M9", 105.54, 214.0], ["M9", 105.54, 218.0],
-  ["M9", 155.54, 42.0], ["M9", 155.54, 46.0], ["M9", 155.54, 50.0], ["M9", 155.54, 54.0], ["M9", 155.54, 58.0],
-  ["M9", 155.54, 82.0], ["M9", 155.54, 86.0], ["M9", 155.54, 90.0], ["M9", 155.54, 94.0], ["M9", 155.54, 98.0],
-  ["M9", 155.54, 122.0], ["M9", 155.54, 126.0], ["M9", 155.54, 130.0], ["M9", 155.54, 134.0], ["M9", 155.54, 138.0],
-  ["M9", 155.54, 162.0], ["M9", 155.54, 166.0], ["M9", 155.54, 170.0], ["M9", 155.54, 174.0], ["M9", 155.54, 178.0],
-  ["M9", 155.54, 202.0], ["M9", 155.54, 206.0], ["M9", 155.54, 210.0], ["M9", 155.54, 214.0], ["M9", 155.54, 218.0],
-  ["M9", 195.54, 42.0], ["M9", 195.54, 46.0], ["M9", 195.54, 50.0], ["M9", 195.54, 54.0], ["M9", 195.54, 58.0],
-  ["M9", 195.54, 82.0], ["M9", 195.54, 86.0], ["M9", 195.54, 90.0], ["M9", 195.54, 94.0], ["M9", 195.54, 98.0],
-  ["M9", 195.54, 122.0], ["M9", 195.54, 126.0], ["M9", 195.54, 130.0], ["M9", 195.54, 134.0], ["M9", 195.54, 138.0],
-  ["M9", 195.54, 162.0], ["M9", 195.54, 166.0], ["M9", 195.54, 170.0], ["M9", 195.54, 174.0], ["M9", 195.54, 178.0],
-  ["M9", 195.54, 202.0], ["M9", 195.54, 206.0], ["M9", 195.54, 210.0], ["M9", 195.54, 214.0], ["M9", 195.54, 218.0],
-  ["M9", 235.54, 42.0], ["M9", 235.54, 46.0], ["M9", 235.54, 50.0], ["M9", 235.54, 54.0], ["M9", 235.54, 58.0],
-  ["M9", 235.54, 82.0], ["M9", 235.54, 86.0], ["M9", 235.54, 90.0], ["M9", 235.54, 94.0], ["M9", 235.54, 98.0],
-  ["M9", 235.54, 122.0], ["M9", 235.54, 126.0], ["M9", 235.54, 130.0], ["M9", 235.54, 134.0], ["M9", 235.54, 138.0],
-  ["M9", 235.54, 162.0], ["M9", 235.54, 166.0], ["M9", 235.54, 170.0], ["M9", 235.54, 174.0], ["M9", 235.54, 178.0],
-  ["M9", 235.54, 202.0], ["M9", 235.54, 206.0], ["M9", 235.54, 210.0], ["M9", 235.54, 214.0], ["M9", 235.54, 218.0],
-  ["M9", 265.54, 42.0], ["M9", 265.54, 46.0], ["M9", 265.54, 50.0], ["M9", 265.54, 54.0], ["M9", 265.54, 58.0],
-  ["M9", 265.54, 82.0], ["M9", 265.54, 86.0], ["M9", 265.54, 90.0], ["M9", 265.54, 94.0], ["M9", 265.54, 98.0],
-  ["M9", 265.54, 122.0], ["M9", 265.54, 126.0], ["M9", 265.54, 130.0], ["M9", 265.54, 134.0], ["M9", 265.54, 138.0],
-  ["M9", 265.54, 162.0], ["M9", 265.54, 166.0], ["M9", 265.54, 170.0], ["M9", 265.54, 174.0], ["M9", 265.54, 178.0],
-  ["M9", 265.54, 202.0], ["M9", 265.54, 206.0], ["M9", 265.54, 210.0], ["M9", 265.54, 214.0], ["M9", 265.54, 218.0],
-  ["M9", 305.54, 42.0], ["M9", 305.54, 46.0], ["M9", 305.54, 50.0], ["M9", 305.54, 54.0], ["M9", 305.54, 58.0],
-  ["M9", 305.54, 82.0], ["M9", 305.54, 86.0], ["M9", 305.54, 90.0], ["M9", 305.54, 94.0], ["M9", 305.54, 98.0],
-  ["M9", 305.54, 122.0], ["M9", 305.54, 126.0], ["M9", 305.54, 130.0], ["M9", 305.54, 134.0], ["M9", 305.54, 138.0],
-  ["M9", 305.54, 162.0], ["M9", 305.54, 166.0], ["M9", 305.54, 170.0], ["M9", 305.54, 174.0], ["M9", 305.54, 178.0],
-  ["M9", 305.54, 202.0], ["M9", 305.54, 206.0], ["M9", 305.54, 210.0], ["M9", 305.54, 214.0], ["M9", 305.54, 218.0],
-  ["M9", 345.54, 42.0], ["M9", 345.54, 46.0], ["M9", 345.54, 50.0], ["M9", 345.54, 54.0], ["M9", 345.54, 58.0],
-  ["M9", 345.54, 82.0], ["M9", 345.54, 86.0], ["M9", 345.54, 90.0], ["M9", 345.54, 94.0], ["M9", 345.54, 98.0],
-  ["M9", 345.54, 122.0], ["M9", 345.54, 126.0], ["M9", 345.54, 130.0], ["M9", 345.54, 134.0], ["M9", 345.54, 138.0],
-  ["M9", 345.54, 162.0], ["M9", 345.54, 166.0], ["M9", 345.54, 170.0], ["M9", 345.54, 174.0], ["M9", 345.54, 178.0],
-  ["M9", 345.54, 202.0], ["M9", 345.54, 206.0], ["M9", 345.54, 210.0], ["M9", 345.54, 214.0], ["M9", 345.54, 218.0],
-  ["M9", 385.54, 42.0], ["M9", 385.54, 46.0], ["M9", 385.54, 50.0], ["M9", 385.54, 54.0], ["M9", 385.54, 58.0],
-  ["M9", 385.54, 82.0], ["M9", 385.54, 86.0], ["M9", 385.54, 90.0], ["M9", 385.54, 94.0], ["M9", 385.54, 98.0],
-  ["M9", 385.54, 122.0], ["M9", 385.54, 126.0], ["M9", 385.54, 130.0], ["M9", 385.54, 134.0], ["M9", 385.54, 138.0],
-  ["M9", 385.54, 162.0], ["M9", 385.54, 166.0], ["M9", 385.54, 170.0], ["M9", 385.54, 174.0], ["M9", 385.54, 178.0],
-  ["M9", 385.54, 202.0], ["M9", 385.54, 206.0], ["M9", 385.54, 210.0], ["M9", 385.54, 214.0], ["M9", 385.54, 218.0],
-  ["M9", 425.54, 42.0], ["M9", 425.54, 46.0], ["M9", 425.54, 50.0], ["M9", 425.54, 54.0], ["M9", 425.54, 58.0],
-  ["M9", 425.54, 82.0], ["M9", 425.54, 86.0], ["M9", 425.54, 90.0], ["M9", 425.54, 94.0], ["M9", 425.54, 98.0],
-  ["M9", 425.54, 122.0], ["M9", 425.54, 126.0], ["M9", 425.54, 130.0], ["M9", 425.54, 134.0], ["M9", 425.54, 138.0],
-  ["M9", 425.54, 162.0], ["M9", 425.54, 166.0], ["M9", 425.54, 170.0], ["M9", 425.54, 174.0], ["M9", 425.54, 178.0],
-  ["M9", 425.54, 202.0], ["M9", 425.54, 206.0], ["M9", 425.54, 210.0], ["M9", 425.54, 214.0], ["M9", 425.54, 218.0],
-  ["M9", 465.54, 42.0], ["M9", 465.54, 46.0], ["M9", 465.54, 50.0], ["M9", 465.54, 54.0], ["M9", 465.54, 58.0],
-  ["M9", 465.54, 82.0], ["M9", 465.54, 86.0], ["M9", 465.54, 90.0], ["M9", 465.54, 94.0], ["M9", 465.54, 98.0],
-  ["M9", 465.54, 122.0], ["M9", 465.54, 126.0], ["M9", 465.54, 130.0], ["M9", 465.54, 134.0], ["M9", 465.54, 138.0],
-  ["M9", 465.54, 162.0], ["M9", 465.54, 166.0], ["M9", 465.54, 170.0], ["M9", 465.54, 174.0], ["M9", 465.54, 178.0],
-  ["M9", 465.54, 202.0], ["M9", 465.54, 206.0], ["M9", 465.54, 210.0], ["M9", 465.54, 214.0], ["M9", 465.54, 218.0],
+  ["M9", 33.54, 42.0], ["M9", 33.54, 46.0], ["M9", 33.54, 50.0], ["M9", 33.54, 54.0], ["M9", 33.54, 58.0],
+  ["M9", 33.54, 82.0], ["M9", 33.54, 86.0], ["M9", 33.54, 90.0], ["M9", 33.54, 94.0], ["M9", 33.54, 98.0],
+  ["M9", 33.54, 122.0], ["M9", 33.54, 126.0], ["M9", 33.54, 130.0], ["M9", 33.54, 134.0], ["M9", 33.54, 138.0],
+  ["M9", 33.54, 162.0], ["M9", 33.54, 166.0], ["M9", 33.54, 170.0], ["M9", 33.54, 174.0], ["M9", 33.54, 178.0],
+  ["M9", 33.54, 202.0], ["M9", 33.54, 206.0], ["M9", 33.54, 210.0], ["M9", 33.54, 214.0], ["M9", 33.54, 218.0],
+  ["M9", 69.54, 42.0], ["M9", 69.54, 46.0], ["M9", 69.54, 50.0], ["M9", 69.54, 54.0], ["M9", 69.54, 58.0],
+  ["M9", 69.54, 82.0], ["M9", 69.54, 86.0], ["M9", 69.54, 90.0], ["M9", 69.54, 94.0], ["M9", 69.54, 98.0],
+  ["M9", 69.54, 122.0], ["M9", 69.54, 126.0], ["M9", 69.54, 130.0], ["M9", 69.54, 134.0], ["M9", 69.54, 138.0],
+  ["M9", 69.54, 162.0], ["M9", 69.54, 166.0], ["M9", 69.54, 170.0], ["M9", 69.54, 174.0], ["M9", 69.54, 178.0],
+  ["M9", 69.54, 202.0], ["M9", 69.54, 206.0], ["M9", 69.54, 210.0], ["M9", 69.54, 214.0], ["M9", 69.54, 218.0],
+  ["M9", 111.54, 42.0], ["M9", 111.54, 46.0], ["M9", 111.54, 50.0], ["M9", 111.54, 54.0], ["M9", 111.54, 58.0],
+  ["M9", 111.54, 82.0], ["M9", 111.54, 86.0], ["M9", 111.54, 90.0], ["M9", 111.54, 94.0], ["M9", 111.54, 98.0],
+  ["M9", 111.54, 122.0], ["M9", 111.54, 126.0], ["M9", 111.54, 130.0], ["M9", 111.54, 134.0], ["M9", 111.54, 138.0],
+  ["M9", 111.54, 162.0], ["M9", 111.54, 166.0], ["M9", 111.54, 170.0], ["M9", 111.54, 174.0], ["M9", 111.54, 178.0],
+  ["M9", 111.54, 202.0], ["M9", 111.54, 206.0], ["M9", 111.54, 210.0], ["M9", 111.54, 214.0], ["M9", 111.54, 218.0],
+  ["M9", 153.54, 42.0], ["M9", 153.54, 46.0], ["M9", 153.54, 50.0], ["M9", 153.54, 54.0], ["M9", 153.54, 58.0],
+  ["M9", 153.54, 82.0], ["M9", 153.54, 86.0], ["M9", 153.54, 90.0], ["M9", 153.54, 94.0], ["M9", 153.54, 98.0],
+  ["M9", 153.54, 122.0], ["M9", 153.54, 126.0], ["M9", 153.54, 130.0], ["M9", 153.54, 134.0], ["M9", 153.54, 138.0],
+  ["M9", 153.54, 162.0], ["M9", 153.54, 166.0], ["M9", 153.54, 170.0], ["M9", 153.54, 174.0], ["M9", 153.54, 178.0],
+  ["M9", 153.54, 202.0], ["M9", 153.54, 206.0], ["M9", 153.54, 210.0], ["M9", 153.54, 214.0], ["M9", 153.54, 218.0],
+  ["M9", 189.54, 42.0], ["M9", 189.54, 46.0], ["M9", 189.54, 50.0], ["M9", 189.54, 54.0], ["M9", 189.54, 58.0],
+  ["M9", 189.54, 82.0], ["M9", 189.54, 86.0], ["M9", 189.54, 90.0], ["M9", 189.54, 94.0], ["M9", 189.54, 98.0],
+  ["M9", 189.54, 122.0], ["M9", 189.54, 126.0], ["M9", 189.54, 130.0], ["M9", 189.54, 134.0], ["M9", 189.54, 138.0],
+  ["M9", 189.54, 162.0], ["M9", 189.54, 166.0], ["M9", 189.54, 170.0], ["M9", 189.54, 174.0], ["M9", 189.54, 178.0],
+  ["M9", 189.54, 202.0], ["M9", 189.54, 206.0], ["M9", 189.54, 210.0], ["M9", 189.54, 214.0], ["M9", 189.54, 218.0],
+  ["M9", 231.54, 42.0], ["M9", 231.54, 46.0], ["M9", 231.54, 50.0], ["M9", 231.54, 54.0], ["M9", 231.54, 58.0],
+  ["M9", 231.54, 82.0], ["M9", 231.54, 86.0], ["M9", 231.54, 90.0], ["M9", 231.54, 94.0], ["M9", 231.54, 98.0],
+  ["M9", 231.54, 122.0], ["M9", 231.54, 126.0], ["M9", 231.54, 130.0], ["M9", 231.54, 134.0], ["M9", 231.54, 138.0],
+  ["M9", 231.54, 162.0], ["M9", 231.54, 166.0], ["M9", 231.54, 170.0], ["M9", 231.54, 174.0], ["M9", 231.54, 178.0],
+  ["M9", 231.54, 202.0], ["M9", 231.54, 206.0], ["M9", 231.54, 210.0], ["M9", 231.54, 214.0], ["M9", 231.54, 218.0],
+  ["M9", 267.54, 42.0], ["M9", 267.54, 46.0], ["M9", 267.54, 50.0], ["M9", 267.54, 54.0], ["M9", 267.54, 58.0],
+  ["M9", 267.54, 82.0], ["M9", 267.54, 86.0], ["M9", 267.54, 90.0], ["M9", 267.54, 94.0], ["M9", 267.54, 98.0],
+  ["M9", 267.54, 122.0], ["M9", 267.54, 126.0], ["M9", 267.54, 130.0], ["M9", 267.54, 134.0], ["M9", 267.54, 138.0],
+  ["M9", 267.54, 162.0], ["M9", 267.54, 166.0], ["M9", 267.54, 170.0], ["M9", 267.54, 174.0], ["M9", 267.54, 178.0],
+  ["M9", 267.54, 202.0], ["M9", 267.54, 206.0], ["M9", 267.54, 210.0], ["M9", 267.54, 214.0], ["M9", 267.54, 218.0],
+  ["M9", 309.54, 42.0], ["M9", 309.54, 46.0], ["M9", 309.54, 50.0], ["M9", 309.54, 54.0], ["M9", 309.54, 58.0],
+  ["M9", 309.54, 82.0], ["M9", 309.54, 86.0], ["M9", 309.54, 90.0], ["M9", 309.54, 94.0], ["M9", 309.54, 98.0],
+  ["M9", 309.54, 122.0], ["M9", 309.54, 126.0], ["M9", 309.54, 130.0], ["M9", 309.54, 134.0], ["M9", 309.54, 138.0],
+  ["M9", 309.54, 162.0], ["M9", 309.54, 166.0], ["M9", 309.54, 170.0], ["M9", 309.54, 174.0], ["M9", 309.54, 178.0],
+  ["M9", 309.54, 202.0], ["M9", 309.54, 206.0], ["M9", 309.54, 210.0], ["M9", 309.54, 214.0], ["M9", 309.54, 218.0],
+  ["M9", 351.54, 42.0], ["M9", 351.54, 46.0], ["M9", 351.54, 50.0], ["M9", 351.54, 54.0], ["M9", 351.54, 58.0],
+  ["M9", 351.54, 82.0], ["M9", 351.54, 86.0], ["M9", 351.54, 90.0], ["M9", 351.54, 94.0], ["M9", 351.54, 98.0],
+  ["M9", 351.54, 122.0], ["M9", 351.54, 126.0], ["M9", 351.54, 130.0], ["M9", 351.54, 134.0], ["M9", 351.54, 138.0],
+  ["M9", 351.54, 162.0], ["M9", 351.54, 166.0], ["M9", 351.54, 170.0], ["M9", 351.54, 174.0], ["M9", 351.54, 178.0],
+  ["M9", 351.54, 202.0], ["M9", 351.54, 206.0], ["M9", 351.54, 210.0], ["M9", 351.54, 214.0], ["M9", 351.54, 218.0],
+  ["M9", 387.54, 42.0], ["M9", 387.54, 46.0], ["M9", 387.54, 50.0], ["M9", 387.54, 54.0], ["M9", 387.54, 58.0],
+  ["M9", 387.54, 82.0], ["M9", 387.54, 86.0], ["M9", 387.54, 90.0], ["M9", 387.54, 94.0], ["M9", 387.54, 98.0],
+  ["M9", 387.54, 122.0], ["M9", 387.54, 126.0], ["M9", 387.54, 130.0], ["M9", 387.54, 134.0], ["M9", 387.54, 138.0],
+  ["M9", 387.54, 162.0], ["M9", 387.54, 166.0], ["M9", 387.54, 170.0], ["M9", 387.54, 174.0], ["M9", 387.54, 178.0],
+  ["M9", 387.54, 202.0], ["M9", 387.54, 206.0], ["M9", 387.54, 210.0], ["M9", 387.54, 214.0], ["M9", 387.54, 218.0],
+  ["M9", 429.54, 42.0], ["M9", 429.54, 46.0], ["M9", 429.54, 50.0], ["M9", 429.54, 54.0], ["M9", 429.54, 58.0],
+  ["M9", 429.54, 82.0], ["M9", 429.54, 86.0], ["M9", 429.54, 90.0], ["M9", 429.54, 94.0], ["M9", 429.54, 98.0],
+  ["M9", 429.54, 122.0], ["M9", 429.54, 126.0], ["M9", 429.54, 130.0], ["M9", 429.54, 134.0], ["M9", 429.54, 138.0],
+  ["M9", 429.54, 162.0], ["M9", 429.54, 166.0], ["M9", 429.54, 170.0], ["M9", 429.54, 174.0], ["M9", 429.54, 178.0],
+  ["M9", 429.54, 202.0], ["M9", 429.54, 206.0], ["M9", 429.54, 210.0], ["M9", 429.54, 214.0], ["M9", 429.54, 218.0],
+  ["M9", 471.54, 42.0], ["M9", 471.54, 46.0], ["M9", 471.54, 50.0], ["M9", 471.54, 54.0], ["M9", 471.54, 58.0],
+  ["M9", 471.54, 82.0], ["M9", 471.54, 86.0], ["M9", 471.54, 90.0], ["M9", 471.54, 94.0], ["M9", 471.54, 98.0],
+  ["M9", 471.54, 122.0], ["M9", 471.54, 126.0], ["M9", 471.54, 130.0], ["M9", 471.54, 134.0], ["M9", 471.54, 138.0],
+  ["M9", 471.54, 162.0], ["M9", 471.54, 166.0], ["M9", 471.54, 170.0], ["M9", 471.54, 174.0], ["M9", 471.54, 178.0],
+  ["M9", 471.54, 202.0], ["M9", 471.54, 206.0], ["M9", 471.54, 210.0], ["M9", 471.54, 214.0], ["M9", 471.54, 218.0],
 ]
 
 # MODES

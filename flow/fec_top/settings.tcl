@@ -26,14 +26,15 @@ set south_pitch 0.256
 set channel_strap_pitch 2.88
 # The path from the mesh down to the engines' M5 pins sets the top's static
 # drop. Halving the M6 and M7 pitch from 10.8 and 21.6 um halved it, and the
-# mesh of 2 um straps at 10 um took it from 9.4% to 7.3% before that. Mesh
-# straps 0.5 um apart broke the M8 and M9 spacing rule.
+# mesh of 2 um straps at 10 um took it from 9.4% to 7.3% before that. M8 and
+# M9 carry no signals, so the mesh is as dense as their spacing rule allows:
+# straps 0.5 um apart (5 um pitch) broke it, 1 um apart (6 um) passes.
 set m6_width 0.544
 set m6_pitch 2.7
 set m7_width 0.544
 set m7_pitch 5.4
 set mesh_width 2.0
-set mesh_pitch 10.0
+set mesh_pitch 6.0
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
