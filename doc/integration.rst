@@ -96,8 +96,8 @@ Power
 =====
 
 The block has one supply pair, VDD and VSS, at 0.7 V nominal (0.63 V at the
-slow corner). The M8 and M9 mesh has straps of 2 um at a 10 um pitch, VDD and
-VSS alternating.
+slow corner). The M8 and M9 mesh has straps of 2 um at a 6 um pitch, VDD and
+VSS alternating 3 um apart.
 
 Bumps
 -----
@@ -108,8 +108,9 @@ Until the package gives its bump map, the block is signed off with bumps of
 * VDD bumps centred at x = 20.54 + 40 i um and y = 30 + 40 j um;
 * VSS bumps centred at x = 30.54 + 40 i um and y = 50 + 40 j um;
 * each bump lands on the M9 strap of its rail nearest its grid column, where
-  the whole pad lies on the strap (VDD straps run from y = 9.54 to 231.54 um,
-  VSS straps from 4.54 to 236.54 um).
+  the whole pad lies on the strap (VDD straps run from y = 5.54 to 235.54 um,
+  VSS straps from 2.54 to 238.54 um). A pad also covers one or two more
+  straps of its rail, which sign-off does not count as feed points.
 
 That gives 60 bumps of each rail.
 

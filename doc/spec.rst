@@ -688,7 +688,8 @@ give 14.4 mW per engine, 1.19 W/mm2 over 110 x 110 um, and the clock adds about
 drop between bumps scales with the square of their pitch, so 40 um gives about
 2.7 x 0.64 = 1.7%, inside the top's 2.5%. The review put an engine's own drop
 near 0.2%. These figures rest on the typical-only fakeregfile views and are
-estimates. The sign-off drop has not been run at either level yet.
+estimates. Sign-off counts each register file at its view's own power plus
+the budget, so its drop is higher than this estimate.
 
 Timing budgets
 ==============
