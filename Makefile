@@ -117,10 +117,12 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # without drivers, so that no corner's arcs leak into another. The placed
 # engine views served the top's first placements, and it now reads the
 # routed ones. $(1) is placed or routed, $(2) the level.
+ROUTED_DATABASE_fec_engine := build/fec_engine/12_fill.odb
+ROUTED_DATABASE_fec_top := build/fec_top/13_eco.odb
 define level_views
 	@mkdir -p $(@D)
 	for corner in slow fast typical; do \
-	  LEVEL=$(2) BUILD=build/$(2) CORNER=$$corner VIEWS=$(1) MACRO_LEFS="$($(2)_MACRO_LEFS)" MACRO_LIBS="$($(2)_MACRO_LIBS)" \
+	  FINAL_DATABASE=$(ROUTED_DATABASE_$(2)) LEVEL=$(2) BUILD=build/$(2) CORNER=$$corner VIEWS=$(1) MACRO_LEFS="$($(2)_MACRO_LEFS)" MACRO_LIBS="$($(2)_MACRO_LIBS)" \
 	  $(PLACE_ROUTE) -log build/$(2)/$(1)_views_$$corner.log flow/views.tcl > /dev/null 2>&1 \
 	    || { tail -30 build/$(2)/$(1)_views_$$corner.log; exit 1; }; \
 	done
@@ -167,7 +169,7 @@ build/fec_engine/12_fill.odb: build/fec_engine/fill.sum
 build/fec_engine/final.sum: build/fec_engine/12_fill.odb flow/final.tcl $(fec_engine_SETTINGS) FORCE
 	$(content_sum)
 build/fec_engine/final.def build/fec_engine/final.v build/fec_engine/final.spef &: build/fec_engine/final.sum
-	$(call place_route,fec_engine,final,$(ROUTE_CORNERS))
+	FINAL_DATABASE=$(ROUTED_DATABASE_fec_engine) $(call place_route,fec_engine,final,$(ROUTE_CORNERS))
 
 # The stream technology names its LEF files relative to the DEF's folder.
 build/fec_engine/klayout.lyt: flow/kit.mk
@@ -208,10 +210,19 @@ build/fec_top/fill.sum: build/fec_top/11_route.odb flow/fill.tcl $(fec_top_SETTI
 build/fec_top/12_fill.odb: build/fec_top/fill.sum
 	$(call place_route,fec_top,fill)
 
-build/fec_top/final.sum: build/fec_top/12_fill.odb flow/final.tcl $(fec_top_SETTINGS) FORCE
+# The ECO resizes the drivers that the routed wires leave over the slew
+# limit, and routes their nets again.
+build/fec_top/eco.sum: build/fec_top/12_fill.odb flow/fec_top/eco_sizes.tcl flow/fec_top/eco.tcl $(fec_top_SETTINGS) FORCE
+	$(content_sum)
+build/fec_top/13_eco.odb: private THREADS := 8
+build/fec_top/13_eco.odb: build/fec_top/eco.sum
+	$(call place_route,fec_top,fec_top/eco_sizes,$(ROUTE_CORNERS))
+	$(call place_route,fec_top,fec_top/eco,$(ROUTE_CORNERS))
+
+build/fec_top/final.sum: build/fec_top/13_eco.odb flow/final.tcl $(fec_top_SETTINGS) FORCE
 	$(content_sum)
 build/fec_top/final.def build/fec_top/final.v build/fec_top/final.spef &: build/fec_top/final.sum
-	$(call place_route,fec_top,final,$(ROUTE_CORNERS))
+	FINAL_DATABASE=$(ROUTED_DATABASE_fec_top) $(call place_route,fec_top,final,$(ROUTE_CORNERS))
 
 # The engines' layout comes from the engine's own stream.
 build/fec_top/klayout.lyt: flow/kit.mk build/fec_engine/routed_views/fec_engine.lef
@@ -222,7 +233,7 @@ build/fec_top/final.gds: build/fec_top/final.def build/fec_top/klayout.lyt build
 	  -rd in_files="$(CELL_GDS) build/fec_engine/final.gds" -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/klayout.lyt \
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; false)
 
-build/fec_top/routed_views.sum: build/fec_top/12_fill.odb build/fec_top/final.spef flow/views.tcl $(fec_top_SETTINGS) FORCE
+build/fec_top/routed_views.sum: build/fec_top/13_eco.odb build/fec_top/final.spef flow/views.tcl $(fec_top_SETTINGS) FORCE
 	$(content_sum)
 build/fec_top/routed_views/fec_top_slow.lib build/fec_top/routed_views/fec_top.lef &: build/fec_top/routed_views.sum
 	$(call level_views,routed,fec_top)
@@ -232,6 +243,7 @@ fec_top-cts: build/fec_top/9_cts.odb
 fec_top-groute: build/fec_top/10_groute.odb
 fec_top-route: build/fec_top/11_route.odb
 fec_top-fill: build/fec_top/12_fill.odb
+fec_top-eco: build/fec_top/13_eco.odb
 fec_top-final: build/fec_top/final.def build/fec_top/final.gds fec_top-routed-views
 
 # EQUIVALENCE

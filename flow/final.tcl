@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $build/12_fill.odb
+read_db $::env(FINAL_DATABASE)
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

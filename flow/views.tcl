@@ -5,7 +5,7 @@ source flow/load.tcl
 # the built tree and the extracted wires.
 set routed [expr {[info exists ::env(VIEWS)] && $::env(VIEWS) eq "routed"}]
 if {$routed} {
-  read_db $build/12_fill.odb
+  read_db $::env(FINAL_DATABASE)
   set ::clock_tree_built 1
   set views $build/routed_views
 } else {

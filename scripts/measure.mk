@@ -38,7 +38,7 @@ measure-signoff-current: $(SIGNOFF_DONE)
 measure-slvt:
 	@mkdir -p $(MEASURE); status=0; \
 	$(call measure_run,$(MEASURE)/slvt_fec_engine.log,LEVEL=fec_engine DATABASE=build/fec_engine/12_fill.odb $(PLACE_ROUTE) scripts/slvt_share.tcl); \
-	$(call measure_run,$(MEASURE)/slvt_fec_top.log,LEVEL=fec_top DATABASE=build/fec_top/12_fill.odb $(PLACE_ROUTE) scripts/slvt_share.tcl); \
+	$(call measure_run,$(MEASURE)/slvt_fec_top.log,LEVEL=fec_top DATABASE=build/fec_top/13_eco.odb $(PLACE_ROUTE) scripts/slvt_share.tcl); \
 	exit $$status
 
 measure-engine-area:
@@ -48,7 +48,7 @@ measure-engine-area:
 
 measure-top-channels:
 	@mkdir -p $(MEASURE); status=0; \
-	$(call measure_run,$(MEASURE)/top_channels.log,DATABASE=build/fec_top/12_fill.odb $(PLACE_ROUTE) scripts/top_channels.tcl); \
+	$(call measure_run,$(MEASURE)/top_channels.log,DATABASE=build/fec_top/13_eco.odb $(PLACE_ROUTE) scripts/top_channels.tcl); \
 	exit $$status
 
 # SIGN-OFF RESULTS
@@ -119,7 +119,7 @@ measure-bad: $(SIGNOFF_DONE)
 	$(call expect_failure,signoff_current,python3 scripts/signoff_current.py $(MEASURE_BAD)/engine_stale); \
 	$(call expect_failure,flat_timing,ENGINE_SIGNOFF_OUT=$(MEASURE_BAD)/engine_cut SDC_MODE=func CORNER=SS REPORT=$(MEASURE_BAD)/flat_timing.rpt $(PLACE_ROUTE) scripts/flat_timing.tcl); \
 	$(call expect_failure,eco_paths,ENGINE_SIGNOFF_OUT=$(MEASURE_BAD)/engine_bare LEVEL=fec_engine $(PLACE_ROUTE) scripts/eco_paths.tcl); \
-	$(call expect_failure,slvt_share,LEVEL=fec_engine DATABASE=build/fec_top/12_fill.odb $(PLACE_ROUTE) scripts/slvt_share.tcl); \
+	$(call expect_failure,slvt_share,LEVEL=fec_engine DATABASE=build/fec_top/13_eco.odb $(PLACE_ROUTE) scripts/slvt_share.tcl); \
 	$(call expect_failure,engine_area,DATABASE=$(MEASURE_BAD)/missing.odb $(PLACE_ROUTE) scripts/engine_area.tcl); \
 	$(call expect_failure,top_channels,DATABASE=build/fec_engine/12_fill.odb $(PLACE_ROUTE) scripts/top_channels.tcl); \
 	$(call expect_failure,ir_split,python3 scripts/ir_split.py $(MEASURE_BAD)/engine_cut $(TOP_SIGNOFF_OUT)); \

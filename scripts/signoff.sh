@@ -40,14 +40,15 @@ step() {
 rm -f build/usage/summary.txt
 
 # ENGINE
+# Each whole run records its figures in runs/signoff.csv, to be committed.
 step engine_layout make fec_engine-final
-step engine_signoff signoff run signoff/fec_engine.toml -j 8
+step engine_signoff signoff run signoff/fec_engine.toml -j 8 --record
 
 # TOP
 # The top's run judges the engine's by its GDS, so it follows it.
 step top_layout make fec_top-final
 step top_bumps python3 scripts/bump_sources.py --check build/fec_top/final.def signoff/fec_top.toml
-step top_signoff signoff run signoff/fec_top.toml -j 8
+step top_signoff signoff run signoff/fec_top.toml -j 8 --record
 
 # PROJECT SCRIPTS
 step scan_shift make scan-shift

@@ -1,0 +1,105 @@
+source flow/load.tcl
+read_db $build/12_fill.odb
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_dont_use $::env(PLACE_DONT_USE)
+set block [ord::get_db_block]
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc slew_drivers {} {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach pin [slew_violators] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "no pin $pin in the database"
+    }
+    foreach member [[$iterm getNet] getITerms] {
+      if {[$member isOutputSignal]} {
+        lappend drivers [[$member getInst] getName]
+      }
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+# The next drive strength of the same function and flavour, or nothing.
+proc stronger_master {master} {
+  if {![regexp {^(.+)x(\d+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> function strength fast flavour]} {
+    return ""
+  }
+  set best ""
+  set best_strength 0
+  foreach candidate [get_lib_cells ${function}x*_$flavour] {
+    set name [get_name $candidate]
+    set barred 0
+    foreach pattern $::env(PLACE_DONT_USE) {
+      incr barred [string match $pattern $name]
+    }
+    if {$barred} {
+      continue
+    }
+    if {![regexp "^[string map {+ \\+} $function]x(\\d+)f?_$flavour\$" $name -> size]} {
+      continue
+    }
+    if {$size > $strength && ($best eq "" || $size < $best_strength)} {
+      set best $name
+      set best_strength $size
+    }
+  }
+  return $best
+}
+
+# SLEW ON THE ROUTED WIRES
+# Detours in the routed collector leave a few drivers over the slew limit
+# that global route did not see. Each such driver goes up one drive strength
+# at a time, with the extracted wires, until none is over.
+extract_parasitics -ext_model_file $rules
+write_spef $build/eco.spef
+read_spef $build/eco.spef
+set changed {}
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers [slew_drivers]
+  puts "REPORT round $round: [llength $drivers] drivers over the slew limit"
+  if {[llength $drivers] == 0} {
+    break
+  }
+  foreach name $drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set stronger [stronger_master $master]
+    if {$stronger eq ""} {
+      error "no stronger cell than $master for $name"
+    }
+    puts "REPORT $name: $master to $stronger"
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    lappend changed $name
+  }
+}
+if {[llength [slew_drivers]] > 0} {
+  error "drivers still over the slew limit after three rounds: [slew_drivers]"
+}
+
+# The sizes go to a file, and a fresh session applies them, since
+# extraction has dropped the router's patches from this one.
+set out [open $build/eco_sizes.txt w]
+foreach name [lsort -unique $changed] {
+  puts $out "$name [[[$block findInst $name] getMaster] getName]"
+}
+close $out
+
