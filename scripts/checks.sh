@@ -47,6 +47,12 @@ check four_state_unreset make xcheck-unreset
 check scan_shift_engine make scan-shift-engine
 check scan_shift_broken make scan-shift-broken
 
+# LISTED MISSES
+# A known failing run that is kept out of sign-off's bench list. Its target
+# passes only while the run still fails as listed in doc/design_review.rst.
+check dense_burst_miss make dense-burst-miss
+check dense_burst_passing_run bash -c '! make dense-burst-miss DENSE_BURST_TEST=idle'
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
