@@ -27,7 +27,7 @@ Findings of the plan review
    "R8", "medium", "At an error rate of 4e-3 a 32-bit saturating counter stops after 16 s.", "A snapshot restarts the counters in the cycle it copies them and keeps that cycle's count.", "Top run ``+test=counters``: the snapshots must add up to the model's totals."
    "R9", "medium", "24,000 cells and the macros already fill 53% of a 104 um engine at synthesis, before hold buffers and 8 to 24% growth to routing.", "Engine sized from the routed estimate, first about 112 um square, then at RTL freeze 110.16 um from the routed area at 52%; top 481.68 by 240.84 um.", "First synthesis count (24,798 cells with three decoders), the floorplan check on the placed engine, and the utilization script on the routed engine: 52.1% (run route-4)."
    "R10", "medium", "300 ps of trunk, an unproven 215 ps engine tree and the 5% derate give 590 to 630 ps against 595 ps, and M7 is vertical.", "East-west legs on M6 and north-south on M7, faster Vt allowed for clock buffers, engine share at most 235 ps with 30 ps for derate and 30 ps margin.", "Trial tree on the placed engine (183 ps mean insertion, 14 ps skew at SS), then the flat insertion and skew script across both levels on the routed top (run top-route-2): 480.3 ps and 38.6 ps at SS, 310.3 ps and 36.1 ps at FF."
-   "R11", "medium", "At about 1.6 W/mm2 with 50 um bumps the top's drop was 2.7%, over its 2.25% share.", "Split 0.5% engine and 2.5% top, bumps of one rail at most 40 um apart, fed over the pads' full width.", "Sign-off ir at both levels with the planned bump positions: engine 0.461% (route-4), top 1.83% VDD and 2.54% VSS (ir-3), the VSS miss listed in signoff/pending."
+   "R11", "medium", "At about 1.6 W/mm2 with 50 um bumps the top's drop was 2.7%, over its 2.25% share.", "Split 0.5% engine and 2.5% top, bumps of one rail at most 40 um apart, fed over the pads' full width.", "Sign-off ir at both levels with the planned bump positions: engine 0.461% (route-4), top 1.57% VDD and 1.82% VSS on the 6 um mesh (ir-4)."
 
 Findings not taken
 ==================
@@ -67,6 +67,6 @@ rule). We worked the change through the same way.
    "A slot next to a busy one is passed over at every visit under dense corrections.", "Visits are lost but nothing deadlocks, since no item in the path waits for the scheduler. Neighbours are at least 7 visits apart.", "Engine runs ``+case=same_entry,burst`` (dense corrections in adjacent groups) and ``+case=shared_error``."
    "Wrap between slots 15 and 0.", "Neighbours are taken mod 16 and are 7 visits apart like any pair. The oldest and newest groups may block each other, which costs nothing because one is stopped and the other not ready.", "Engine run ``+case=workload``: 48 blocks, so the slots wrap three times, with about six errors in every block, each on codewords of adjacent slots."
    "Groups h and h+2 both correct entries of group h+1.", "Allowed. Deltas are XORs applied in queue order, and group h+1 cannot start while either is busy.", "Workload run against the model."
-   "The check waits for busy neighbours past the rewrite of its slot.", "The check has about 46 cycles of slack and takes at most 17 read cycles with three decoders. An RTL assertion fires in any run where a check has not finished when its slot's next block completes.", "Assertion in every engine run."
-   "A late flip into a slot that the next block already occupies (seen by reasoning, not by a run).", "Once the read pointer leaves a slot, a late flip is caught only by slot_unread, which the next block keeps set at full rate, so a flip arriving after its block was read out would count as corrected and could flip a bit of the new block. It needs about 30 cycles of backlog beyond the guard, which no stress run produced.", "Not covered. Listed as an open weakness."
+   "The check waits for busy neighbours past the rewrite of its slot.", "The check has about 46 cycles of slack and takes at most 17 read cycles with three decoders, but it waits while a neighbour is busy. With 12 errors per block and lane on every bank, 2 idle cycles between blocks, and CTRL.enable off for 12 blocks and on for 3, the RTL assertion fires in engine 1: a check is still open when its slot's next block completes, so its count may read rewritten syndromes. The bench's counters still matched in that run. Not mended.", "Open weakness. The top bench's ``+test=dense_burst`` run fails on the assertion and is kept out of the bench list; the landing check ``dense_burst_miss`` passes only while it still fails. The engine runs and the twelve top runs hold the assertion."
+   "A late flip into a slot that the next block already occupies (seen by reasoning, not by a run).", "Once the read pointer leaves a slot, a late flip is caught only by slot_unread, which the next block keeps set at full rate, so a flip arriving after its block was read out would count as corrected and could flip a bit of the new block. Late flips into slots already read out do occur after decoding is switched back on with a backlog, and with idle cycles between blocks the slot is still free and the flip is dropped and counted. The case at full rate, with the next block in the slot, needs about 30 cycles of backlog beyond the guard and was not produced.", "The top's ``+test=counters`` run covers late flips into free slots (its enable bursts). The full-rate case is not covered and stays an open weakness."
    "Fewer decodes per codeword (about 5 with three decoders, against twice the decoder count, 6).", "Accepted and listed as a shortfall. The live window is shorter than the plan assumed (*Massasauga-FEC specification*, section Decodes per codeword).", "Estimate only. No committed run measures passes per codeword yet."
