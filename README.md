@@ -74,7 +74,7 @@ Required tools: the installed `signoff` command (the project's sign-off), a
 simulator, synthesis, the router and an equivalence checker. `tools/README.rst`
 names the tools, their versions and the step each one runs; every command
 line lives in `tools/tools.mk`. Build products go to `build/`, which is best
-made a link to a cache folder. Python 3 with pytest runs the model's tests.
+made a link to a cache folder. Python 3 runs the model's tests.
 
 ## Documents
 
