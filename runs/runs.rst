@@ -27,6 +27,11 @@ utilization is standard cells and macros over the core after placement.
    "top-route-1", "a576897", "fec_top", "whole sign-off, FAIL", "+104.2", "0", "+5.1", "0", "0", "12,217", "engines as macros"
    "top-route-2", "354be92", "fec_top", "whole sign-off, FAIL", "+117.2", "0", "+20.0", "0", "0", "12,215", "engines as macros"
    "ir-3", "03597c7", "fec_top", "ir, routing, slack", "+82.4", "0", "+20.4", "0", "not run", "12,215", "engines as macros"
+   "ir-4", "a2c5669", "fec_top", "ir, routing, slack", "+81.2", "0", "+19.5", "0", "not run", "12,215", "engines as macros"
+   "top-route-3", "a2c5669", "fec_top", "whole sign-off, FAIL", "+81.2", "0", "+19.5", "0", "0", "12,215", "engines as macros"
+   "route-5", "7e3bdcf", "fec_engine", "SIGNOFF PASS", "+71.9", "0", "+11.4", "0", "0", "24,785", "52.1%"
+   "top-route-4", "7e3bdcf", "fec_top", "whole sign-off, OPEN", "+81.2", "0", "+19.5", "0", "0", "12,215", "engines as macros"
+   "top-route-5", "0f43e76", "fec_top", "SIGNOFF PASS", "+81.2", "0", "+19.5", "0", "0", "12,215", "engines as macros"
 
 Records
 -------
@@ -35,6 +40,7 @@ Records
 * `Placed timing of the trial netlist <trial_placement.rst>`_
 * `First routed engine <engine_route.rst>`_
 * `First routed top and the 52% outline <top_route.rst>`_
+* `Final top grid, slew ECO and full sign-off <top_final.rst>`_
 
 Slack of the route runs is sign-off's, extracted, at SS for setup and FF for
 hold. Trial runs are the router's own figures after placement.
