@@ -35,3 +35,9 @@ top_supply_layer = "M5"
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 65.28                    # one 64-bit word every cycle at 1.02 GHz
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+min = 12130.0
+max = 12140.0                  # 110.16 x 110.16 um, which gives 52% utilization

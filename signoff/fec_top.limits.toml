@@ -75,3 +75,9 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.98
 max = 2.02
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+min = 116000.0
+max = 116016.0                 # 481.68 x 240.84 um around eight 110.16 um engines
