@@ -393,8 +393,9 @@ Uncorrectable check
 
 Every valid group is checked once, when block g reaches CHECK_AGE =
 STOP_AGE + 16 = 480 and groups g-1, g and g+1 are not busy. It waits while
-they are. The check reads each of the group's 16 entries once and counts each
-nonzero syndrome once. Checks run one at a time, the lowest slot number first when several are due. Failed
+they are, and while the check of the previous slot is still pending, so
+checks start in block order. The check reads each of the group's 16 entries
+once and counts each nonzero syndrome once. Checks run one at a time. Failed
 decodes are never counted.
 
 Decoder issue keeps its read ports, so a codeword is never held back by the
@@ -409,10 +410,74 @@ stopped once block g reaches STOP_AGE (group g+1 stops on block g's age). The
 16 cycles between stop and check let the last issues leave the decoders, and
 the busy wait covers longer queues, so the check sees the final syndromes.
 
+Closing a group
+~~~~~~~~~~~~~~~
+
+The busy wait alone has no bound. A group that starts just before its stop
+can be held by the throttle for tens of cycles, and its results queue behind
+up to RESULT_DEPTH entries of other groups. A result can take 3 dispatch
+cycles (three deltas to one bank) or 4 (two flips to one data bank, which
+takes a flip at most every second cycle at full rate), so a full path needs
+well over 100 cycles to drain. The top testbench's ``dense_burst`` run (12
+errors per block and lane, 2 idle cycles between blocks, CTRL.enable off for
+12 blocks and on for 3) kept a neighbour busy from age 480 to age 544.
+
+A check that still waits when its block reaches CLOSE_AGE = CHECK_AGE + 8 =
+488 is overdue, and two cycles later it closes its own slot and both
+neighbour slots until it starts. While a slot is closed
+
+* a group of it that is still issuing gives up the rest of its pass
+* its decoder results are not written into the result FIFO
+* its entries in the result FIFO are discarded, and skipped when they reach
+  the head
+* its result in the dispatcher's pick stage is discarded
+
+A discarded result changes no syndrome and flips no bit, so the syndromes,
+the data and the check's count stay consistent. The codeword keeps its
+nonzero syndrome and is counted by its own group's check, since that group
+is stopped by then. Results are discarded only in overloaded traffic. In
+``dense_burst`` with seed 1, 2 to 4 of the 154 checks of an engine were
+overdue, and the latest check started at age 495.
+
+Check deadline
+~~~~~~~~~~~~~~
+
 The check must finish before the slot is rewritten by group g+16. Its entries
 are read in no fixed order, so it must be over when block g+16 completes, no
-earlier than age 543 of block g. Starting at age 480 and taking at most 17
-cycles, it may wait up to 46 cycles for busy neighbours. An assertion in the
+earlier than age 543 of block g. Once the slots are closed (age 490), what is
+left of groups g-1, g and g+1 is the codewords in flight, the result in the
+dispatch stage and the items in the queues. The worst case puts every item
+in one bank:
+
+=====================================================================  ======
+Step (ages of block g at the pins)                                     Age
+=====================================================================  ======
+check pending                                                          480
+check overdue                                                          488
+slots closed, issue of the three groups over                           490
+codewords in flight discarded at the result FIFO (6 stages)            496
+syndrome bank drained (below)                                          520
+flip bank drained (below)                                              503
+busy flags clear, one cycle late                                       521
+check starts                                                           522
+16 reads done, at most 17 cycles                                       539
+deadline, block g+16 complete                                          543
+=====================================================================  ======
+
+A syndrome bank holds at most 4 queued deltas, and the dispatch stage adds at
+most 3, so the bank makes at most 7 reads and one last write. It reads in a
+cycle in which neither issue nor the check reads the bank and the generator
+does not write it in the next cycle. In any 30 cycles issue reads one bank at
+most 12 times (twice a group), checks at most 4 times (two checks) and the
+generator writes it at most 4 times (twice a block), which leaves 10 cycles
+for the 7 reads. A data bank holds at most 4 queued flips, and the dispatch
+stage adds 2. Output reads and input writes each take a bank at most one
+cycle in four, so the 6 reads take at most 12 cycles.
+
+A check of the previous slot that was pending first ends by age 539 of its
+own block, which is at most age 507 of block g, so the block order adds no
+wait. Without that order a younger check could take the 17 read cycles in
+between, once the check of block g+1 is due at age 512. An assertion in the
 scheduler fires if a check is still open when the slot's next block
 completes, and the testbench flags any valid group whose check has not run
 when its entries are rewritten.

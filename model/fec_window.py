@@ -14,6 +14,15 @@ WRITE_CYCLES = 16
 MIN_LATENCY_RANGE = (1, 16)        # the RTL picks one value in this range
 NEVER = 1 << 40
 
+# A check still waiting at CLOSE_AGE discards the results of its group and both neighbours
+# that have not reached dispatch. Such a pass counts as not made, which the schedules below
+# cover, since a live interval may end up to SLACK cycles early.
+CLOSE_AGE = CHECK_AGE + 8
+CLOSE_LAG = 2                      # overdue flag, then the closed slots
+CLOSE_DRAIN = 31                   # syndrome bank drain and the late busy flags
+CHECK_READS = 17                   # cycles for 16 reads beside the issue
+CHECK_DEADLINE = ENGINE_LATENCY + WORDS - 1
+
 # Pipeline offsets inside the engine are not fixed by the specification, so a cut
 # or a late check this close to its boundary could go either way in the RTL.
 CUT_MARGIN = 16

@@ -6,7 +6,8 @@ import traceback
 from collections import Counter
 
 from fec_code import HALF, OVERALL_PARITY, Code, codeword_is_valid
-from fec_window import (ENGINE_LATENCY, ROWS, WORDS, Window, align, codeword_bits, codewords_of_bit,
+from fec_window import (CHECK_AGE, CHECK_DEADLINE, CHECK_READS, CLOSE_AGE, CLOSE_DRAIN, CLOSE_LAG,
+                        ENGINE_LATENCY, ROWS, WORDS, Window, align, codeword_bits, codewords_of_bit,
                         due_range, encode_blocks, word_bit)
 
 CODE = Code()
@@ -154,6 +155,17 @@ def test_latency():
     for block in window.chain:
         for w in range(WORDS):
             assert due_range(block, w)[1] - block.arrivals[w] <= ENGINE_LATENCY
+
+
+def test_check_deadline():
+    # An overdue check starts once the closed slots have drained, and a check of the
+    # previous block that went first ends a block earlier than its own deadline.
+    start = CLOSE_AGE + CLOSE_LAG + CLOSE_DRAIN + 1
+    assert CHECK_AGE < CLOSE_AGE
+    assert start + CHECK_READS <= CHECK_DEADLINE
+    previous_end = start + CHECK_READS - WORDS
+    assert previous_end <= start
+    assert CHECK_DEADLINE == 543
 
 
 # WINDOW DECODING

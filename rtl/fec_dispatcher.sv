@@ -13,6 +13,7 @@ module fec_dispatcher #(
   input  logic [NUM_DECODERS-1:0][7:0]      result_position_1,
   input  logic [NUM_DECODERS-1:0][3:0]      result_row,
   input  logic [3:0]                        result_slot,
+  input  logic [15:0]                       slot_closed,
   output logic [$clog2(RESULT_DEPTH+1)-1:0] result_free,
   output logic [7:0]                        delta_valid,
   output logic [7:0][4:0]                   delta_address,
@@ -52,21 +53,25 @@ module fec_dispatcher #(
   } target_t;
 
   // RESULT FIFO
-  // One entry per issue cycle that produced any correction.
+  // One entry per issue cycle that produced any correction. Results of a closed
+  // group are discarded, both on the way in and where they wait in the FIFO.
   lane_result_t [NUM_DECODERS-1:0] write_lanes;
   logic                            write;
+  logic                            corrections;
 
   always_comb begin
-    write = 1'b0;
+    corrections = 1'b0;
     for (int i = 0; i < NUM_DECODERS; i++) begin
       write_lanes[i].corrected = result_valid[i] && !result_fail[i] && result_count[i] != 2'd0;
       write_lanes[i].two = result_count[i] == 2'd2;
       write_lanes[i].position_0 = result_position_0[i];
       write_lanes[i].position_1 = result_position_1[i];
       write_lanes[i].row = result_row[i];
-      write = write || write_lanes[i].corrected;
+      corrections = corrections || write_lanes[i].corrected;
     end
   end
+
+  assign write = corrections && !slot_closed[result_slot];
 
   logic [RESULT_DEPTH-1:0]         entry_valid;
   logic [3:0]                      entry_slot [RESULT_DEPTH];
@@ -75,6 +80,7 @@ module fec_dispatcher #(
   logic [POINTER_WIDTH-1:0]        read_pointer;
   logic [FREE_WIDTH-1:0]           free_count;
   logic                            pop;
+  logic                            skip;
 
   for (genvar e = 0; e < RESULT_DEPTH; e++) begin : g_entry
     logic                            entry_clk;
@@ -108,6 +114,8 @@ module fec_dispatcher #(
         if (write && write_pointer == POINTER_WIDTH'(e)) begin
           entry_valid[e] <= 1'b1;
         end else if (pop && read_pointer == POINTER_WIDTH'(e)) begin
+          entry_valid[e] <= 1'b0;
+        end else if (entry_valid[e] && slot_closed[entry_slot[e]]) begin
           entry_valid[e] <= 1'b0;
         end
       end
@@ -164,9 +172,12 @@ module fec_dispatcher #(
     end
   end
 
+  // A discarded entry still holds its place until it reaches the head, where
+  // it is skipped in one cycle.
   assign picked = head_lanes[pick_index];
   assign load = head_valid && (!pick_valid || advance);
-  assign pop = load && (remaining & ~pick) == '0;
+  assign skip = !head_valid && free_count != FREE_WIDTH'(RESULT_DEPTH);
+  assign pop = (load && (remaining & ~pick) == '0) || skip;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -224,7 +235,7 @@ module fec_dispatcher #(
       pick_valid <= 1'b0;
     end else if (load) begin
       pick_valid <= 1'b1;
-    end else if (advance) begin
+    end else if (advance || slot_closed[pick_tag]) begin
       pick_valid <= 1'b0;
     end
   end

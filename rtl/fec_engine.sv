@@ -136,6 +136,7 @@ module fec_engine #(
   logic [NUM_DECODERS-1:0][3:0]  lane_row;
   logic [3:0]                    decoded_slot;
   logic                          check_nonzero;
+  logic [15:0]                   slot_closed;
   logic [15:0]                   slot_due;
 
   fec_scheduler #(
@@ -163,6 +164,7 @@ module fec_engine #(
     .lane_row           (lane_row),
     .decoded_slot       (decoded_slot),
     .check_nonzero      (check_nonzero),
+    .slot_closed        (slot_closed),
     .slot_due           (slot_due)
   );
 
@@ -220,6 +222,7 @@ module fec_engine #(
     .result_position_1 (result_position_1),
     .result_row        (result_row),
     .result_slot       (decoded_slot),
+    .slot_closed       (slot_closed),
     .result_free       (result_free),
     .delta_valid       (delta_valid),
     .delta_address     (delta_address),

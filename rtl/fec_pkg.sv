@@ -14,6 +14,7 @@ package fec_pkg;
   localparam int GUARD = 48;
   localparam int STOP_AGE = ENGINE_LATENCY - GUARD;
   localparam int CHECK_AGE = STOP_AGE + 16;
+  localparam int CLOSE_AGE = CHECK_AGE + 8;
 
   // FIELD BASICS
   localparam logic [7:0] GF_REDUCTION = 8'h1D;  // x^8 = x^4 + x^3 + x^2 + 1

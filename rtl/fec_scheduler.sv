@@ -24,6 +24,7 @@ module fec_scheduler #(
   output logic [NUM_DECODERS-1:0][3:0]      lane_row,
   output logic [3:0]                        decoded_slot,
   output logic                              check_nonzero,
+  output logic [15:0]                       slot_closed,
   output logic [15:0]                       slot_due
 );
 
@@ -50,6 +51,7 @@ module fec_scheduler #(
   logic [15:0][9:0] block_age;
   logic [15:0]      slot_stop;
   logic [15:0]      slot_check;
+  logic [15:0]      slot_close;
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
@@ -76,10 +78,12 @@ module fec_scheduler #(
         slot_due[s] <= 1'b0;
         slot_stop[s] <= 1'b1;
         slot_check[s] <= 1'b0;
+        slot_close[s] <= 1'b0;
       end else begin
         slot_due[s] <= !block_start[s] && block_age[s] >= 10'(DUE_AGE - AGE_LAG);
         slot_stop[s] <= !block_start[s] && block_age[s] >= 10'(STOP_AGE - AGE_LAG);
         slot_check[s] <= !block_start[s] && block_age[s] >= 10'(CHECK_AGE - AGE_LAG);
+        slot_close[s] <= !block_start[s] && block_age[s] >= 10'(CLOSE_AGE - AGE_LAG);
       end
     end
   end
@@ -195,15 +199,20 @@ module fec_scheduler #(
   assign room = result_free >= FREE_WIDTH'(ISSUE_LATENCY + 1);
   assign startable = !issuing && group_live[sweep_slot] && !blocked[sweep_slot];
   assign start = startable && room;
-  assign issue_now = start || (issuing && room);
+  assign issue_now = start || (issuing && room && !slot_closed[sweep_slot]);
   assign step = issuing ? issue_step : '0;
   assign last_step = step == STEP_WIDTH'(STEPS - 1);
 
+  // A group still issuing when it is closed gives up the rest of its pass.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       issuing <= 1'b0;
       issue_step <= '0;
       sweep_slot <= 4'd0;
+    end else if (issuing && slot_closed[sweep_slot]) begin
+      issuing <= 1'b0;
+      issue_step <= '0;
+      sweep_slot <= sweep_slot + 4'd7;
     end else if (issue_now) begin
       issuing <= !last_step;
       issue_step <= step + STEP_WIDTH'(1);
@@ -249,12 +258,40 @@ module fec_scheduler #(
     end
   end
 
+  // Checks start in block order, so a check waits while the check of the
+  // slot before it is pending.
   always_comb begin
-    check_candidate = check_pending & ~blocked;
+    check_candidate = check_pending & ~blocked & ~{check_pending[14:0], check_pending[15]};
     check_pick = 4'd0;
     for (int s = 15; s >= 0; s--) begin
       if (check_candidate[s]) begin
         check_pick = 4'(s);
+      end
+    end
+  end
+
+  // OVERDUE CHECKS
+  // A check still waiting at CLOSE_AGE closes its own slot and both neighbours.
+  // The correction path then discards their results, so the check waits no
+  // longer than the path's bounded drain.
+  logic [15:0] check_overdue;
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < 16; s++) begin
+      if (!rst_n || !check_pending[s]) begin
+        check_overdue[s] <= 1'b0;
+      end else if (slot_close[s]) begin
+        check_overdue[s] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < 16; s++) begin
+      if (!rst_n) begin
+        slot_closed[s] <= 1'b0;
+      end else begin
+        slot_closed[s] <= check_overdue[(s + 15) % 16] || check_overdue[s] || check_overdue[(s + 1) % 16];
       end
     end
   end
