@@ -184,6 +184,16 @@ several tens of queued results. A flip that still arrives after its word was
 read is dropped and counted as uncorrectable (a late correction). The late
 flip count of the full-rate workload is not measured yet, since no bench run counts late flips apart from the uncorrectable total.
 
+A backlog can outlast the guard by far, for instance with dense errors when
+``cfg_enable`` has been off for several blocks and is switched on again. A
+flip for block g can then still be queued after the output has read all of
+block g, when block g+16 already holds the slot. The slot is unread again
+for the new block, so a test on the slot and the read pointer alone would let
+the flip land in the new block's word and count it as corrected. Each flip
+therefore carries the generation of its block (see Correction path), and a
+flip for a block that is no longer the newest in its slot lands only while
+the output still reads that block.
+
 Slot reuse
 ----------
 
@@ -375,9 +385,27 @@ read data when the addresses match. The unit reads only when its bank's read
 port is free in that cycle and the write port is free in the next.
 
 Each data bank has a flip unit of the same structure with (address, bit index
-0..63), whose mask flips one bit. A flip whose word has already been read for
-output, or will be read before the flip's write lands, is dropped and counted
-as uncorrectable.
+0..63, generation), whose mask flips one bit. A flip whose word has already
+been read for output, or will be read before the flip's write lands, is
+dropped and counted as uncorrectable.
+
+Every slot has a generation bit that turns over when a block follows a
+complete block in the slot. A cut restarts the slot without turning it over.
+At issue a codeword takes the generations of its blocks g-1 and g, which are
+then the newest in their slots because the group is live. The generations go
+with the codeword through the decoder, the result FIFO and the dispatcher,
+and each flip carries the one of its own block. At write-back a flip is late
+if its word has been read, and otherwise
+
+* for the newest block of the slot (generation equal), if the slot is no
+  longer unread
+* for the block before it (generation different), unless the output is
+  still reading that block while the newest one arrives in the same slot
+
+A slot's generation comes back to a value no earlier than 1,024 cycles after
+a block took it. A flip stays in the correction path for far less, since the
+path drains at a bounded rate and never waits for the scheduler, so one bit
+is enough.
 
 ===================  =====================================================
 Port                 Priority, highest first

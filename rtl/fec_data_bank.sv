@@ -17,8 +17,11 @@ module fec_data_bank #(
   input  logic [4:0]  flip_word,
   input  logic [5:0]  flip_bit,
   input  logic [3:0]  flip_tag,
+  input  logic        flip_generation,
   output logic        flip_full,
   input  logic [15:0] slot_unread,
+  input  logic [15:0] slot_generation,
+  input  logic        read_overlap,
   input  logic [3:0]  read_slot,
   input  logic [4:0]  read_word,
   output logic        flip_landed,
@@ -33,6 +36,7 @@ module fec_data_bank #(
     logic [4:0] word;
     logic [5:0] bit_index;
     logic [3:0] tag;
+    logic       generation;
   } flip_t;
 
   // FLIP QUEUE
@@ -60,7 +64,7 @@ module fec_data_bank #(
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= {flip_slot, flip_word, flip_bit, flip_tag};
+      stored <= {flip_slot, flip_word, flip_bit, flip_tag, flip_generation};
     end
 
     assign entry[e] = stored;
@@ -121,8 +125,16 @@ module fec_data_bank #(
   end
 
   // The word is late when the output has already read it, including a read on the
-  // edge on which this write lands.
-  assign late = !slot_unread[modify.slot] || (modify.slot == read_slot && modify.word < read_word);
+  // edge on which this write lands. A flip for an older block than the slot's
+  // newest lands only while the output still reads that block, since the newest
+  // block keeps the slot unread once the older one has left.
+  logic read_here;
+  logic newest;
+
+  assign read_here = modify.slot == read_slot;
+  assign newest = modify.generation == slot_generation[modify.slot];
+  assign late = (read_here && modify.word < read_word)
+                || (newest ? !slot_unread[modify.slot] : !(read_here && read_overlap));
   assign flip_landed = modify_valid && !late;
   assign flip_dropped = modify_valid && late;
   assign modify_base = modify_bypass ? last_data : read_data;

@@ -13,6 +13,7 @@ module fec_dispatcher #(
   input  logic [NUM_DECODERS-1:0][7:0]      result_position_1,
   input  logic [NUM_DECODERS-1:0][3:0]      result_row,
   input  logic [3:0]                        result_slot,
+  input  logic [1:0]                        result_generation,
   input  logic [15:0]                       slot_closed,
   output logic [$clog2(RESULT_DEPTH+1)-1:0] result_free,
   output logic [7:0]                        delta_valid,
@@ -25,6 +26,7 @@ module fec_dispatcher #(
   output logic [3:0][4:0]                   flip_word,
   output logic [3:0][5:0]                   flip_bit,
   output logic [3:0][3:0]                   flip_tag,
+  output logic [3:0]                        flip_generation,
   input  logic [3:0]                        flip_full,
   output logic [15:0]                       busy
 );
@@ -47,6 +49,7 @@ module fec_dispatcher #(
     logic [2:0] cross_bank;
     logic [4:0] cross_address;
     logic [1:0] flip_bank;
+    logic       flip_generation;
     logic [3:0] flip_slot;
     logic [4:0] flip_word;
     logic [5:0] flip_bit;
@@ -75,6 +78,7 @@ module fec_dispatcher #(
 
   logic [RESULT_DEPTH-1:0]         entry_valid;
   logic [3:0]                      entry_slot [RESULT_DEPTH];
+  logic [1:0]                      entry_generation [RESULT_DEPTH];
   lane_result_t [NUM_DECODERS-1:0] entry_lanes [RESULT_DEPTH];
   logic [POINTER_WIDTH-1:0]        write_pointer;
   logic [POINTER_WIDTH-1:0]        read_pointer;
@@ -85,6 +89,7 @@ module fec_dispatcher #(
   for (genvar e = 0; e < RESULT_DEPTH; e++) begin : g_entry
     logic                            entry_clk;
     logic [3:0]                      stored_slot;
+    logic [1:0]                      stored_generation;
     lane_result_t [NUM_DECODERS-1:0] stored_lanes;
 
     fec_clock_gate u_gate (
@@ -96,10 +101,12 @@ module fec_dispatcher #(
 
     always_ff @(posedge entry_clk) begin
       stored_slot <= result_slot;
+      stored_generation <= result_generation;
       stored_lanes <= write_lanes;
     end
 
     assign entry_slot[e] = stored_slot;
+    assign entry_generation[e] = stored_generation;
     assign entry_lanes[e] = stored_lanes;
   end
 
@@ -136,6 +143,7 @@ module fec_dispatcher #(
   // whenever that stage moves on. The entry leaves with its last lane.
   lane_result_t [NUM_DECODERS-1:0] head_lanes;
   logic [3:0]                      head_slot;
+  logic [1:0]                      head_generation;
   logic                            head_valid;
   logic [NUM_DECODERS-1:0]         lane_taken;
   logic [NUM_DECODERS-1:0]         remaining;
@@ -149,11 +157,13 @@ module fec_dispatcher #(
   always_comb begin
     head_lanes = '0;
     head_slot = '0;
+    head_generation = '0;
     head_valid = 1'b0;
     for (int e = 0; e < RESULT_DEPTH; e++) begin
       if (read_pointer == POINTER_WIDTH'(e)) begin
         head_lanes = entry_lanes[e];
         head_slot = entry_slot[e];
+        head_generation = entry_generation[e];
         head_valid = entry_valid[e];
       end
     end
@@ -216,6 +226,7 @@ module fec_dispatcher #(
       picked_target[k].cross_bank = cross_row[2:0];
       picked_target[k].cross_address = {cross_slot, cross_row[3]};
       picked_target[k].flip_slot = row_half ? head_slot : head_slot - 4'd1;
+      picked_target[k].flip_generation = row_half ? head_generation[0] : head_generation[1];
       picked_target[k].flip_word = {block_row, picked_position[k][6]};
       picked_target[k].flip_bank = picked_target[k].flip_word[1:0] + picked_target[k].flip_slot[1:0];
       picked_target[k].flip_bit = picked_position[k][5:0];
@@ -388,10 +399,12 @@ module fec_dispatcher #(
       flip_word[f] = target[0].flip_word;
       flip_bit[f] = target[0].flip_bit;
       flip_tag[f] = current_tag;
+      flip_generation[f] = target[0].flip_generation;
       for (int k = 0; k < 2; k++) begin
         if (emit_flip[k] && target[k].flip_bank == 2'(f)) begin
           flip_valid[f] = 1'b1;
           flip_slot[f] = target[k].flip_slot;
+          flip_generation[f] = target[k].flip_generation;
           flip_word[f] = target[k].flip_word;
           flip_bit[f] = target[k].flip_bit;
         end

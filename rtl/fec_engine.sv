@@ -135,6 +135,8 @@ module fec_engine #(
   logic [NUM_DECODERS-1:0][16:0] lane_syndrome;
   logic [NUM_DECODERS-1:0][3:0]  lane_row;
   logic [3:0]                    decoded_slot;
+  logic [1:0]                    decoded_generation;
+  logic [15:0]                   slot_generation;
   logic                          check_nonzero;
   logic [15:0]                   slot_closed;
   logic [15:0]                   slot_due;
@@ -154,6 +156,7 @@ module fec_engine #(
     .word_linked        (word_linked),
     .group_written      (group_written),
     .group_written_slot (group_written_slot),
+    .slot_generation    (slot_generation),
     .path_busy          (path_busy),
     .result_free        (result_free),
     .read_valid         (syndrome_read),
@@ -163,6 +166,7 @@ module fec_engine #(
     .lane_syndrome      (lane_syndrome),
     .lane_row           (lane_row),
     .decoded_slot       (decoded_slot),
+    .decoded_generation (decoded_generation),
     .check_nonzero      (check_nonzero),
     .slot_closed        (slot_closed),
     .slot_due           (slot_due)
@@ -205,6 +209,7 @@ module fec_engine #(
   logic [3:0][4:0]  flip_word;
   logic [3:0][5:0]  flip_bit;
   logic [3:0][3:0]  flip_tag;
+  logic [3:0]       flip_generation;
   logic [3:0]       flip_full;
   logic [15:0]      dispatch_busy;
 
@@ -222,6 +227,7 @@ module fec_engine #(
     .result_position_1 (result_position_1),
     .result_row        (result_row),
     .result_slot       (decoded_slot),
+    .result_generation (decoded_generation),
     .slot_closed       (slot_closed),
     .result_free       (result_free),
     .delta_valid       (delta_valid),
@@ -234,6 +240,7 @@ module fec_engine #(
     .flip_word         (flip_word),
     .flip_bit          (flip_bit),
     .flip_tag          (flip_tag),
+    .flip_generation   (flip_generation),
     .flip_full         (flip_full),
     .busy              (dispatch_busy)
   );
@@ -271,27 +278,30 @@ module fec_engine #(
   logic             data_sob;
   logic [63:0]      data_word;
   logic [15:0]      slot_unread;
+  logic             read_overlap;
   logic [3:0]       read_slot;
   logic [4:0]       read_word;
 
   fec_window_output u_output (
-    .core_clk     (core_clk),
-    .rst_n        (rst_n),
-    .word_valid   (word_valid),
-    .word_index   (word_index),
-    .word_slot    (word_slot),
-    .word_cut     (word_cut),
-    .slot_due     (slot_due),
-    .read_valid   (output_read),
-    .read_bank    (output_bank),
-    .read_address (output_address),
-    .bank_data    (bank_data),
-    .data_valid   (data_valid),
-    .data_sob     (data_sob),
-    .data_word    (data_word),
-    .slot_unread  (slot_unread),
-    .read_slot    (read_slot),
-    .read_word    (read_word)
+    .core_clk        (core_clk),
+    .rst_n           (rst_n),
+    .word_valid      (word_valid),
+    .word_index      (word_index),
+    .word_slot       (word_slot),
+    .word_cut        (word_cut),
+    .slot_due        (slot_due),
+    .read_valid      (output_read),
+    .read_bank       (output_bank),
+    .read_address    (output_address),
+    .bank_data       (bank_data),
+    .data_valid      (data_valid),
+    .data_sob        (data_sob),
+    .data_word       (data_word),
+    .slot_unread     (slot_unread),
+    .slot_generation (slot_generation),
+    .read_overlap    (read_overlap),
+    .read_slot       (read_slot),
+    .read_word       (read_word)
   );
 
   // DATA BANKS
@@ -316,8 +326,11 @@ module fec_engine #(
       .flip_word        (flip_word[b]),
       .flip_bit         (flip_bit[b]),
       .flip_tag         (flip_tag[b]),
+      .flip_generation  (flip_generation[b]),
       .flip_full        (flip_full[b]),
       .slot_unread      (slot_unread),
+      .slot_generation  (slot_generation),
+      .read_overlap     (read_overlap),
       .read_slot        (read_slot),
       .read_word        (read_word),
       .flip_landed      (flip_landed[b]),

@@ -14,6 +14,7 @@ module fec_scheduler #(
   input  logic                              word_linked,
   input  logic                              group_written,
   input  logic [3:0]                        group_written_slot,
+  input  logic [15:0]                       slot_generation,
   input  logic [15:0]                       path_busy,
   input  logic [$clog2(RESULT_DEPTH+1)-1:0] result_free,
   output logic [7:0]                        read_valid,
@@ -23,6 +24,7 @@ module fec_scheduler #(
   output logic [NUM_DECODERS-1:0][16:0]     lane_syndrome,
   output logic [NUM_DECODERS-1:0][3:0]      lane_row,
   output logic [3:0]                        decoded_slot,
+  output logic [1:0]                        decoded_generation,
   output logic                              check_nonzero,
   output logic [15:0]                       slot_closed,
   output logic [15:0]                       slot_due
@@ -455,11 +457,18 @@ module fec_scheduler #(
     end
   end
 
+  // Each codeword also carries the generations of its two blocks, g - 1 in
+  // bit 1 and g in bit 0, as they were at issue.
+  logic [FLIGHT_STAGES-1:0][1:0] flight_generation;
+
   always_ff @(posedge core_clk) begin
     flight_slot <= {flight_slot[FLIGHT_STAGES-2:0], sweep_slot};
+    flight_generation <= {flight_generation[FLIGHT_STAGES-2:0],
+                          slot_generation[sweep_slot - 4'd1], slot_generation[sweep_slot]};
   end
 
   assign decoded_slot = flight_slot[FLIGHT_STAGES-1];
+  assign decoded_generation = flight_generation[FLIGHT_STAGES-1];
 
   // CHECK RESULT
   logic       check_requested;

@@ -15,6 +15,8 @@ module fec_window_output (
   output logic             data_sob,
   output logic [63:0]      data_word,
   output logic [15:0]      slot_unread,
+  output logic [15:0]      slot_generation,
+  output logic             read_overlap,
   output logic [3:0]       read_slot,
   output logic [4:0]       read_word
 );
@@ -101,6 +103,22 @@ module fec_window_output (
         slot_unread[s] <= 1'b1;
       end else if (issue && last_word && read_slot == 4'(s)) begin
         slot_unread[s] <= overlap;
+      end
+    end
+  end
+
+  assign read_overlap = overlap;
+
+  // BLOCK GENERATIONS
+  // A slot's generation bit turns over when a block follows a complete block in
+  // that slot. A cut restarts the slot without turning it over, because its
+  // words never held a complete block.
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < 16; s++) begin
+      if (!rst_n) begin
+        slot_generation[s] <= 1'b0;
+      end else if (block_start && !word_cut && word_slot == 4'(s)) begin
+        slot_generation[s] <= !slot_generation[s];
       end
     end
   end
