@@ -303,8 +303,14 @@ the order 0, 7, 14, 5, 12, 3, 10, 1, 8, 15, 6, 13, 4, 11, 2, 9 and repeats
 (pointer += 7 mod 16). At a live slot that may start (see the busy rule) it
 issues the 16 codewords of the group, D a cycle, rows kD to kD+D-1 in cycle k.
 A group therefore takes 6 issue cycles, and the last one carries row 15 alone.
-Rows of one cycle are in different syndrome banks for any D up to 8. A slot
-that is not live, or may not start, is passed over in one cycle.
+Rows of one cycle are in different syndrome banks for any D up to 8.
+
+When a group ends, or the pointer's slot may not start, the pointer moves to
+the first later slot in the visiting order that could have started in the
+previous cycle, so slots that are not live cost no cycle. The flags behind
+that choice are a cycle old and are kept off the issue path. The slot found
+is therefore checked again, and it is passed over in one cycle if it may not
+start after all. If no slot could start, the pointer moves by one visit.
 
 We step by 7 because the busy rule blocks a group whose neighbour still has
 work in the correction path. In slot order every group would find its
@@ -525,15 +531,41 @@ Decodes per codeword
 At full rate a group becomes ready when block g+1 is complete and written,
 about age 112 of block g-1, and stops at age 464. It is live for about 350
 cycles, and about 11 of the 16 slots are live at any time. With D = 3 a sweep
-costs 6 issue cycles for each live slot and 1 for each of the other 5, about
-71 cycles, so each codeword is decoded about 350 / 71 = 5 times. The check
-costs no issue cycles, since it reads only banks that the issue leaves free.
+costs 6 issue cycles for each live slot that starts, about 66 cycles, so each
+codeword is decoded about 350 / 66 = 5.3 times. Slots that are not live cost
+nothing (see Issue order). The check costs no issue cycles, since it reads
+only banks that the issue leaves free.
 
-The reviewed plan expected about 2D, which is 6 with D = 3. The loss is in the
-live time, not in the decoders. The plan counted about 450 live cycles, but a
-group now waits about 80 cycles for the next group's sums (finding R1 in
-*Massasauga-FEC design review*) and stops 48 cycles before its oldest block
-leaves (the guard). Dense corrections lose further visits to the busy rule.
+The reviewed plan expected about 2D, which is 6 with D = 3. Two losses remain:
+
+* the 16 / 3 rounding, since a group's last issue cycle carries row 15 alone
+  and leaves 2 of its 18 lane slots idle (11% of the decoders)
+* the live time, since the plan counted about 450 live cycles, but a group now
+  waits about 80 cycles for the next group's sums (finding R1 in
+  *Massasauga-FEC design review*) and stops 48 cycles before its oldest block
+  leaves (the guard)
+
+Dense corrections lose further visits to the busy rule. Filling the idle lanes
+of a group's last issue cycle with the first rows of the next group would
+remove the rounding loss, but it needs a slot tag per lane through the
+decoders, the result FIFO and the dispatcher, and it is not done.
+
+We counted the codewords issued for each group between the time it became
+ready and the reuse of its slot, with a temporary count in the scheduler that
+is not part of the RTL, on the engine testbench's ``+case=workload`` run (31
+groups, seed 1). Every group was live for 349 cycles. The first 11 groups of
+the stream share the sweep with fewer live slots and get more decodes, so the
+table also gives the other 20 groups alone:
+
+=============================================  ====  =======  ====================
+Scheduler                                      Mean  Minimum  Mean of groups 12-31
+=============================================  ====  =======  ====================
+one cycle for each slot passed over            5.42  5.00     5.00
+next slot that could start, found in one step  5.74  5.00     5.35
+=============================================  ====  =======  ====================
+
+The minimum stays at 5, under the 6 of the specification, because of the two
+losses above.
 
 We chose D on the first synthesis count of the engine against the plan's
 24,000 cells:
@@ -547,8 +579,8 @@ D    Engine cells  Issue cycles a group    Decodes per codeword (estimate)
 ===  ============  ======================  ===============================
 
 D = 3 comes nearest the plan. D = 6 would bring a group to three issue cycles
-and about 9 decodes. The measured passes per codeword of the workload run will
-be entered here.
+and about 9 decodes. The table's estimates were made with one cycle for each
+slot passed over.
 
 Gaps, stops and misplaced block starts
 ======================================

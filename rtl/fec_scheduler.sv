@@ -205,6 +205,38 @@ module fec_scheduler #(
   assign step = issuing ? issue_step : '0;
   assign last_step = step == STEP_WIDTH'(STEPS - 1);
 
+  // NEXT SLOT
+  // The sweep moves on to the first slot after it in the visiting order that
+  // could start in the previous cycle, and passes over the others at once. The
+  // flags are a cycle old, so a slot found this way is checked again there.
+  logic [15:0] could_start;
+  logic [15:0] visit_order;
+  logic [3:0]  visit_position;
+  logic [31:0] visit_rotated;
+  logic [3:0]  next_slot;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      could_start <= '0;
+    end else begin
+      could_start <= group_live & ~blocked;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      visit_order[k] = could_start[(7 * k) % 16];
+    end
+    visit_position = 4'(sweep_slot * 4'd7);
+    visit_rotated = {visit_order, visit_order} >> visit_position;
+    next_slot = sweep_slot + 4'd7;
+    for (int k = 15; k >= 1; k--) begin
+      if (visit_rotated[k]) begin
+        next_slot = sweep_slot + 4'(7 * k);
+      end
+    end
+  end
+
   // A group still issuing when it is closed gives up the rest of its pass.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -214,15 +246,15 @@ module fec_scheduler #(
     end else if (issuing && slot_closed[sweep_slot]) begin
       issuing <= 1'b0;
       issue_step <= '0;
-      sweep_slot <= sweep_slot + 4'd7;
+      sweep_slot <= next_slot;
     end else if (issue_now) begin
       issuing <= !last_step;
       issue_step <= step + STEP_WIDTH'(1);
       if (last_step) begin
-        sweep_slot <= sweep_slot + 4'd7;
+        sweep_slot <= next_slot;
       end
     end else if (!issuing && !startable) begin
-      sweep_slot <= sweep_slot + 4'd7;
+      sweep_slot <= next_slot;
     end
   end
 
