@@ -466,8 +466,11 @@ neighbour slots until it starts. While a slot is closed
   the head
 * its result in the dispatcher's pick stage is discarded
 
-A discarded result changes no syndrome and flips no bit, so the syndromes,
-the data and the check's count stay consistent. The codeword keeps its
+Only results that have sent nothing are discarded. The result in the
+dispatch stage may have sent part of its deltas and flips, so it always
+finishes, and an assertion in the dispatcher fires if an item it has not sent
+is ever dropped. A discarded result changes no syndrome and flips no bit, so
+the syndromes, the data and the check's count stay consistent. The codeword keeps its
 nonzero syndrome and is counted by its own group's check, since that group
 is stopped by then. Results are discarded only in overloaded traffic. In
 ``dense_burst`` with seed 1, 2 to 4 of the 154 checks of an engine were

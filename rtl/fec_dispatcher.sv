@@ -440,6 +440,14 @@ module fec_dispatcher #(
     end
   end
 
+  // A closed slot discards whole results only. Once a result has reached the
+  // dispatch stage, every delta and flip it has not sent stays pending.
+  logic [4:0] unsent;
+
+  assign unsent = {flip_pending & ~emit_flip, cross_pending & ~emit_cross, own_pending && !emit_own};
+
+  assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
+    unsent != '0 |=> ({flip_pending, cross_pending, own_pending} & $past(unsent)) == $past(unsent));
   assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) !(write && free_count == '0));
   assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) load |-> picked.corrected);
 
