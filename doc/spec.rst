@@ -470,11 +470,13 @@ Only results that have sent nothing are discarded. The result in the
 dispatch stage may have sent part of its deltas and flips, so it always
 finishes, and an assertion in the dispatcher fires if an item it has not sent
 is ever dropped. A discarded result changes no syndrome and flips no bit, so
-the syndromes, the data and the check's count stay consistent. The codeword keeps its
-nonzero syndrome and is counted by its own group's check, since that group
-is stopped by then. Results are discarded only in overloaded traffic. In
-``dense_burst`` with seed 1, 2 to 4 of the 154 checks of an engine were
-overdue, and the latest check started at age 495.
+the syndromes, the data and the check's count stay consistent. The codeword
+keeps its nonzero syndrome and is counted by its own group's check, since
+that group is stopped by then. Results are discarded only in overloaded
+traffic. In
+``dense_burst`` with seed 1, 3 to 10 of the 154 checks of an engine were
+overdue, and the latest check started at age 496 (counted with a temporary
+monitor that is not part of the RTL).
 
 Check deadline
 ~~~~~~~~~~~~~~
@@ -493,8 +495,8 @@ check pending                                                          480
 check overdue                                                          488
 slots closed, issue of the three groups over                           490
 codewords in flight discarded at the result FIFO (6 stages)            496
-syndrome bank drained (below)                                          520
 flip bank drained (below)                                              503
+syndrome bank drained (below)                                          520
 busy flags clear, one cycle late                                       521
 check starts                                                           522
 16 reads done, at most 17 cycles                                       539
