@@ -447,6 +447,13 @@ def case_burst():
             for r in range(ROWS):
                 for c in (first[r], second[r]):
                     errors.add((block, r, (c - r) % ROWS + 16 * rng.randrange(8)))
+
+        # Two rows whose own and crossing deltas all go to one syndrome bank load that
+        # bank's delta queue up to full, a different bank in each block
+        for block in range(20, 28):
+            bank = block % 8
+            for r, c in ((bank, bank), (bank, bank + 8), (bank + 8, bank), (bank + 8, bank + 8)):
+                errors.add((block, r, (c - r) % ROWS + 16 * rng.randrange(8)))
         errors.scatter(list(range(24, 34)), 20)
         errors.scatter(list(range(1, 8)), 14)
     return stream, [place], {}
