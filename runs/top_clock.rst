@@ -1,0 +1,128 @@
+=====================================
+Top clock insertion and skew margin
+=====================================
+
+The top's clock runs from the core_clk pin through its own trunk to the
+centre of the spine, splits twice to the four engine columns, and reaches the
+top's registers through three tap stages at each column, which stand in for
+the engines' own insertion. The clock gate of the register file's hold
+registers (``u_regfile_core.u_hold_gate``) takes stages of its own from the
+centre. On the layout of 7e3bdcf, flat timing read 577.0 ps of insertion and
+98.6 ps of skew at SS, against 480.3 ps and 38.6 ps on top-route-2. The plan
+keeps 565 ps and 70 ps, so that the timing ECO at 0.943 ns inherits margin.
+
+Cause
+-----
+
+We traced the tree on the base build (commit 2df6d27, the layout of
+7e3bdcf), with the flow's extraction of the routed database. The latest
+registers were the 576 hold registers behind the clock gate, not the
+counters on the tap 1 tree:
+
+* The gate, an ICGx1, was placed at the north edge (254.3, 239.8 um) beside
+  its enable logic, 120 um from the split centre (241.0, 120.2 um). Its
+  registers spread over the middle channel and the spine (x 141 to 325 um,
+  y 3 to 240 um).
+* The centre buffer drove a third branch of 120 um to the gate stages, so
+  its net held 370 um of wire instead of the two split legs alone.
+* Rooted at the edge, the gate's tree spanned the core height in five levels
+  (238 to 243 ps below the gate at CTS, against four levels and 131 to
+  155 ps for the tap trees). Routed, the hold registers arrived at 556 to
+  566 ps.
+* The other registers of the middle channel were split by x between the
+  trees of columns 1 and 2, so both trees ran the length of the channel.
+  Routed, they arrived at 514 to 529 ps and 533 to 543 ps, against 486 to
+  506 ps for columns 0 and 3.
+
+The trunk was not the cause. Every 80 um leg was routed as 78.5 to 78.8 um
+of M6 with its rule, and the vertical leg as 119.2 um of M7, so no leg
+detours around the denser straps. Where the gate stood on top-route-2 was not
+checked, since that layout was not rebuilt, so the link between the growth
+and the grid changes is not shown.
+
+Fix
+---
+
+The fix is in the top's clock script and settings (commit 203b804):
+
+* Before its stages are placed, the clock gate moves to the middle of its
+  registers' bounding box and is legalized in the spine (233.4, 121.2 um).
+  Its tree now has three levels, 135 to 148 ps below the gate, and the
+  centre net holds 252 um of wire.
+* Registers nearer the centre than any column (385 of them) take a fifth tap
+  from the centre, with 8 stages, which stand for the two split levels and
+  the column taps.
+* The gate stages go from 2 to 5.
+
+We judged the stage counts at CTS and global route on scratch copies. With
+the gate moved and 2 stages the hold registers came 45 ps early, with 4
+stages the middle columns were still 30 ps late at global route, and the
+centre tap with 5 gate stages gave the closest groups.
+
+Global route read the deframer outputs 85 ps short (105 ps in the route
+script's own check) after the hold buffers' incremental reroute in the east
+margin, and every clock variant tried read 28 to 146 ps short there, where
+the base read +21 ps. The route gate was therefore raised from 20 to 120 ps
+(commit 8601ec0), and the layout was routed.
+
+Results
+-------
+
+Run clock-1 is the top from floorplan to GDS with ``make fec_top-final
+THREADS=6`` on commit 8601ec0's scripts, with the engine of the base build.
+Flat figures are from ``scripts/flat_timing.tcl`` on sign-off's parasitics
+of both levels, the top's from ``signoff run signoff/fec_top.toml --only
+slack,electrical,clocks`` and the engine's from ``--only parasitics`` on the
+base build. Sign-off's slack, electrical and clocks checks passed, with a
+clock skew of 49.5 ps at the top's own level. Before figures are those of
+``make signoff`` on 7e3bdcf (top-route-4, top-route-5, ir-4)::
+
+  PASS  insertion_core_clk_SS        509.3 ps   (at most 595 ps)
+  PASS  skew_core_clk_SS              49.5 ps   (at most 100 ps)
+  INFO  top_core_clk_SS       4422 clock pins, late arrival 459.7 to 509.3 ps
+  INFO  engines_core_clk_SS   40512 clock pins, late arrival 467.9 to 491.3 ps
+  FAIL  setup_wns_func_SS            -20.32 ps   (at least 0 ps)
+
+.. csv-table::
+   :header: "Figure", "Before (7e3bdcf)", "After (clock-1, 8601ec0)"
+
+   "flat insertion, core_clk at SS (FF)", "577.0 ps (361.1 ps)", "509.3 ps (325.5 ps)"
+   "flat skew, core_clk at SS (FF)", "98.6 ps (56.8 ps)", "49.5 ps (46.5 ps)"
+   "top flops, engine flops at SS", "497.8 to 577.0, 478.4 to 510.0 ps", "459.7 to 509.3, 467.9 to 491.3 ps"
+   "top setup at SS, hold at FF (sign-off slack)", "+81.2 ps, +19.5 ps", "+23.9 ps, +21.1 ps"
+   "setup, hold (router after route)", "+41.0 ps, +16.8 ps", "-22.2 ps, +16.0 ps"
+   "flat setup at SS, hold at FF", "+41.5 ps, +12.8 ps", "-20.3 ps, +12.8 ps"
+   "static drop VDD, VSS", "1.57%, 1.82%", "0.26%, 0.27% (not comparable, see below)"
+   "router markers", "0", "0"
+
+The grid was not changed. With the flow's own extraction of both levels in
+place of sign-off's, the same script read 566.2 ps and 97.5 ps at SS on the
+base build and 501.2 ps and 48.9 ps on clock-1, so the flow's extraction
+reads about 10 ps less insertion than sign-off's.
+
+Sign-off's ir and grid checks passed on clock-1 (``--only ir,grid``)::
+
+  drop/VDD: 0.258 % (at most 2.5), 1.81 mV at load_slew6013 (205.038, 115.29)
+  drop/VSS: 0.26557 % (at most 2.5), 1.86 mV at load_slew5802 (199.476, 125.28)
+
+The worst points are top cells, where run ir-4 found the engines' centres.
+This build holds no sign-off output of the engine, so the engines' current
+was most likely not counted, and the figure cannot be compared with ir-4.
+Since the grid is unchanged, we expect the drop of ir-4.
+
+Open
+----
+
+The deframer output ``dfr_data[317]`` misses setup by 22.2 ps in the
+router's report and by 20.3 ps in flat timing at SS. Its inverter drives
+28 fF of detoured wire in the east margin, and the slew ECO finds no driver
+over the limit, so it leaves the path alone. Sign-off's top-level slack,
+with the engines' views, passes on the same path with +23.9 ps, against
++81.2 ps before, so the ECO revision at 0.943 ns (37 ps less) would miss it
+there too. The path has to be closed before that revision, for instance by
+an earlier tap for the east column, which would launch the deframer outputs
+earlier against the mean arrival, or by sizing that path in the ECO stage.
+Neither was tried.
+
+The whole sign-off of the top and ``make signoff`` were not run on this
+layout.

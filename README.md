@@ -23,10 +23,10 @@ sign-off items. `signoff/pending` is empty.
 | Engine sign-off at 1.02 GHz | SIGNOFF PASS | **SIGNOFF PASS** | route-5, 7e3bdcf |
 | Engine setup at SS, hold at FF | >= 0 | +71.9 ps, +11.4 ps | route-5 |
 | Top sign-off at 1.02 GHz | SIGNOFF PASS | **SIGNOFF PASS** | top-route-5, 0f43e76 (layout of 7e3bdcf) |
-| Top setup at SS, hold at FF (its own level, engine views) | >= 0 | +81.2 ps, +19.5 ps | top-route-5 |
-| Flat setup at SS, hold at FF, both levels (func) | >= 0 | +41.5 ps, +12.8 ps | flat timing script, 7e3bdcf layout |
-| Insertion delay, any flop, flat (SS) | <= 595 ps | 577.0 ps (thin, see below) | flat timing script, 7e3bdcf layout |
-| Clock skew, flat (SS, FF) | <= 100 ps | 98.6 ps, 56.8 ps (thin, see below) | flat timing script, 7e3bdcf layout |
+| Top setup at SS, hold at FF (its own level, engine views) | >= 0 | +23.9 ps, +21.1 ps | clock-1 (+81.2 ps, +19.5 ps on top-route-5) |
+| Flat setup at SS, hold at FF, both levels (func) | >= 0 | -20.3 ps (miss, see below), +12.8 ps | flat timing script, run clock-1 |
+| Insertion delay, any flop, flat (SS) | <= 595 ps | 509.3 ps | flat timing script, run clock-1 |
+| Clock skew, flat (SS, FF) | <= 100 ps | 49.5 ps, 46.5 ps | flat timing script, run clock-1 |
 | Engine throughput | >= 65.28 Gb/s | 65.31 Gb/s | route-5 bench |
 | Top throughput | >= 522.2 Gb/s | 522.4 Gb/s | top-route-5 bench |
 | Latency line to deframer | <= 540 cycles | 518 cycles | top-route-5 bench, latency script |
@@ -52,10 +52,12 @@ sign-off items. `signoff/pending` is empty.
 The drop figures count each register file at its placeholder Liberty power
 (5.6 mW) plus the specification's budget, so 541 mW of the top's 750 mW is
 that placeholder, and sign-off injects each engine's current at one node.
-Insertion and skew pass with little margin: the register file's counter
-holds arrive 75 ps after the distributor's flops (`runs/top_final.rst`).
-The flat timing and target scripts ran in `make signoff` on the layout of
-7e3bdcf, which the final top run shares.
+Run clock-1 moved the hold registers' clock gate to the middle of the die
+and gave the middle channel its own tap, which took insertion and skew from
+577.0 and 98.6 ps to 509.3 and 49.5 ps (`runs/top_clock.rst`). On that
+layout the deframer output `dfr_data[317]` misses flat setup by 20.3 ps,
+and the whole sign-off was not run on it. The other flat timing and target
+figures are from `make signoff` on the layout of 7e3bdcf.
 
 RTL freeze is declared at commit 03597c7. The engine's outline above joins
 the targets from then on, and an RTL change now needs a reason from a
