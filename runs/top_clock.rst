@@ -8,7 +8,7 @@ top's registers through three tap stages at each column, which stand in for
 the engines' own insertion. The clock gate of the register file's hold
 registers (``u_regfile_core.u_hold_gate``) takes stages of its own from the
 centre. On the layout of 7e3bdcf, flat timing read 577.0 ps of insertion and
-98.6 ps of skew at SS, against 480.3 ps and 38.6 ps on top-route-2. The plan
+98.6 ps of skew at SS, against 480.3 ps and 38.6 ps on top-route-2. We aim at
 565 ps and 70 ps, so that the timing ECO at 0.943 ns inherits margin.
 
 Cause
