@@ -95,6 +95,52 @@ if {[llength [slew_drivers]] > 0} {
   error "drivers still over the slew limit after three rounds: [slew_drivers]"
 }
 
+# SETUP ON THE ROUTED WIRES
+# The deframer outputs leave from the crowded east margin, where the
+# reroute after hold repair detours some of them, so a few read slower
+# routed than at global route. Every gate on a path that misses the setup
+# margin goes up one drive strength, registers and the clock tree aside.
+proc setup_gates {margin} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+    foreach pin [[$path_end path] pins] {
+      set iterm [$block findITerm [get_full_name $pin]]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      lappend gates [$inst getName]
+    }
+  }
+  return [lsort -unique $gates]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set gates [setup_gates $setup_margin]
+  puts "REPORT setup round $round: worst slack [format %.1f [sta::worst_slack -max]] ps, [llength $gates] gates on paths under $setup_margin ps"
+  set sized 0
+  foreach name $gates {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set stronger [stronger_master $master]
+    if {$stronger eq ""} {
+      continue
+    }
+    puts "REPORT $name: $master to $stronger"
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    lappend changed $name
+    incr sized
+  }
+  if {$sized == 0} {
+    break
+  }
+}
+puts "REPORT setup after sizing: worst slack [format %.1f [sta::worst_slack -max]] ps"
+
 # The sizes go to a file, and a fresh session applies them, since
 # extraction has dropped the router's patches from this one.
 set out [open $build/eco_sizes.txt w]
