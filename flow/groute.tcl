@@ -22,6 +22,20 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
 check_placement
 
+# SETUP AFTER THE REROUTE
+# The reroute around the hold buffers detours some nets in the top's crowded
+# east margin, and a deframer output then read 160 ps short where repair had
+# left it met. Setup is repaired once more on the new routes.
+estimate_parasitics -global_routing
+puts "REPORT after reroute: setup WNS [format %.1f [sta::worst_slack -max]] ps"
+if {[sta::worst_slack -max] < $setup_margin} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/congestion_setup.rpt
+  check_placement
+}
+
 # REPORT
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -format end > $build/groute_paths.rpt
