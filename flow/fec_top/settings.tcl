@@ -80,13 +80,8 @@ set setup_margin 10
 set hold_margin 25
 
 # ROUTING
-# The global-route estimate of the deframer outputs swings with the
-# incremental reroute after hold repair, which detours them in the crowded
-# east margin. One layout read 105 ps short there and 22 ps short once
-# routed, so the route starts on a miss of up to 120 ps, and the slew ECO
-# and sign-off judge what it gives.
 set layer_adjustment 0.25
-set route_setup_miss 120
+set route_setup_miss 20
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
