@@ -47,6 +47,10 @@ check four_state_unreset make xcheck-unreset
 check scan_shift_engine make scan-shift-engine
 check scan_shift_broken make scan-shift-broken
 
+# DECODES PER CODEWORD
+check decode_count make decode-count
+check decode_count_failed_run bash -c '! make decode-count DECODE_COUNT_RUN=+case=missing'
+
 # LISTED MISSES
 # A known failing run that is kept out of sign-off's bench list. Its target
 # passes only while the run still fails as listed in doc/design_review.rst.

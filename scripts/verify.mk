@@ -1,6 +1,6 @@
 include tools/verify.mk
 
-.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-broken xcheck xcheck-unreset
+.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-broken xcheck xcheck-unreset decode-count
 
 # SCAN SHIFT
 # The routed netlists are only read here. They are named in recipes and sums,
@@ -143,3 +143,21 @@ dense-burst-miss:
 	    tail -5 build/misses/dense_burst.log; \
 	    echo "dense-burst-miss: the run no longer fails as listed"; exit 1; \
 	  fi
+
+# DECODES PER CODEWORD
+# The engine bench runs the workload case on the RTL with the decode count
+# bound into the engine. Sign-off's runs can't print these figures, because
+# the decoder outputs are not in the netlists it also runs the bench on.
+DECODE_COUNT_SEED ?= 1
+DECODE_COUNT_RUN ?= +case=workload +figures
+ENGINE_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fec_engine.json"))["files"]))')
+
+decode-count:
+	@mkdir -p build/decodes
+	@printf '%s\n' $(XCHECK_CELLS) $(ENGINE_FILES) $(SCAN_MODELS) tb/fec_engine_tb.sv tb/fec_decode_count.sv \
+	  > build/decodes/engine.f
+	@$(call simulate_run,build/decodes/engine.f,fec_engine_tb,$(DECODE_COUNT_SEED),$(DECODE_COUNT_RUN) +period_ns=0.98) \
+	  > build/decodes/engine.log 2>&1; \
+	  status=$$?; grep -E "^case |^decode count|^FIGURE|^BENCH" build/decodes/engine.log; \
+	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" build/decodes/engine.log \
+	    && grep -q "^FIGURE decodes_min" build/decodes/engine.log
