@@ -47,9 +47,11 @@ check four_state_unreset make xcheck-unreset
 check scan_shift_engine make scan-shift-engine
 check scan_shift_broken make scan-shift-broken
 
-# DECODES PER CODEWORD
-check decode_count make decode-count
-check decode_count_failed_run bash -c '! make decode-count DECODE_COUNT_RUN=+case=missing'
+# ENGINE PROBE
+check decode_count make engine-probe
+check late_flip_count make engine-probe PROBE_RUN=+case=late_flip
+check late_flip_undropped make late-flip-undropped
+check engine_probe_failed_run bash -c '! make engine-probe PROBE_RUN=+case=missing'
 
 # LISTED MISSES
 # A known failing run that is kept out of sign-off's bench list. Its target

@@ -1,6 +1,6 @@
 include tools/verify.mk
 
-.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-broken xcheck xcheck-unreset decode-count
+.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-broken xcheck xcheck-unreset engine-probe late-flip-undropped
 
 # SCAN SHIFT
 # The routed netlists are only read here. They are named in recipes and sums,
@@ -144,20 +144,48 @@ dense-burst-miss:
 	    echo "dense-burst-miss: the run no longer fails as listed"; exit 1; \
 	  fi
 
-# DECODES PER CODEWORD
-# The engine bench runs the workload case on the RTL with the decode count
-# bound into the engine. Sign-off's runs can't print these figures, because
-# the decoder outputs are not in the netlists it also runs the bench on.
-DECODE_COUNT_SEED ?= 1
-DECODE_COUNT_RUN ?= +case=workload +figures
+# ENGINE PROBE
+# The engine bench runs on the RTL with the probe bound into the engine, which
+# counts the decodes of each codeword and the late flips. Sign-off's runs
+# can't print these figures, because the nets the probe reads are not in the
+# netlists it also runs the bench on.
+PROBE_SEED ?= 1
+PROBE_RUN ?= +case=workload +figures
+PROBE_LOG ?= build/probe/$(firstword $(subst +case=, ,$(PROBE_RUN))).log
 ENGINE_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fec_engine.json"))["files"]))')
 
-decode-count:
-	@mkdir -p build/decodes
-	@printf '%s\n' $(XCHECK_CELLS) $(ENGINE_FILES) $(SCAN_MODELS) tb/fec_engine_tb.sv tb/fec_decode_count.sv \
-	  > build/decodes/engine.f
-	@$(call simulate_run,build/decodes/engine.f,fec_engine_tb,$(DECODE_COUNT_SEED),$(DECODE_COUNT_RUN) +period_ns=0.98) \
-	  > build/decodes/engine.log 2>&1; \
-	  status=$$?; grep -E "^case |^decode count|^FIGURE|^BENCH" build/decodes/engine.log; \
-	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" build/decodes/engine.log \
-	    && grep -q "^FIGURE decodes_min" build/decodes/engine.log
+engine-probe:
+	@mkdir -p build/probe
+	@printf '%s\n' $(XCHECK_CELLS) $(ENGINE_FILES) $(SCAN_MODELS) tb/fec_engine_tb.sv tb/fec_engine_probe.sv \
+	  > build/probe/engine.f
+	@$(call simulate_run,build/probe/engine.f,fec_engine_tb,$(PROBE_SEED),$(PROBE_RUN) +period_ns=0.98) \
+	  > $(PROBE_LOG) 2>&1; \
+	  status=$$?; grep -E "^case |^decode count|^FIGURE|^BENCH" $(PROBE_LOG); \
+	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(PROBE_LOG) && grep -q "^FIGURE decodes_min" $(PROBE_LOG)
+
+# LATE FLIPS NEVER DROPPED
+# The engine bench's late_flip case on a copy of the data bank that lets every
+# flip land must find flips in words that hold no error.
+LATE_FLIP_FILE ?= rtl/fec_data_bank.sv
+LATE_FLIP_EDIT ?= s/assign late = .*/assign late = 1'b0;/
+LATE_FLIP_COPY = build/late_flip/$(notdir $(LATE_FLIP_FILE))
+
+late-flip-undropped:
+	@mkdir -p build/late_flip
+	sed "$(LATE_FLIP_EDIT)" $(LATE_FLIP_FILE) > $(LATE_FLIP_COPY)
+	@if cmp -s $(LATE_FLIP_FILE) $(LATE_FLIP_COPY); then \
+	  echo "late-flip-undropped: the edit left $(LATE_FLIP_FILE) as it was"; exit 1; fi
+	@diff $(LATE_FLIP_FILE) $(LATE_FLIP_COPY) || true
+	@printf '%s\n' $(XCHECK_CELLS) $(patsubst $(LATE_FLIP_FILE),$(LATE_FLIP_COPY),$(ENGINE_FILES)) \
+	  $(SCAN_MODELS) tb/fec_engine_tb.sv > build/late_flip/undropped.f
+	@grep -qx "$(LATE_FLIP_COPY)" build/late_flip/undropped.f || \
+	  { echo "late-flip-undropped: $(LATE_FLIP_FILE) is not among the engine's files"; exit 1; }
+	@$(call simulate_run,build/late_flip/undropped.f,fec_engine_tb,1,+case=late_flip +period_ns=0.98) \
+	  > build/late_flip/undropped.log 2>&1; \
+	  grep -m3 "BENCH FAIL" build/late_flip/undropped.log; \
+	  if ! grep -q "^BENCH PASS" build/late_flip/undropped.log \
+	    && grep -q "changed that hold no error" build/late_flip/undropped.log; then \
+	    echo "late-flip-undropped: the flips into reused slots were caught"; \
+	  else \
+	    echo "late-flip-undropped: the flips into reused slots were not caught"; exit 1; \
+	  fi

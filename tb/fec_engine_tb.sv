@@ -90,6 +90,7 @@ module fec_engine_tb;
   int   pause_cycles;   // idle cycles inserted once per block, 0 for none
   logic print_figures;
   logic expect_input;   // the engine is disabled, so output data must equal input data
+  logic expect_errors;  // output data must equal input data but for corrected injected errors
 
   // FAILURES
   int errors;
@@ -106,6 +107,7 @@ module fec_engine_tb;
   int          expect_arrival [MAX_LINES];
   int          expect_due     [MAX_LINES];   // word 0 entry + ENGINE_LATENCY + word index
   int          expect_block   [MAX_LINES];
+  logic [63:0] expect_error   [MAX_LINES];   // injected error bits of a generated run
   int          expect_count;
   int          output_count;
 
@@ -128,6 +130,9 @@ module fec_engine_tb;
   int          missing_reported;
   longint      total_corrected;
   longint      total_uncorrectable;
+  longint      corrected_bits;      // injected error bits seen corrected at the output
+  int          enable_fall;         // cycle in which cfg_enable last fell
+  logic [63:0] drive_error;
 
   // RESET STATE
   logic        reset_active;
@@ -152,6 +157,7 @@ module fec_engine_tb;
     last_output_cycle   = -1;
     total_corrected     = 0;
     total_uncorrectable = 0;
+    corrected_bits      = 0;
   endfunction
 
   // A word accepted by the engine is added to the expected list. Words of a cut block that
@@ -190,6 +196,7 @@ module fec_engine_tb;
     expect_arrival[expect_count] = cycle;
     expect_due[expect_count]     = block_start + ENGINE_LATENCY + block_words;
     expect_block[expect_count]   = block_serial;
+    expect_error[expect_count]   = drive_error;
     expect_count++;
     block_word[block_serial * BLOCK_WORDS + block_words] = data;
     block_words++;
@@ -259,7 +266,14 @@ module fec_engine_tb;
 
     if (out_sob !== expect_sob[index])
       fail($sformatf("word %0d: out_sob %0d, expected %0d", index, out_sob, expect_sob[index]));
-    if (expect_input) begin
+    if (expect_errors) begin
+      if (((out_data ^ expect_data[index]) & ~expect_error[index]) != 0)
+        fail($sformatf("word %0d of block %0d: data %016h, input %016h, bits %016h changed that hold no error",
+                       index, expect_block[index], out_data, expect_data[index],
+                       (out_data ^ expect_data[index]) & ~expect_error[index]));
+      corrected_bits += $countones(out_data ^ expect_data[index]);
+      note_missed(index, out_data ^ expect_data[index]);
+    end else if (expect_input) begin
       if (out_data !== expect_data[index])
         fail($sformatf("word %0d: data %016h, expected the input %016h", index, out_data, expect_data[index]));
     end else if (index >= word_count) begin
@@ -323,7 +337,7 @@ module fec_engine_tb;
       total_uncorrectable += longint'(stat_uncorrectable);
       if (stat_corrected > 4 || stat_uncorrectable > 5)
         fail($sformatf("statistics out of range: corrected %0d uncorrectable %0d", stat_corrected, stat_uncorrectable));
-      if (!cfg_enable && stat_corrected != 0)
+      if (!cfg_enable && stat_corrected != 0 && cycle > enable_fall + ENGINE_LATENCY)
         fail($sformatf("%0d bits corrected with decoding disabled", stat_corrected));
       if (out_valid)
         check_word();
@@ -464,6 +478,7 @@ module fec_engine_tb;
     cfg_passes   = case_meta[META_PASSES][3:0];
     cfg_enable   = case_meta[META_ENABLE][0];
     expect_input = 1'b0;
+    expect_errors = 1'b0;
     if ($value$plusargs("enable=%d", option)) begin
       cfg_enable   = option[0];
       expect_input = !option[0];
@@ -509,6 +524,146 @@ module fec_engine_tb;
              min_latency_known ? $sformatf("%0d", min_latency) : "not seen");
   endtask
 
+  // LATE FLIPS INTO REUSED SLOTS
+  // Every block but the first and the last few carries two errors in each of
+  // its even rows, at row bits j and j + 64 with j mod 16 odd. Both lie on the
+  // same two codewords, the row's own and one in an odd row of the next group,
+  // and no other error does. A decode of either codeword corrects both. The
+  // pair therefore adds exactly one to stat_uncorrectable for each of its
+  // errors that left the engine uncorrected: a late flip counts once, and a
+  // pair never decoded leaves both codewords nonzero at their checks. A pair
+  // with one error corrected and one missed was decoded, so its missed error
+  // was a late flip. Decoding is switched off for stretches of blocks, so that
+  // the groups enabled again at once queue more corrections than the guard
+  // covers while the slots of the oldest blocks are being reused.
+  localparam int LATE_BLOCKS = 128;
+  localparam int LATE_LAST   = LATE_BLOCKS - 4;   // the last block with errors
+
+  logic [63:0] late_base;
+  logic [63:0] late_error [BLOCK_WORDS];
+  logic [31:0] late_state;
+  int          late_off_blocks;
+  int          late_on_blocks;
+  int          pair_missed [LATE_BLOCKS][8];
+  longint      error_bits;
+
+  // Positions come from the bench's own generator, so that every simulator
+  // seed sends the same errors.
+  function automatic int late_random(int limit);
+    late_state ^= late_state << 13;
+    late_state ^= late_state >> 17;
+    late_state ^= late_state << 5;
+    return int'(late_state % 32'(limit));
+  endfunction
+
+  // Row bit j of row r lies on codeword (b, r) and, through the diagonal, on
+  // codeword (b + 1, (r + j) mod 16). The odd rows of the next group are taken
+  // in a random order.
+  function automatic void place_block_errors(int block);
+    int target [8];
+    int position;
+    int swap;
+    int bit_index;
+    for (int w = 0; w < BLOCK_WORDS; w++)
+      late_error[w] = '0;
+    if (block < 1 || block > LATE_LAST)
+      return;
+
+    for (int i = 0; i < 8; i++)
+      target[i] = 2 * i + 1;
+    for (int i = 7; i > 0; i--) begin
+      position = late_random(i + 1);
+      swap = target[i];
+      target[i] = target[position];
+      target[position] = swap;
+    end
+    for (int i = 0; i < 8; i++) begin
+      bit_index = 16 * late_random(4) + ((target[i] - 2 * i + 16) % 16);
+      late_error[4 * i][bit_index]     = 1'b1;
+      late_error[4 * i + 1][bit_index] = 1'b1;
+    end
+  endfunction
+
+  function automatic logic block_enabled(int block);
+    if (block < late_on_blocks)
+      return 1'b1;
+    return (block - late_on_blocks) % (late_off_blocks + late_on_blocks) >= late_off_blocks;
+  endfunction
+
+  function automatic void note_missed(int index, logic [63:0] corrected);
+    int block;
+    block = expect_block[index];
+    if (block < LATE_BLOCKS)
+      pair_missed[block][(index % BLOCK_WORDS) / 4] += $countones(expect_error[index] & ~corrected);
+  endfunction
+
+  task automatic run_late_flip(logic first);
+    longint missed;
+    longint late_floor;
+    late_off_blocks = 13;
+    late_on_blocks  = 3;
+    late_state      = 32'd1;
+    void'($value$plusargs("off_blocks=%d", late_off_blocks));
+    void'($value$plusargs("on_blocks=%d", late_on_blocks));
+    void'($value$plusargs("pattern=%d", late_state));
+    late_base       = late_state[0] ? '1 : '0;   // all-zero and all-one blocks are both valid codewords
+    cfg_passes      = '0;
+    cfg_enable      = 1'b1;
+    expect_input    = 1'b0;
+    expect_errors   = 1'b1;
+    latency_limit   = ENGINE_LATENCY;
+    error_bits      = 0;
+    for (int block = 0; block < LATE_BLOCKS; block++)
+      for (int i = 0; i < 8; i++)
+        pair_missed[block][i] = 0;
+    watchdog_cycles = cycle + 2 * LATE_BLOCKS * BLOCK_WORDS + 4 * DRAIN_CYCLES;
+    $display("case late_flip: %0d blocks, decoding off for %0d of every %0d blocks, pattern %0d, period %.3f ns",
+             LATE_BLOCKS, late_off_blocks, late_off_blocks + late_on_blocks, late_state, period_ns);
+
+    if (!first)
+      hold_reset(0);
+    restart_traffic();
+
+    for (int block = 0; block < LATE_BLOCKS; block++) begin
+      place_block_errors(block);
+      for (int w = 0; w < BLOCK_WORDS; w++) begin
+        if (w == 0 && cfg_enable != block_enabled(block)) begin
+          cfg_enable = block_enabled(block);
+          if (!cfg_enable)
+            enable_fall = cycle;
+        end
+        drive_error = late_error[w];
+        drive(1'b1, w == 0, late_base ^ late_error[w]);
+        error_bits += $countones(late_error[w]);
+      end
+    end
+    drive_error = '0;
+    cfg_enable  = 1'b1;
+    drive_idle(DRAIN_CYCLES);
+
+    if (output_count != expect_count)
+      fail($sformatf("%0d of %0d words left the engine", output_count, expect_count));
+    if (expect_count != LATE_BLOCKS * BLOCK_WORDS)
+      fail($sformatf("the bench kept %0d words of %0d", expect_count, LATE_BLOCKS * BLOCK_WORDS));
+
+    missed = error_bits - corrected_bits;
+    late_floor = 0;
+    for (int block = 0; block < LATE_BLOCKS; block++)
+      for (int i = 0; i < 8; i++)
+        late_floor += pair_missed[block][i] == 1;
+    if (total_corrected != corrected_bits)
+      fail($sformatf("stat_corrected total %0d, but %0d error bits were corrected at the output",
+                     total_corrected, corrected_bits));
+    if (total_uncorrectable != missed)
+      fail($sformatf("stat_uncorrectable total %0d, but %0d error bits left uncorrected",
+                     total_uncorrectable, missed));
+    if (late_floor == 0)
+      fail("no pair left half corrected, so no late flip was shown");
+
+    $display("case late_flip: words %0d, error bits %0d, corrected %0d, uncorrectable %0d, late flips at least %0d",
+             output_count, error_bits, total_corrected, total_uncorrectable, late_floor);
+  endtask
+
   // MAIN SEQUENCE
   string case_list;
   string case_names [$];
@@ -527,6 +682,10 @@ module fec_engine_tb;
     scan_in         = '0;
     cfg_passes      = '0;
     cfg_enable      = 1'b1;
+    enable_fall     = -ENGINE_LATENCY - 1;
+    expect_input    = 1'b0;
+    expect_errors   = 1'b0;
+    drive_error     = '0;
     cycle           = 0;
     errors          = 0;
     watchdog_cycles = 0;
@@ -561,8 +720,12 @@ module fec_engine_tb;
       {in_valid, in_sob, in_data} = {1'b1, 1'($urandom), $urandom, $urandom};
     end
 
-    foreach (case_names[i])
-      run_case(case_names[i], i == 0);
+    foreach (case_names[i]) begin
+      if (case_names[i] == "late_flip")
+        run_late_flip(i == 0);
+      else
+        run_case(case_names[i], i == 0);
+    end
 
     if (print_figures && last_output_cycle > first_output_cycle) begin
       $display("FIGURE throughput_gbps %.2f",

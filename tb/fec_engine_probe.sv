@@ -1,9 +1,10 @@
 `timescale 1ns/1ps
 
-// The decodes are counted at the decoder outputs, which exist only in the RTL.
-// This file is bound into the engine by the decode count target and is never
-// part of a bench list, because sign-off runs the bench on netlists as well.
-module fec_decode_count
+// Decodes and late flips are counted on the engine's inner nets, which exist
+// only in the RTL. This file is bound into the engine by the probe targets and
+// is never part of a bench list, because sign-off runs the bench on netlists
+// as well.
+module fec_engine_probe
   import fec_pkg::*;
 (
   input logic                                core_clk,
@@ -14,7 +15,8 @@ module fec_decode_count
   input logic                                word_linked,
   input logic [NUM_DECODERS-1:0]             result_valid,
   input logic [NUM_DECODERS-1:0][3:0]        result_row,
-  input logic [3:0]                          decoded_slot
+  input logic [3:0]                          decoded_slot,
+  input logic [3:0]                          flip_dropped
 );
 
   // PER OCCUPANCY
@@ -27,12 +29,14 @@ module fec_decode_count
   int     codeword_total;
   int     decode_min;
   int     decode_max;
+  longint late_flips;
 
   initial begin
     decode_total   = 0;
     codeword_total = 0;
     decode_min     = -1;
     decode_max     = 0;
+    late_flips     = 0;
     for (int s = 0; s < WINDOW_SLOTS; s++)
       clear_slot(s);
   end
@@ -65,6 +69,7 @@ module fec_decode_count
       for (int s = 0; s < WINDOW_SLOTS; s++)
         clear_slot(s);
     end else begin
+      late_flips += $countones(flip_dropped);
       for (int i = 0; i < NUM_DECODERS; i++)
         if (result_valid[i])
           decodes[decoded_slot][result_row[i]]++;
@@ -80,6 +85,7 @@ module fec_decode_count
   end
 
   final begin
+    $display("FIGURE late_flips %0d", late_flips);
     if (codeword_total == 0) begin
       $display("decode count: no group lived through its window");
     end else begin
@@ -92,4 +98,4 @@ module fec_decode_count
 
 endmodule
 
-bind fec_engine fec_decode_count u_decode_count (.*);
+bind fec_engine fec_engine_probe u_probe (.*);
