@@ -27,6 +27,9 @@ module fec_top_tb;
 
   // RUN SETTINGS
   string test_name = "workload";
+  string test_list;
+  string test_names [$];
+  int    name_start;
   string case_name = "workload";
   real   core_period = 0.98;
   real   fabric_period = 2.5;
@@ -1976,24 +1979,37 @@ module fec_top_tb;
       end
     join_none
 
-    case (test_name)
-      "workload":      test_workload();
-      "case":          test_workload();
-      "registers":     test_registers();
-      "counters": begin
-        test_counters();
-        test_enable_burst();
+    // A comma-separated list runs its tests one after the other.
+    test_list = test_name;
+    name_start = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list.getc(i) == ",") begin
+        if (i > name_start) test_names.push_back(test_list.substr(name_start, i - 1));
+        name_start = i + 1;
       end
-      "core_reset":    test_core_reset();
-      "slow_bus":      test_slow_bus();
-      "fabric_reset":  test_fabric_reset();
-      "min_reset":     test_min_reset();
-      "transfer_reset": test_transfer_reset();
-      "release":       test_release();
-      "idle":          test_idle();
-      "dense_burst":   test_dense_burst();
-      default:         fail({"unknown test ", test_name});
-    endcase
+    end
+    foreach (test_names[t]) begin
+      test_name = test_names[t];
+      case (test_name)
+        "workload":      test_workload();
+        "case":          test_workload();
+        "registers":     test_registers();
+        "counters": begin
+          test_counters();
+          test_enable_burst();
+        end
+        "core_reset":    test_core_reset();
+        "slow_bus":      test_slow_bus();
+        "fabric_reset":  test_fabric_reset();
+        "min_reset":     test_min_reset();
+        "transfer_reset": test_transfer_reset();
+        "release":       test_release();
+        "idle":          test_idle();
+        "dense_burst":   test_dense_burst();
+        default:         fail({"unknown test ", test_name});
+      endcase
+    end
+    test_name = test_list;
 
     $display("[%s] %0d checks, %0d words out, %0d checked, %0d core cycles", test_name, bench_support::checks, outputs_seen,
              outputs_checked, cycle);
