@@ -167,7 +167,8 @@ engine-probe:
 # The engine bench's late_flip case on a copy of the data bank that lets every
 # flip land must find flips in words that hold no error.
 LATE_FLIP_FILE ?= rtl/fec_data_bank.sv
-LATE_FLIP_EDIT ?= s/assign late = .*/assign late = 1'b0;/
+LATE_FLIP_EDIT ?= s/assign flip_landed = modify_valid \&\& !late;/assign flip_landed = modify_valid;/; \
+  s/assign flip_dropped = modify_valid \&\& late;/assign flip_dropped = 1'b0;/
 LATE_FLIP_COPY = build/late_flip/$(notdir $(LATE_FLIP_FILE))
 
 late-flip-undropped:
