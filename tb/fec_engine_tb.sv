@@ -337,6 +337,8 @@ module fec_engine_tb;
       total_uncorrectable += longint'(stat_uncorrectable);
       if (stat_corrected > 4 || stat_uncorrectable > 5)
         fail($sformatf("statistics out of range: corrected %0d uncorrectable %0d", stat_corrected, stat_uncorrectable));
+      // Flips already queued when decoding is switched off still land, at
+      // the latest before their blocks leave.
       if (!cfg_enable && stat_corrected != 0 && cycle > enable_fall + ENGINE_LATENCY)
         fail($sformatf("%0d bits corrected with decoding disabled", stat_corrected));
       if (out_valid)
