@@ -184,6 +184,16 @@ several tens of queued results. A flip that still arrives after its word was
 read is dropped and counted as uncorrectable (a late correction). The late
 flip count of the full-rate workload is not measured yet, since no bench run counts late flips apart from the uncorrectable total.
 
+A backlog can outlast the guard by far, for instance with dense errors when
+``cfg_enable`` has been off for several blocks and is switched on again. A
+flip for block g can then still be queued after the output has read all of
+block g, when block g+16 already holds the slot. The slot is unread again
+for the new block, so a test on the slot and the read pointer alone would let
+the flip land in the new block's word and count it as corrected. Each flip
+therefore carries the generation of its block (see Correction path), and a
+flip for a block that is no longer the newest in its slot lands only while
+the output still reads that block.
+
 Slot reuse
 ----------
 
@@ -293,8 +303,14 @@ the order 0, 7, 14, 5, 12, 3, 10, 1, 8, 15, 6, 13, 4, 11, 2, 9 and repeats
 (pointer += 7 mod 16). At a live slot that may start (see the busy rule) it
 issues the 16 codewords of the group, D a cycle, rows kD to kD+D-1 in cycle k.
 A group therefore takes 6 issue cycles, and the last one carries row 15 alone.
-Rows of one cycle are in different syndrome banks for any D up to 8. A slot
-that is not live, or may not start, is passed over in one cycle.
+Rows of one cycle are in different syndrome banks for any D up to 8.
+
+When a group ends, or the pointer's slot may not start, the pointer moves to
+the first later slot in the visiting order that could have started in the
+previous cycle, so slots that are not live cost no cycle. The flags behind
+that choice are a cycle old and are kept off the issue path. The slot found
+is therefore checked again, and it is passed over in one cycle if it may not
+start after all. If no slot could start, the pointer moves by one visit.
 
 We step by 7 because the busy rule blocks a group whose neighbour still has
 work in the correction path. In slot order every group would find its
@@ -375,9 +391,27 @@ read data when the addresses match. The unit reads only when its bank's read
 port is free in that cycle and the write port is free in the next.
 
 Each data bank has a flip unit of the same structure with (address, bit index
-0..63), whose mask flips one bit. A flip whose word has already been read for
-output, or will be read before the flip's write lands, is dropped and counted
-as uncorrectable.
+0..63, generation), whose mask flips one bit. A flip whose word has already
+been read for output, or will be read before the flip's write lands, is
+dropped and counted as uncorrectable.
+
+Every slot has a generation bit that turns over when a block follows a
+complete block in the slot. A cut restarts the slot without turning it over.
+At issue a codeword takes the generations of its blocks g-1 and g, which are
+then the newest in their slots because the group is live. The generations go
+with the codeword through the decoder, the result FIFO and the dispatcher,
+and each flip carries the one of its own block. At write-back a flip is late
+if its word has been read, and otherwise
+
+* for the newest block of the slot (generation equal), if the slot is no
+  longer unread
+* for the block before it (generation different), unless the output is
+  still reading that block while the newest one arrives in the same slot
+
+A slot's generation comes back to a value no earlier than 1,024 cycles after
+a block took it. A flip stays in the correction path for far less, since the
+path drains at a bounded rate and never waits for the scheduler, so one bit
+is enough.
 
 ===================  =====================================================
 Port                 Priority, highest first
@@ -393,8 +427,9 @@ Uncorrectable check
 
 Every valid group is checked once, when block g reaches CHECK_AGE =
 STOP_AGE + 16 = 480 and groups g-1, g and g+1 are not busy. It waits while
-they are. The check reads each of the group's 16 entries once and counts each
-nonzero syndrome once. Checks run one at a time, the lowest slot number first when several are due. Failed
+they are, and while the check of the previous slot is still pending, so
+checks start in block order. The check reads each of the group's 16 entries
+once and counts each nonzero syndrome once. Checks run one at a time. Failed
 decodes are never counted.
 
 Decoder issue keeps its read ports, so a codeword is never held back by the
@@ -409,10 +444,79 @@ stopped once block g reaches STOP_AGE (group g+1 stops on block g's age). The
 16 cycles between stop and check let the last issues leave the decoders, and
 the busy wait covers longer queues, so the check sees the final syndromes.
 
+Closing a group
+~~~~~~~~~~~~~~~
+
+The busy wait alone has no bound. A group that starts just before its stop
+can be held by the throttle for tens of cycles, and its results queue behind
+up to RESULT_DEPTH entries of other groups. A result can take 3 dispatch
+cycles (three deltas to one bank) or 4 (two flips to one data bank, which
+takes a flip at most every second cycle at full rate), so a full path needs
+well over 100 cycles to drain. The top testbench's ``dense_burst`` run (12
+errors per block and lane, 2 idle cycles between blocks, CTRL.enable off for
+12 blocks and on for 3) kept a neighbour busy from age 480 to age 544.
+
+A check that still waits when its block reaches CLOSE_AGE = CHECK_AGE + 8 =
+488 is overdue, and two cycles later it closes its own slot and both
+neighbour slots until it starts. While a slot is closed
+
+* a group of it that is still issuing gives up the rest of its pass
+* its decoder results are not written into the result FIFO
+* its entries in the result FIFO are discarded, and skipped when they reach
+  the head
+* its result in the dispatcher's pick stage is discarded
+
+Only results that have sent nothing are discarded. The result in the
+dispatch stage may have sent part of its deltas and flips, so it always
+finishes, and an assertion in the dispatcher fires if an item it has not sent
+is ever dropped. A discarded result changes no syndrome and flips no bit, so
+the syndromes, the data and the check's count stay consistent. The codeword
+keeps its nonzero syndrome and is counted by its own group's check, since
+that group is stopped by then. Results are discarded only in overloaded
+traffic. In
+``dense_burst`` with seed 1, 3 to 10 of the 154 checks of an engine were
+overdue, and the latest check started at age 496 (counted with a temporary
+monitor that is not part of the RTL).
+
+Check deadline
+~~~~~~~~~~~~~~
+
 The check must finish before the slot is rewritten by group g+16. Its entries
 are read in no fixed order, so it must be over when block g+16 completes, no
-earlier than age 543 of block g. Starting at age 480 and taking at most 17
-cycles, it may wait up to 46 cycles for busy neighbours. An assertion in the
+earlier than age 543 of block g. Once the slots are closed (age 490), what is
+left of groups g-1, g and g+1 is the codewords in flight, the result in the
+dispatch stage and the items in the queues. The worst case puts every item
+in one bank:
+
+=====================================================================  ======
+Step (ages of block g at the pins)                                     Age
+=====================================================================  ======
+check pending                                                          480
+check overdue                                                          488
+slots closed, issue of the three groups over                           490
+codewords in flight discarded at the result FIFO (6 stages)            496
+flip bank drained (below)                                              503
+syndrome bank drained (below)                                          520
+busy flags clear, one cycle late                                       521
+check starts                                                           522
+16 reads done, at most 17 cycles                                       539
+deadline, block g+16 complete                                          543
+=====================================================================  ======
+
+A syndrome bank holds at most 4 queued deltas, and the dispatch stage adds at
+most 3, so the bank makes at most 7 reads and one last write. It reads in a
+cycle in which neither issue nor the check reads the bank and the generator
+does not write it in the next cycle. In any 30 cycles issue reads one bank at
+most 12 times (twice a group), checks at most 4 times (two checks) and the
+generator writes it at most 4 times (twice a block), which leaves 10 cycles
+for the 7 reads. A data bank holds at most 4 queued flips, and the dispatch
+stage adds 2. Output reads and input writes each take a bank at most one
+cycle in four, so the 6 reads take at most 12 cycles.
+
+A check of the previous slot that was pending first ends by age 539 of its
+own block, which is at most age 507 of block g, so the block order adds no
+wait. Without that order a younger check could take the 17 read cycles in
+between, once the check of block g+1 is due at age 512. An assertion in the
 scheduler fires if a check is still open when the slot's next block
 completes, and the testbench flags any valid group whose check has not run
 when its entries are rewritten.
@@ -432,15 +536,41 @@ Decodes per codeword
 At full rate a group becomes ready when block g+1 is complete and written,
 about age 112 of block g-1, and stops at age 464. It is live for about 350
 cycles, and about 11 of the 16 slots are live at any time. With D = 3 a sweep
-costs 6 issue cycles for each live slot and 1 for each of the other 5, about
-71 cycles, so each codeword is decoded about 350 / 71 = 5 times. The check
-costs no issue cycles, since it reads only banks that the issue leaves free.
+costs 6 issue cycles for each live slot that starts, about 66 cycles, so each
+codeword is decoded about 350 / 66 = 5.3 times. Slots that are not live cost
+nothing (see Issue order). The check costs no issue cycles, since it reads
+only banks that the issue leaves free.
 
-The reviewed plan expected about 2D, which is 6 with D = 3. The loss is in the
-live time, not in the decoders. The plan counted about 450 live cycles, but a
-group now waits about 80 cycles for the next group's sums (finding R1 in
-*Massasauga-FEC design review*) and stops 48 cycles before its oldest block
-leaves (the guard). Dense corrections lose further visits to the busy rule.
+The reviewed plan expected about 2D, which is 6 with D = 3. Two losses remain:
+
+* the 16 / 3 rounding, since a group's last issue cycle carries row 15 alone
+  and leaves 2 of its 18 lane slots idle (11% of the decoders)
+* the live time, since the plan counted about 450 live cycles, but a group now
+  waits about 80 cycles for the next group's sums (finding R1 in
+  *Massasauga-FEC design review*) and stops 48 cycles before its oldest block
+  leaves (the guard)
+
+Dense corrections lose further visits to the busy rule. Filling the idle lanes
+of a group's last issue cycle with the first rows of the next group would
+remove the rounding loss, but it needs a slot tag per lane through the
+decoders, the result FIFO and the dispatcher, and it is not done.
+
+We counted the codewords issued for each group between the time it became
+ready and the reuse of its slot, with a temporary count in the scheduler that
+is not part of the RTL, on the engine testbench's ``+case=workload`` run (31
+groups, seed 1). Every group was live for 349 cycles. The first 11 groups of
+the stream share the sweep with fewer live slots and get more decodes, so the
+table also gives the other 20 groups alone:
+
+=============================================  ====  =======  ====================
+Scheduler                                      Mean  Minimum  Mean of groups 12-31
+=============================================  ====  =======  ====================
+one cycle for each slot passed over            5.42  5.00     5.00
+next slot that could start, found in one step  5.74  5.00     5.35
+=============================================  ====  =======  ====================
+
+The minimum stays at 5, under the 6 of the specification, because of the two
+losses above.
 
 We chose D on the first synthesis count of the engine against the plan's
 24,000 cells:
@@ -454,8 +584,8 @@ D    Engine cells  Issue cycles a group    Decodes per codeword (estimate)
 ===  ============  ======================  ===============================
 
 D = 3 comes nearest the plan. D = 6 would bring a group to three issue cycles
-and about 9 decodes. The measured passes per codeword of the workload run will
-be entered here.
+and about 9 decodes. The table's estimates were made with one cycle for each
+slot passed over.
 
 Gaps, stops and misplaced block starts
 ======================================

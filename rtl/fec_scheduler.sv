@@ -14,6 +14,7 @@ module fec_scheduler #(
   input  logic                              word_linked,
   input  logic                              group_written,
   input  logic [3:0]                        group_written_slot,
+  input  logic [15:0]                       slot_generation,
   input  logic [15:0]                       path_busy,
   input  logic [$clog2(RESULT_DEPTH+1)-1:0] result_free,
   output logic [7:0]                        read_valid,
@@ -23,7 +24,9 @@ module fec_scheduler #(
   output logic [NUM_DECODERS-1:0][16:0]     lane_syndrome,
   output logic [NUM_DECODERS-1:0][3:0]      lane_row,
   output logic [3:0]                        decoded_slot,
+  output logic [1:0]                        decoded_generation,
   output logic                              check_nonzero,
+  output logic [15:0]                       slot_closed,
   output logic [15:0]                       slot_due
 );
 
@@ -50,6 +53,7 @@ module fec_scheduler #(
   logic [15:0][9:0] block_age;
   logic [15:0]      slot_stop;
   logic [15:0]      slot_check;
+  logic [15:0]      slot_close;
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
@@ -76,10 +80,12 @@ module fec_scheduler #(
         slot_due[s] <= 1'b0;
         slot_stop[s] <= 1'b1;
         slot_check[s] <= 1'b0;
+        slot_close[s] <= 1'b0;
       end else begin
         slot_due[s] <= !block_start[s] && block_age[s] >= 10'(DUE_AGE - AGE_LAG);
         slot_stop[s] <= !block_start[s] && block_age[s] >= 10'(STOP_AGE - AGE_LAG);
         slot_check[s] <= !block_start[s] && block_age[s] >= 10'(CHECK_AGE - AGE_LAG);
+        slot_close[s] <= !block_start[s] && block_age[s] >= 10'(CLOSE_AGE - AGE_LAG);
       end
     end
   end
@@ -195,23 +201,60 @@ module fec_scheduler #(
   assign room = result_free >= FREE_WIDTH'(ISSUE_LATENCY + 1);
   assign startable = !issuing && group_live[sweep_slot] && !blocked[sweep_slot];
   assign start = startable && room;
-  assign issue_now = start || (issuing && room);
+  assign issue_now = start || (issuing && room && !slot_closed[sweep_slot]);
   assign step = issuing ? issue_step : '0;
   assign last_step = step == STEP_WIDTH'(STEPS - 1);
 
+  // NEXT SLOT
+  // The sweep moves on to the first slot after it in the visiting order that
+  // could start in the previous cycle, and passes over the others at once. The
+  // flags are a cycle old, so a slot found this way is checked again there.
+  logic [15:0] could_start;
+  logic [15:0] visit_order;
+  logic [3:0]  visit_position;
+  logic [31:0] visit_rotated;
+  logic [3:0]  next_slot;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      could_start <= '0;
+    end else begin
+      could_start <= group_live & ~blocked;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      visit_order[k] = could_start[(7 * k) % 16];
+    end
+    visit_position = 4'(sweep_slot * 4'd7);
+    visit_rotated = {visit_order, visit_order} >> visit_position;
+    next_slot = sweep_slot + 4'd7;
+    for (int k = 15; k >= 1; k--) begin
+      if (visit_rotated[k]) begin
+        next_slot = sweep_slot + 4'(7 * k);
+      end
+    end
+  end
+
+  // A group still issuing when it is closed gives up the rest of its pass.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       issuing <= 1'b0;
       issue_step <= '0;
       sweep_slot <= 4'd0;
+    end else if (issuing && slot_closed[sweep_slot]) begin
+      issuing <= 1'b0;
+      issue_step <= '0;
+      sweep_slot <= next_slot;
     end else if (issue_now) begin
       issuing <= !last_step;
       issue_step <= step + STEP_WIDTH'(1);
       if (last_step) begin
-        sweep_slot <= sweep_slot + 4'd7;
+        sweep_slot <= next_slot;
       end
     end else if (!issuing && !startable) begin
-      sweep_slot <= sweep_slot + 4'd7;
+      sweep_slot <= next_slot;
     end
   end
 
@@ -249,12 +292,40 @@ module fec_scheduler #(
     end
   end
 
+  // Checks start in block order, so a check waits while the check of the
+  // slot before it is pending.
   always_comb begin
-    check_candidate = check_pending & ~blocked;
+    check_candidate = check_pending & ~blocked & ~{check_pending[14:0], check_pending[15]};
     check_pick = 4'd0;
     for (int s = 15; s >= 0; s--) begin
       if (check_candidate[s]) begin
         check_pick = 4'(s);
+      end
+    end
+  end
+
+  // OVERDUE CHECKS
+  // A check still waiting at CLOSE_AGE closes its own slot and both neighbours.
+  // The correction path then discards their results, so the check waits no
+  // longer than the path's bounded drain.
+  logic [15:0] check_overdue;
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < 16; s++) begin
+      if (!rst_n || !check_pending[s]) begin
+        check_overdue[s] <= 1'b0;
+      end else if (slot_close[s]) begin
+        check_overdue[s] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < 16; s++) begin
+      if (!rst_n) begin
+        slot_closed[s] <= 1'b0;
+      end else begin
+        slot_closed[s] <= check_overdue[(s + 15) % 16] || check_overdue[s] || check_overdue[(s + 1) % 16];
       end
     end
   end
@@ -418,11 +489,18 @@ module fec_scheduler #(
     end
   end
 
+  // Each codeword also carries the generations of its two blocks, g - 1 in
+  // bit 1 and g in bit 0, as they were at issue.
+  logic [FLIGHT_STAGES-1:0][1:0] flight_generation;
+
   always_ff @(posedge core_clk) begin
     flight_slot <= {flight_slot[FLIGHT_STAGES-2:0], sweep_slot};
+    flight_generation <= {flight_generation[FLIGHT_STAGES-2:0],
+                          slot_generation[sweep_slot - 4'd1], slot_generation[sweep_slot]};
   end
 
   assign decoded_slot = flight_slot[FLIGHT_STAGES-1];
+  assign decoded_generation = flight_generation[FLIGHT_STAGES-1];
 
   // CHECK RESULT
   logic       check_requested;
