@@ -527,26 +527,49 @@ module fec_engine_tb;
   endtask
 
   // LATE FLIPS INTO REUSED SLOTS
-  // Every block but the first and the last few carries two errors in each of
-  // its even rows, at row bits j and j + 64 with j mod 16 odd. Both lie on the
-  // same two codewords, the row's own and one in an odd row of the next group,
-  // and no other error does. A decode of either codeword corrects both. The
-  // pair therefore adds exactly one to stat_uncorrectable for each of its
-  // errors that left the engine uncorrected: a late flip counts once, and a
-  // pair never decoded leaves both codewords nonzero at their checks. A pair
-  // with one error corrected and one missed was decoded, so its missed error
-  // was a late flip. Decoding is switched off for stretches of blocks, so that
-  // the groups enabled again at once queue more corrections than the guard
-  // covers while the slots of the oldest blocks are being reused.
-  localparam int LATE_BLOCKS = 128;
-  localparam int LATE_LAST   = LATE_BLOCKS - 4;   // the last block with errors
+  // A block that follows a cut is unlinked, so its own group is never decoded
+  // or checked and only group g+1 corrects it, through its diagonal half. No
+  // check of a linked group bounds those flips, so they can be late by more
+  // than the whole block. Decoding is switched off from the start of every
+  // unlinked block until a later age each time, which leaves several groups
+  // with a full set of corrections when it is switched on again. Every error
+  // lies in one data bank, so the flips leave at the pace of a single bank and
+  // group g+1's last results wait behind the others. Idle cycles after the
+  // unlinked block hold back group g+1's own check, which would otherwise
+  // discard those results before the output has left block g.
+  //
+  // A block carries two errors in one word of each row of its own row parity,
+  // at row bits j and j + 16 of one half. Both lie on the row's own codeword
+  // and on the same codeword of the other parity in the next group, and no
+  // other error does, so a decode of either corrects both. A pair with one
+  // error corrected and one missed shows a late flip. In a linked block the
+  // pair adds exactly one to stat_uncorrectable for each error that left the
+  // engine uncorrected. The block before a cut carries one error a row, since
+  // its crossing codewords are never checked. The unlinked block carries pairs
+  // in its first four rows only, whose own codewords are never checked, so a
+  // pair that was never decoded counts once for its two errors, and a pair
+  // lost to two late flips counts twice. The count may therefore fall short of
+  // the errors left by at most one for each lost pair, and each pair counted
+  // twice shows two late flips.
+  localparam int LATE_BLOCKS    = 200;
+  localparam int LATE_LAST      = LATE_BLOCKS - 4;   // the last block with errors
+  localparam int LATE_PERIOD    = 17;                // blocks from one cut to the next
+  localparam int LATE_FIRST_CUT = 24;
+  localparam int LATE_SERIALS   = LATE_BLOCKS + LATE_BLOCKS / LATE_PERIOD + 1;
+  localparam int LATE_BANK      = 2;                 // data bank of every error
 
   logic [63:0] late_base;
   logic [63:0] late_error [BLOCK_WORDS];
   logic [31:0] late_state;
-  int          late_off_blocks;
-  int          late_on_blocks;
-  int          pair_missed [LATE_BLOCKS][8];
+  int          late_gap;              // idle cycles after each unlinked block
+  int          late_cut_words;
+  int          late_on_first;         // age of the first unlinked block at which decoding resumes
+  int          late_on_step;
+  int          late_on_age;
+  int          late_unlinked_start;   // cycle of word 0 of the latest unlinked block
+  logic        late_paired [LATE_SERIALS];
+  logic        late_unlinked [LATE_SERIALS];
+  int          word_missed [LATE_SERIALS][BLOCK_WORDS];
   longint      error_bits;
 
   // Positions come from the bench's own generator, so that every simulator
@@ -558,86 +581,149 @@ module fec_engine_tb;
     return int'(late_state % 32'(limit));
   endfunction
 
-  // Row bit j of row r lies on codeword (b, r) and, through the diagonal, on
-  // codeword (b + 1, (r + j) mod 16). The odd rows of the next group are taken
-  // in a random order.
+  function automatic logic cut_before(int block);
+    return block >= LATE_FIRST_CUT && block <= LATE_LAST && (block - LATE_FIRST_CUT) % LATE_PERIOD == 0;
+  endfunction
+
+  function automatic logic single_errors(int block);
+    return cut_before(block + 1);
+  endfunction
+
+  // Block b sits in slot b mod 16, since a cut block gives its slot to the
+  // block after it. Word w of slot s is kept in data bank (w + s) mod 4, which
+  // fixes the row parity and the half of every error. The rows of the other
+  // parity in the next group are taken in a random order.
   function automatic void place_block_errors(int block);
+    int place;
+    int row_parity;
+    int half;
+    int next_parity;
     int target [8];
     int position;
     int swap;
-    int bit_index;
+    int row;
+    int offset;
+    int first;
+    int second;
     for (int w = 0; w < BLOCK_WORDS; w++)
       late_error[w] = '0;
     if (block < 1 || block > LATE_LAST)
       return;
 
+    place       = (LATE_BANK - block) & 3;
+    row_parity  = place >> 1;
+    half        = place & 1;
+    next_parity = ((LATE_BANK - block - 1) & 3) >> 1;
     for (int i = 0; i < 8; i++)
-      target[i] = 2 * i + 1;
+      target[i] = 2 * i + 1 - next_parity;
     for (int i = 7; i > 0; i--) begin
       position = late_random(i + 1);
       swap = target[i];
       target[i] = target[position];
       target[position] = swap;
     end
+
+    // The unlinked block's first four rows cross into the rows that group
+    // g+1 issues last, so that its latest flips go to the lowest words.
+    if (cut_before(block))
+      for (int i = 0; i < 8; i++)
+        target[i] = 15 - next_parity - 2 * i;
+
     for (int i = 0; i < 8; i++) begin
-      bit_index = 16 * late_random(4) + ((target[i] - 2 * i + 16) % 16);
-      late_error[4 * i][bit_index]     = 1'b1;
-      late_error[4 * i + 1][bit_index] = 1'b1;
+      if (cut_before(block) && i >= 4)
+        break;
+      row    = 2 * i + row_parity;
+      offset = (target[i] - row) & 15;
+      first  = late_random(4);
+      second = (first + 1 + late_random(3)) % 4;
+      late_error[2 * row + half][16 * first + offset] = 1'b1;
+      if (!single_errors(block))
+        late_error[2 * row + half][16 * second + offset] = 1'b1;
     end
   endfunction
 
-  function automatic logic block_enabled(int block);
-    if (block < late_on_blocks)
-      return 1'b1;
-    return (block - late_on_blocks) % (late_off_blocks + late_on_blocks) >= late_off_blocks;
+  function automatic void note_missed(int index, logic [63:0] corrected);
+    int serial;
+    serial = expect_block[index];
+    if (serial < LATE_SERIALS)
+      word_missed[serial][index % BLOCK_WORDS] += $countones(expect_error[index] & ~corrected);
   endfunction
 
-  function automatic void note_missed(int index, logic [63:0] corrected);
-    int block;
-    block = expect_block[index];
-    if (block < LATE_BLOCKS)
-      pair_missed[block][(index % BLOCK_WORDS) / 4] += $countones(expect_error[index] & ~corrected);
-  endfunction
+  // Decoding is off from word 0 of the latest unlinked block until it reaches late_on_age.
+  task automatic late_drive(logic valid, logic sob, logic [63:0] data);
+    logic enable;
+    drive(valid, sob, data);
+    enable = late_unlinked_start < 0 || cycle - late_unlinked_start >= late_on_age;
+    if (cfg_enable && !enable)
+      enable_fall = cycle;
+    cfg_enable = enable;
+  endtask
 
   task automatic run_late_flip(logic first);
     longint missed;
-    longint late_floor;
-    late_off_blocks = 13;
-    late_on_blocks  = 3;
-    late_state      = 32'd1;
-    void'($value$plusargs("off_blocks=%d", late_off_blocks));
-    void'($value$plusargs("on_blocks=%d", late_on_blocks));
+    longint half_pairs;
+    longint lost_pairs;
+    longint both_late;
+    int     cut_count;
+    late_gap       = 24;
+    late_cut_words = 8;
+    late_on_first  = 290;
+    late_on_step   = 6;
+    late_state     = 32'd1;
+    void'($value$plusargs("gap=%d", late_gap));
+    void'($value$plusargs("cut_words=%d", late_cut_words));
+    void'($value$plusargs("on_first=%d", late_on_first));
+    void'($value$plusargs("on_step=%d", late_on_step));
     void'($value$plusargs("pattern=%d", late_state));
-    late_base       = late_state[0] ? '1 : '0;   // all-zero and all-one blocks are both valid codewords
-    cfg_passes      = '0;
-    cfg_enable      = 1'b1;
-    expect_input    = 1'b0;
-    expect_errors   = 1'b1;
-    latency_limit   = ENGINE_LATENCY;
-    error_bits      = 0;
-    for (int block = 0; block < LATE_BLOCKS; block++)
-      for (int i = 0; i < 8; i++)
-        pair_missed[block][i] = 0;
-    watchdog_cycles = cycle + 2 * LATE_BLOCKS * BLOCK_WORDS + 4 * DRAIN_CYCLES;
-    $display("case late_flip: %0d blocks, decoding off for %0d of every %0d blocks, pattern %0d, period %.3f ns",
-             LATE_BLOCKS, late_off_blocks, late_off_blocks + late_on_blocks, late_state, period_ns);
+    late_base           = late_state[0] ? '1 : '0;   // all-zero and all-one blocks are both valid codewords
+    late_unlinked_start = -1;
+    late_on_age         = 0;
+    cut_count           = 0;
+    cfg_passes          = '0;
+    cfg_enable          = 1'b1;
+    expect_input        = 1'b0;
+    expect_errors       = 1'b1;
+    latency_limit       = ENGINE_LATENCY;
+    error_bits          = 0;
+    for (int serial = 0; serial < LATE_SERIALS; serial++) begin
+      late_paired[serial] = 1'b0;
+      late_unlinked[serial] = 1'b0;
+      for (int w = 0; w < BLOCK_WORDS; w++)
+        word_missed[serial][w] = 0;
+    end
+    watchdog_cycles = cycle + 2 * (LATE_SERIALS * BLOCK_WORDS + LATE_BLOCKS / LATE_PERIOD * late_gap)
+                      + 4 * DRAIN_CYCLES;
+    $display("case late_flip: %0d blocks, a cut of %0d words and %0d idle cycles every %0d blocks, decoding on from age %0d step %0d, pattern %0d, period %.3f ns",
+             LATE_BLOCKS, late_cut_words, late_gap, LATE_PERIOD, late_on_first, late_on_step, late_state, period_ns);
 
     if (!first)
       hold_reset(0);
     restart_traffic();
 
     for (int block = 0; block < LATE_BLOCKS; block++) begin
+      drive_error = '0;
+      if (cut_before(block))
+        for (int w = 0; w < late_cut_words; w++)
+          late_drive(1'b1, w == 0, late_base);
+
       place_block_errors(block);
       for (int w = 0; w < BLOCK_WORDS; w++) begin
-        if (w == 0 && cfg_enable != block_enabled(block)) begin
-          cfg_enable = block_enabled(block);
-          if (!cfg_enable)
-            enable_fall = cycle;
-        end
         drive_error = late_error[w];
-        drive(1'b1, w == 0, late_base ^ late_error[w]);
+        if (w == 0 && cut_before(block)) begin
+          late_unlinked_start = cycle + 1;
+          late_on_age = late_on_first + cut_count * late_on_step;
+          cut_count++;
+        end
+        late_drive(1'b1, w == 0, late_base ^ late_error[w]);
         error_bits += $countones(late_error[w]);
       end
+      late_paired[block_serial] = block > 0 && block <= LATE_LAST && !single_errors(block);
+      late_unlinked[block_serial] = cut_before(block);
+
+      drive_error = '0;
+      if (cut_before(block))
+        for (int i = 0; i < late_gap; i++)
+          late_drive(1'b0, 1'($urandom), {$urandom, $urandom});
     end
     drive_error = '0;
     cfg_enable  = 1'b1;
@@ -649,21 +735,30 @@ module fec_engine_tb;
       fail($sformatf("the bench kept %0d words of %0d", expect_count, LATE_BLOCKS * BLOCK_WORDS));
 
     missed = error_bits - corrected_bits;
-    late_floor = 0;
-    for (int block = 0; block < LATE_BLOCKS; block++)
-      for (int i = 0; i < 8; i++)
-        late_floor += pair_missed[block][i] == 1;
+    half_pairs = 0;
+    lost_pairs = 0;
+    for (int serial = 0; serial < LATE_SERIALS; serial++) begin
+      if (!late_paired[serial])
+        continue;
+      for (int w = 0; w < BLOCK_WORDS; w++) begin
+        half_pairs += word_missed[serial][w] == 1;
+        lost_pairs += late_unlinked[serial] && word_missed[serial][w] == 2;
+      end
+    end
     if (total_corrected != corrected_bits)
       fail($sformatf("stat_corrected total %0d, but %0d error bits were corrected at the output",
                      total_corrected, corrected_bits));
-    if (total_uncorrectable != missed)
-      fail($sformatf("stat_uncorrectable total %0d, but %0d error bits left uncorrected",
-                     total_uncorrectable, missed));
-    if (late_floor == 0)
-      fail("no pair left half corrected, so no late flip was shown");
+    if (total_uncorrectable > missed || total_uncorrectable < missed - lost_pairs)
+      fail($sformatf("stat_uncorrectable total %0d, but %0d error bits left uncorrected, %0d of them in %0d pairs of unlinked blocks",
+                     total_uncorrectable, missed, 2 * lost_pairs, lost_pairs));
+    both_late = total_uncorrectable - (missed - lost_pairs);
+    if (half_pairs + both_late == 0)
+      fail("no pair left half corrected or lost to two late flips, so no late flip was shown");
 
     $display("case late_flip: words %0d, error bits %0d, corrected %0d, uncorrectable %0d, late flips at least %0d",
-             output_count, error_bits, total_corrected, total_uncorrectable, late_floor);
+             output_count, error_bits, total_corrected, total_uncorrectable, half_pairs + 2 * both_late);
+    $display("case late_flip: pairs half corrected %0d, unlinked pairs lost %0d, of which %0d to two late flips",
+             half_pairs, lost_pairs, both_late);
   endtask
 
   // MAIN SEQUENCE
