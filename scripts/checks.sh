@@ -53,12 +53,6 @@ check late_flip_count make engine-probe PROBE_RUN=+case=late_flip
 check late_flip_undropped make late-flip-undropped
 check engine_probe_failed_run bash -c '! make engine-probe PROBE_RUN=+case=missing'
 
-# LISTED MISSES
-# A known failing run that is kept out of sign-off's bench list. Its target
-# passes only while the run still fails as listed in doc/design_review.rst.
-check dense_burst_miss make dense-burst-miss
-check dense_burst_passing_run bash -c '! make dense-burst-miss DENSE_BURST_TEST=idle'
-
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

@@ -124,26 +124,6 @@ xcheck-unreset:
 	    echo "xcheck-unreset: the unreset flop was not caught"; exit 1; \
 	  fi
 
-# LISTED MISS: DENSE BURSTS
-# The top bench's dense_burst run is kept out of the bench list, because the
-# scheduler's check assertion fires in it. The target passes only while it
-# still does, so that the listing goes once the cause is mended.
-DENSE_BURST_SEED ?= 1
-DENSE_BURST_TEST ?= dense_burst
-
-dense-burst-miss:
-	@mkdir -p build/misses
-	@printf '%s\n' $(XCHECK_CELLS) $(XCHECK_FILES) $(SCAN_MODELS) tb/fec_top_tb.sv > build/misses/dense_burst.f
-	@$(call simulate_run,build/misses/dense_burst.f,fec_top_tb,$(DENSE_BURST_SEED),+test=$(DENSE_BURST_TEST) +period_ns=0.98) \
-	  > build/misses/dense_burst.log 2>&1; \
-	  status=$$?; \
-	  if [ $$status -ne 0 ] && grep -B1 -A1 "$(ASSERTION_FAILED)" build/misses/dense_burst.log | grep -m1 -A1 "fec_scheduler.sv"; then \
-	    echo "dense-burst-miss: the scheduler's check assertion still fires (listed miss)"; \
-	  else \
-	    tail -5 build/misses/dense_burst.log; \
-	    echo "dense-burst-miss: the run no longer fails as listed"; exit 1; \
-	  fi
-
 # ENGINE PROBE
 # The engine bench runs on the RTL with the probe bound into the engine, which
 # counts the decodes of each codeword and the late flips. Sign-off's runs

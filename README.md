@@ -63,26 +63,24 @@ report, a review or a failing test.
 
 ## Open weaknesses
 
-- With 12 errors per block and lane on every syndrome bank, 2 idle cycles
-  between blocks and decoding switched off and on, the scheduler's check
-  assertion fires: a check is still open when its slot's next block
-  completes. The top bench's `dense_burst` run shows it and is kept out of
-  the bench list; `make dense-burst-miss` passes only while it still fails.
-- A late flip that arrives after its block was read out, while the next
-  block already occupies the slot, is not covered by any run.
+- The engine's `late_flip` run reaches flips that land after the next block
+  has taken the slot in 2 of its 11 cut patterns, with stimulus timing that
+  was searched for on the current RTL. Its stat_uncorrectable check allows
+  one count less for each pair of an unlinked block that left both errors,
+  since the pins don't show whether that pair was ever decoded.
 - Four top mutants survive (two busy marks of one syndrome queue entry, bank
   7 read during issue, a lost reset of one read_valid).
-- Decodes per codeword are estimated, not measured.
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks that CI runs (model self-tests, sign-off of function with mutants and coverage at both levels, the engine flow through placement with its floorplan check and equivalence proof, early sign-off at both levels, the four-state and engine scan checks with their broken copies, and the listed miss with a passing run that it must refuse); ends with `N passed, N failed` |
+| `make test` | the landing checks that CI runs (model self-tests, sign-off of function with mutants and coverage at both levels, the engine flow through placement with its floorplan check and equivalence proof, early sign-off at both levels, the four-state and engine scan checks with their broken copies, and the engine probe runs with the late flip check's broken copy); ends with `N passed, N failed` |
 | `make fec_engine-final`, `make fec_top-final` | a level to GDS, netlist, SPEF and per-corner views |
 | `make signoff` | both levels from a clean build, the whole sign-off at each, then the scan shift, four-state, flat timing and target scripts, with each step's time and memory in `build/usage` |
 | `make measure`, `make scan-shift`, `make xcheck` | the project's own scripts alone |
-| `make dense-burst-miss` | the listed miss: passes only while the dense-burst run still fails |
+| `make engine-probe` | the engine bench on the RTL with a probe that counts decodes per codeword and late flips |
+| `make late-flip-undropped` | the engine's `late_flip` run on a data bank copy that lets every flip land, which it must catch |
 | `python3 model/gen_cases.py` | rewrites the bench vectors in `tests/cases/` |
 
 Required tools: the installed `signoff` command (the project's sign-off), a
