@@ -531,8 +531,10 @@ module fec_engine_tb;
   // or checked and only group g+1 corrects it, through its diagonal half. No
   // check of a linked group bounds those flips, so they can be late by more
   // than the whole block. Decoding is switched off from the start of every
-  // unlinked block until a later age each time, which leaves several groups
-  // with a full set of corrections when it is switched on again. Every error
+  // unlinked block until block age 326 in the first 16 cuts and 306 in the
+  // next 16, which leaves several groups with a full set of corrections when
+  // it is switched on again. A cut every 17 blocks puts each round of 16 cuts
+  // once into every slot, so that slot-bound faults meet a late flip too. Every error
   // lies in one data bank, so the flips leave at the pace of a single bank and
   // group g+1's last results wait behind the others. Idle cycles after the
   // unlinked block hold back group g+1's own check, which would otherwise
@@ -551,7 +553,7 @@ module fec_engine_tb;
   // lost to two late flips counts twice. The count may therefore fall short of
   // the errors left by at most one for each lost pair, and each pair counted
   // twice shows two late flips.
-  localparam int LATE_BLOCKS    = 200;
+  localparam int LATE_BLOCKS    = 568;
   localparam int LATE_LAST      = LATE_BLOCKS - 4;   // the last block with errors
   localparam int LATE_PERIOD    = 17;                // blocks from one cut to the next
   localparam int LATE_FIRST_CUT = 24;
@@ -563,8 +565,8 @@ module fec_engine_tb;
   logic [31:0] late_state;
   int          late_gap;              // idle cycles after each unlinked block
   int          late_cut_words;
-  int          late_on_first;         // age of the first unlinked block at which decoding resumes
-  int          late_on_step;
+  int          late_on_first;         // block age at which decoding resumes in the first 16 cuts
+  int          late_on_step;          // change of that age for each further 16 cuts
   int          late_on_age;
   int          late_unlinked_start;   // cycle of word 0 of the latest unlinked block
   logic        late_paired [LATE_SERIALS];
@@ -667,8 +669,8 @@ module fec_engine_tb;
     int     cut_count;
     late_gap       = 24;
     late_cut_words = 8;
-    late_on_first  = 290;
-    late_on_step   = 6;
+    late_on_first  = 326;
+    late_on_step   = -20;
     late_state     = 32'd1;
     void'($value$plusargs("gap=%d", late_gap));
     void'($value$plusargs("cut_words=%d", late_cut_words));
@@ -693,7 +695,7 @@ module fec_engine_tb;
     end
     watchdog_cycles = cycle + 2 * (LATE_SERIALS * BLOCK_WORDS + LATE_BLOCKS / LATE_PERIOD * late_gap)
                       + 4 * DRAIN_CYCLES;
-    $display("case late_flip: %0d blocks, a cut of %0d words and %0d idle cycles every %0d blocks, decoding on from age %0d step %0d, pattern %0d, period %.3f ns",
+    $display("case late_flip: %0d blocks, a cut of %0d words and %0d idle cycles every %0d blocks, decoding on from age %0d, %+0d for each 16 cuts, pattern %0d, period %.3f ns",
              LATE_BLOCKS, late_cut_words, late_gap, LATE_PERIOD, late_on_first, late_on_step, late_state, period_ns);
 
     if (!first)
@@ -711,7 +713,7 @@ module fec_engine_tb;
         drive_error = late_error[w];
         if (w == 0 && cut_before(block)) begin
           late_unlinked_start = cycle + 1;
-          late_on_age = late_on_first + cut_count * late_on_step;
+          late_on_age = late_on_first + cut_count / 16 * late_on_step;
           cut_count++;
         end
         late_drive(1'b1, w == 0, late_base ^ late_error[w]);

@@ -64,8 +64,8 @@ report, a review or a failing test.
 ## Open weaknesses
 
 - The engine's `late_flip` run reaches flips that land after the next block
-  has taken the slot in 2 of its 11 cut patterns, with stimulus timing that
-  was searched for on the current RTL. Its stat_uncorrectable check allows
+  has taken the slot in 15 of the 16 slots, with stimulus timing that was
+  searched for on the current RTL and may miss after a scheduling change. Its stat_uncorrectable check allows
   one count less for each pair of an unlinked block that left both errors,
   since the pins don't show whether that pair was ever decoded.
 - Four top mutants survive (two busy marks of one syndrome queue entry, bank
