@@ -695,7 +695,7 @@ module fec_engine_tb;
     end
     watchdog_cycles = cycle + 2 * (LATE_SERIALS * BLOCK_WORDS + LATE_BLOCKS / LATE_PERIOD * late_gap)
                       + 4 * DRAIN_CYCLES;
-    $display("case late_flip: %0d blocks, a cut of %0d words and %0d idle cycles every %0d blocks, decoding on from age %0d, %+0d for each 16 cuts, pattern %0d, period %.3f ns",
+    $display("case late_flip: %0d blocks, a cut of %0d words and %0d idle cycles every %0d blocks, decoding on from age %0d changed by %0d for each 16 cuts, pattern %0d, period %.3f ns",
              LATE_BLOCKS, late_cut_words, late_gap, LATE_PERIOD, late_on_first, late_on_step, late_state, period_ns);
 
     if (!first)
