@@ -65,11 +65,29 @@ report, a review or a failing test.
 
 - The engine's `late_flip` run reaches flips that land after the next block
   has taken the slot in 15 of the 16 slots, with stimulus timing that was
-  searched for on the current RTL and may miss after a scheduling change. Its stat_uncorrectable check allows
-  one count less for each pair of an unlinked block that left both errors,
-  since the pins don't show whether that pair was ever decoded.
-- Four top mutants survive (two busy marks of one syndrome queue entry, bank
-  7 read during issue, a lost reset of one read_valid).
+  searched for on the current RTL and may miss after a scheduling change.
+  Its stat_uncorrectable check allows one count less for each pair of an
+  unlinked block that left both errors, since the pins don't show whether
+  that pair was ever decoded.
+- The top's mutant score is under its bar, 24 of 30 (control 15 of 20).
+  Two survivors drop the busy mark of a syndrome queue entry (engines 3 and
+  5), and no top run leaves a delta queued while a neighbour group starts.
+  Two sit in engine 6 and need a flip into an unlinked block after its
+  read-out while its slot is still free (slot_unread never cleared), or an
+  overdue check whose missing closure changes a count that the top bench
+  only compares with zero. Bank 7 requested in every issue cycle and a lost
+  reset of read_valid change only timing, since a reset lasts at least 4
+  cycles.
+- Engine mutants, 27 of 30 (control 18 of 20). A lost full flag of syndrome
+  bank 6 overwrites a delta only when the queue is full and the bank's port
+  is taken for two cycles in a row, which no run produced. A closed slot's
+  result written into the result FIFO is dropped on the next cycle, because
+  the slot stays closed until its check starts and that check waits for
+  this result. A pass counter that saturates at 13 lifts a limit of 14 or
+  15 passes, which no run shows at the pins, since a group that fails on
+  every pass keeps its neighbours out until its own stop. The sweep's jump
+  to another slot and a generator write claimed one cycle too long change
+  only the issue order and the timing of a delta.
 
 ## Using it
 
