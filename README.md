@@ -71,13 +71,17 @@ report, a review or a failing test.
   that pair was ever decoded.
 - The top's mutant score is under its bar, 24 of 30 (control 15 of 20).
   Two survivors drop the busy mark of a syndrome queue entry (engines 3 and
-  5), and no top run leaves a delta queued while a neighbour group starts.
-  Two sit in engine 6 and need a flip into an unlinked block after its
-  read-out while its slot is still free (slot_unread never cleared), or an
-  overdue check whose missing closure changes a count that the top bench
-  only compares with zero. Bank 7 requested in every issue cycle and a lost
-  reset of read_valid change only timing, since a reset lasts at least 4
-  cycles.
+  5). Such an entry matters only if its bank's port is taken for two cycles
+  in a row just as a neighbour group starts, and dropping every such mark in
+  all eight banks left every engine run passing. Two sit in engine 6. One
+  never clears slot_unread, which shows only with a flip into an unlinked
+  block after its read-out while its slot is still free, and no top run
+  makes one. The other loses the closing of overdue checks, which changed
+  engine 6's counts in the counters run, but the top bench compares the
+  uncorrectable count with zero only. Bank 7 requested in every issue cycle
+  holds the check's bank 7 reads to cycles without issue, and a lost reset
+  of read_valid ends within the 4 reset cycles, since the read pointer's own
+  reset stops every read.
 - Engine mutants, 27 of 30 (control 18 of 20). A lost full flag of syndrome
   bank 6 overwrites a delta only when the queue is full and the bank's port
   is taken for two cycles in a row, which no run produced. A closed slot's
