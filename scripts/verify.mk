@@ -1,6 +1,6 @@
 include tools/verify.mk
 
-.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-broken xcheck xcheck-unreset
+.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-broken xcheck xcheck-unreset engine-probe late-flip-undropped
 
 # SCAN SHIFT
 # The routed netlists are only read here. They are named in recipes and sums,
@@ -124,22 +124,49 @@ xcheck-unreset:
 	    echo "xcheck-unreset: the unreset flop was not caught"; exit 1; \
 	  fi
 
-# LISTED MISS: DENSE BURSTS
-# The top bench's dense_burst run is kept out of the bench list, because the
-# scheduler's check assertion fires in it. The target passes only while it
-# still does, so that the listing goes once the cause is mended.
-DENSE_BURST_SEED ?= 1
-DENSE_BURST_TEST ?= dense_burst
+# ENGINE PROBE
+# The engine bench runs on the RTL with the probe bound into the engine, which
+# counts the decodes of each codeword and the late flips. Sign-off's runs
+# can't print these figures, because the nets the probe reads are not in the
+# netlists it also runs the bench on.
+PROBE_SEED ?= 1
+PROBE_RUN ?= +case=workload +figures
+PROBE_LOG ?= build/probe/$(firstword $(subst +case=, ,$(PROBE_RUN))).log
+ENGINE_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fec_engine.json"))["files"]))')
 
-dense-burst-miss:
-	@mkdir -p build/misses
-	@printf '%s\n' $(XCHECK_CELLS) $(XCHECK_FILES) $(SCAN_MODELS) tb/fec_top_tb.sv > build/misses/dense_burst.f
-	@$(call simulate_run,build/misses/dense_burst.f,fec_top_tb,$(DENSE_BURST_SEED),+test=$(DENSE_BURST_TEST) +period_ns=0.98) \
-	  > build/misses/dense_burst.log 2>&1; \
-	  status=$$?; \
-	  if [ $$status -ne 0 ] && grep -B1 -A1 "$(ASSERTION_FAILED)" build/misses/dense_burst.log | grep -m1 -A1 "fec_scheduler.sv"; then \
-	    echo "dense-burst-miss: the scheduler's check assertion still fires (listed miss)"; \
+engine-probe:
+	@mkdir -p build/probe
+	@printf '%s\n' $(XCHECK_CELLS) $(ENGINE_FILES) $(SCAN_MODELS) tb/fec_engine_tb.sv tb/fec_engine_probe.sv \
+	  > build/probe/engine.f
+	@$(call simulate_run,build/probe/engine.f,fec_engine_tb,$(PROBE_SEED),$(PROBE_RUN) +period_ns=0.98) \
+	  > $(PROBE_LOG) 2>&1; \
+	  status=$$?; grep -E "^case |^decode count|^FIGURE|^BENCH" $(PROBE_LOG); \
+	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(PROBE_LOG) && grep -q "^FIGURE decodes_min" $(PROBE_LOG)
+
+# LATE FLIPS NEVER DROPPED
+# The engine bench's late_flip case on a copy of the data bank that lets every
+# flip land must find flips in words that hold no error.
+LATE_FLIP_FILE ?= rtl/fec_data_bank.sv
+LATE_FLIP_EDIT ?= s/assign flip_landed = modify_valid \&\& !late;/assign flip_landed = modify_valid;/; \
+  s/assign flip_dropped = modify_valid \&\& late;/assign flip_dropped = 1'b0;/
+LATE_FLIP_COPY = build/late_flip/$(notdir $(LATE_FLIP_FILE))
+
+late-flip-undropped:
+	@mkdir -p build/late_flip
+	sed "$(LATE_FLIP_EDIT)" $(LATE_FLIP_FILE) > $(LATE_FLIP_COPY)
+	@if cmp -s $(LATE_FLIP_FILE) $(LATE_FLIP_COPY); then \
+	  echo "late-flip-undropped: the edit left $(LATE_FLIP_FILE) as it was"; exit 1; fi
+	@diff $(LATE_FLIP_FILE) $(LATE_FLIP_COPY) || true
+	@printf '%s\n' $(XCHECK_CELLS) $(patsubst $(LATE_FLIP_FILE),$(LATE_FLIP_COPY),$(ENGINE_FILES)) \
+	  $(SCAN_MODELS) tb/fec_engine_tb.sv > build/late_flip/undropped.f
+	@grep -qx "$(LATE_FLIP_COPY)" build/late_flip/undropped.f || \
+	  { echo "late-flip-undropped: $(LATE_FLIP_FILE) is not among the engine's files"; exit 1; }
+	@$(call simulate_run,build/late_flip/undropped.f,fec_engine_tb,1,+case=late_flip +period_ns=0.98) \
+	  > build/late_flip/undropped.log 2>&1; \
+	  grep -m3 "BENCH FAIL" build/late_flip/undropped.log; \
+	  if ! grep -q "^BENCH PASS" build/late_flip/undropped.log \
+	    && grep -q "changed that hold no error" build/late_flip/undropped.log; then \
+	    echo "late-flip-undropped: the flips into reused slots were caught"; \
 	  else \
-	    tail -5 build/misses/dense_burst.log; \
-	    echo "dense-burst-miss: the run no longer fails as listed"; exit 1; \
+	    echo "late-flip-undropped: the flips into reused slots were not caught"; exit 1; \
 	  fi

@@ -65,26 +65,46 @@ report, a review or a failing test.
 
 ## Open weaknesses
 
-- With 12 errors per block and lane on every syndrome bank, 2 idle cycles
-  between blocks and decoding switched off and on, the scheduler's check
-  assertion fires: a check is still open when its slot's next block
-  completes. The top bench's `dense_burst` run shows it and is kept out of
-  the bench list; `make dense-burst-miss` passes only while it still fails.
-- A late flip that arrives after its block was read out, while the next
-  block already occupies the slot, is not covered by any run.
-- Four top mutants survive (two busy marks of one syndrome queue entry, bank
-  7 read during issue, a lost reset of one read_valid).
-- Decodes per codeword are estimated, not measured.
+- The engine's `late_flip` run reaches flips that land after the next block
+  has taken the slot in 15 of the 16 slots, with stimulus timing that was
+  searched for on the current RTL and may miss after a scheduling change.
+  Its stat_uncorrectable check allows one count less for each pair of an
+  unlinked block that left both errors, since the pins don't show whether
+  that pair was ever decoded.
+- The top's mutant score is under its bar, 24 of 30 (control 15 of 20).
+  Two survivors drop the busy mark of a syndrome queue entry (engines 3 and
+  5). Such an entry matters only if its bank's port is taken for two cycles
+  in a row just as a neighbour group starts, and dropping every such mark in
+  all eight banks left every engine run passing. Two sit in engine 6. One
+  never clears slot_unread, which shows only with a flip into an unlinked
+  block after its read-out while its slot is still free, and no top run
+  makes one. The other loses the closing of overdue checks, which changed
+  engine 6's counts in the counters run, but the top bench compares the
+  uncorrectable count with zero only. Bank 7 requested in every issue cycle
+  holds the check's bank 7 reads to cycles without issue, and a lost reset
+  of read_valid ends within the 4 reset cycles, since the read pointer's own
+  reset stops every read.
+- Engine mutants, 27 of 30 (control 18 of 20). A lost full flag of syndrome
+  bank 6 overwrites a delta only when the queue is full and the bank's port
+  is taken for two cycles in a row, which no run produced. A closed slot's
+  result written into the result FIFO is dropped on the next cycle, because
+  the slot stays closed until its check starts and that check waits for
+  this result. A pass counter that saturates at 13 lifts a limit of 14 or
+  15 passes, which no run shows at the pins, since a group that fails on
+  every pass keeps its neighbours out until its own stop. The sweep's jump
+  to another slot and a generator write claimed one cycle too long change
+  only the issue order and the timing of a delta.
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks that CI runs (model self-tests, sign-off of function with mutants and coverage at both levels, the engine flow through placement with its floorplan check and equivalence proof, early sign-off at both levels, the four-state and engine scan checks with their broken copies, and the listed miss with a passing run that it must refuse); ends with `N passed, N failed` |
+| `make test` | the landing checks that CI runs (model self-tests, sign-off of function with mutants and coverage at both levels, the engine flow through placement with its floorplan check and equivalence proof, early sign-off at both levels, the four-state and engine scan checks with their broken copies, and the engine probe runs with the late flip check's broken copy); ends with `N passed, N failed` |
 | `make fec_engine-final`, `make fec_top-final` | a level to GDS, netlist, SPEF and per-corner views |
 | `make signoff` | both levels from a clean build, the whole sign-off at each, then the scan shift, four-state, flat timing and target scripts, with each step's time and memory in `build/usage` |
 | `make measure`, `make scan-shift`, `make xcheck` | the project's own scripts alone |
-| `make dense-burst-miss` | the listed miss: passes only while the dense-burst run still fails |
+| `make engine-probe` | the engine bench on the RTL with a probe that counts decodes per codeword and late flips |
+| `make late-flip-undropped` | the engine's `late_flip` run on a data bank copy that lets every flip land, which it must catch |
 | `python3 model/gen_cases.py` | rewrites the bench vectors in `tests/cases/` |
 
 Required tools: the installed `signoff` command (the project's sign-off), a
