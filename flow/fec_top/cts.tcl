@@ -101,7 +101,8 @@ set centre_net [$block findNet clk_split_out]
 # The engine clock pins hang on their column's net. The top's registers move
 # to the tap net of the nearest column, behind tap stages that stand in for
 # the engines' own insertion delay. The clock gate of the register file's
-# hold registers takes stages of its own from the centre of the split.
+# counters takes stages of its own from the centre of the split, where the
+# counters stand, two levels earlier, since the tree behind it is deeper.
 set tap_nets {}
 set column 0
 foreach {x column_net} $column_nets {
@@ -116,16 +117,6 @@ foreach {x column_net} $column_nets {
   lappend tap_nets $x $net
   incr column
 }
-
-# The counters stand in the middle channel, from the south edge to the north,
-# and would lengthen the trees of both middle columns. Registers nearer the
-# centre than any column take a tap of their own from the centre, with the
-# stages that the two split levels and the column taps give the others.
-set net $centre_net
-for {set stage 0} {$stage < $centre_stages} {incr stage} {
-  set net [clock_buffer clk_tap_${column}_$stage $tap_buffer $centre [expr {$spine + 1.0}] $net]
-}
-lappend tap_nets [expr {round($centre * 1000)}] $net
 set moved 0
 set gates 0
 foreach iterm [$clock_net getITerms] {
@@ -143,21 +134,6 @@ foreach iterm [$clock_net getITerms] {
   }
   $iterm disconnect
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    # Placement leaves the gate beside its enable logic, which can lie at the
-    # die's edge. It moves to the middle of its registers, so that neither the
-    # centre's branch to it nor its own tree spans the die.
-    set xs {}
-    set ys {}
-    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$sink isInputSignal]} {
-        lassign [[$sink getInst] getLocation] sink_x sink_y
-        lappend xs $sink_x
-        lappend ys $sink_y
-      }
-    }
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    $inst setLocation $x $y
     set net $centre_net
     for {set stage 0} {$stage < $gate_stages} {incr stage} {
       set net [clock_buffer clk_gate_${gates}_$stage $tap_buffer [expr {$x / 1000.0}] [expr {$y / 1000.0}] $net]
@@ -169,7 +145,7 @@ foreach iterm [$clock_net getITerms] {
   }
   incr moved
 }
-puts "REPORT $moved clock pins moved to [llength $column_xs] columns and the centre"
+puts "REPORT $moved clock pins moved to [llength $column_xs] columns"
 global_connect
 detailed_placement
 

@@ -58,17 +58,14 @@ set asynchronous_inputs {core_rst_n}
 # spine's centre, with a buffer about every 80 um, and splits in two twice
 # on its way to the four engine columns. The tap stages hold the top's
 # registers back by about the engines' own insertion, so that the flops of
-# both levels are clocked together. The centre's own tap and the hold
-# registers' clock gate start two split levels earlier, so they take more
-# stages.
+# both levels are clocked together.
 set clock_estimate_layers {M6 M7}
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_step 80.0
 set column_buffer BUFx12f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
 set tap_stages 3
-set centre_stages 8
-set gate_stages 5
+set gate_stages 2
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 40
