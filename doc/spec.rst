@@ -192,8 +192,9 @@ for the new block, so a test on the slot and the read pointer alone would let
 the flip land in the new block's word and count it as corrected. Each flip
 therefore carries the generation of its block (see Correction path), and a
 flip for a block that is no longer the newest in its slot lands only while
-the output still reads that block. No testbench run produces such a flip
-yet, so this rule is derived from the RTL and not seen in simulation.
+the output still reads that block. Such flips come only for a block that
+follows a cut or an unaligned period, whose own group is never checked. The
+engine testbench's ``late_flip`` run produces them in 15 of the 16 slots.
 
 Slot reuse
 ----------
@@ -477,8 +478,8 @@ that group is stopped by then. Results are discarded only in overloaded
 traffic. In
 ``dense_burst`` with seed 1, 3 to 10 of the 154 checks of an engine were
 overdue, and the latest check started at age 496 (counted with a temporary
-monitor that is not part of the RTL). No engine testbench run makes a check
-overdue, so the closure is seen in that top run alone.
+monitor that is not part of the RTL). The engine testbench's ``late_flip``
+run makes 43 checks overdue, counted the same way.
 
 Check deadline
 ~~~~~~~~~~~~~~
