@@ -33,6 +33,7 @@ utilization is standard cells and macros over the core after placement.
    "top-route-4", "7e3bdcf", "fec_top", "whole sign-off, OPEN", "+81.2", "0", "+19.5", "0", "0", "12,215", "engines as macros"
    "top-route-5", "0f43e76", "fec_top", "SIGNOFF PASS", "+81.2", "0", "+19.5", "0", "0", "12,215", "engines as macros"
    "clock-1", "8601ec0", "fec_top", "slack, electrical, clocks, ir, grid", "+23.9", "0", "+21.1", "0", "0", "12,215", "engines as macros"
+   "clock-2", "ec3bfa5", "fec_top", "slack, electrical, clocks, ir, grid: FAIL (hold, port skew)", "+47.7", "0", "-13.0", "0", "0", "12,213", "engines as macros"
 
 Records
 -------

@@ -110,19 +110,46 @@ This build holds no sign-off output of the engine, so the engines' current
 was most likely not counted, and the figure cannot be compared with ir-4.
 Since the grid is unchanged, we expect the drop of ir-4.
 
+On the fixed engine
+-------------------
+
+With the engine of the fixed scheduler RTL, the same tree needed two flow
+changes before it routed. The global route read dfr_data[237] 162.4 ps short
+after the reroute around the hold buffers, so the groute stage now repairs
+setup once more on the rerouted wires (commit 0fa7a6d, +6.2 ps), and the
+route gate went back to 20 ps. The slew ECO stage also sizes the gates of
+routed paths under the setup margin (commit d36bca8); on clock-1 it took
+dfr_data[317] from -22.2 to +15.2 ps with 5 cells. Routed (run clock-2,
+commit ec3bfa5), the router read +40.8 ps and +15.8 ps, but sign-off's own
+checks failed (``--only slack,electrical,clocks,ir,grid``)::
+
+  FAIL  slack   34 of 36 items passed
+        fail hold/func/FF: -0.012974 ns (at least 0), scan_in[32] to u_distributor.spine_data[115]$_DFF_P_/SI; 516 of 9865 endpoints miss, by 3.189 ns in all
+  FAIL  clocks  15 of 16 items passed
+        fail port_skew/func/SS/core_clk: 0.051983 ns (at most 0.049), u_distributor.west_data[423]$_DFF_P_/CLK at 0.5297, mean 0.4777; 41 of 1029 port registers over
+  PASS  ir      2 of 2 items passed
+        drop/VDD: 0.22414 % (at most 2.5), 1.57 mV at load_slew6036 (190.863, 115.29)
+
+With the hold registers no longer late, the mean arrival of the top's
+registers fell to 477.7 ps, and the line-input registers of the west margin
+now arrive 52 ps after it. Sign-off times the line and scan inputs against
+the register nearest that mean, one corner at a time, so at FF their hold
+misses by up to 13 ps, where the router, which picks its reference with both
+corners loaded, read +15.8 ps. The old tree keeps those registers within the
+port-skew bar because its late hold registers raise the mean. The drop is
+again not comparable with ir-4, since this build held no power run of the
+engine.
+
+The base therefore went back to the signed-off column taps (commit f9f7b93),
+keeping the second setup repair and the ECO stage's setup sizing. The plan's
+margin of 565 ps insertion and 70 ps skew stays open. A tree that meets it
+must also bring the west margin's port registers to the new mean, for
+instance with a tap of their own one stage shorter, and was not tried.
+
 Open
 ----
 
-The deframer output ``dfr_data[317]`` misses setup by 22.2 ps in the
-router's report and by 20.3 ps in flat timing at SS. Its inverter drives
-28 fF of detoured wire in the east margin, and the slew ECO finds no driver
-over the limit, so it leaves the path alone. Sign-off's top-level slack,
-with the engines' views, passes on the same path with +23.9 ps, against
-+81.2 ps before, so the ECO revision at 0.943 ns (37 ps less) would miss it
-there too. The path has to be closed before that revision, for instance by
-an earlier tap for the east column, which would launch the deframer outputs
-earlier against the mean arrival, or by sizing that path in the ECO stage.
-Neither was tried.
-
-The whole sign-off of the top and ``make signoff`` were not run on this
-layout.
+The plan's margin of 565 ps insertion and 70 ps skew is not met by the base,
+which keeps 577.0 ps and 98.6 ps (inside the specification's 595 ps and
+100 ps). The whole sign-off and ``make signoff`` were not run on clock-1 or
+clock-2.
