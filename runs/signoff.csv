@@ -1,18 +1,18 @@
 name,figure,value
 fec_engine,bench_latency_cycles,512
 fec_engine,bench_throughput_gbps,65.31
-fec_engine,cell_area_um2,4205.19
+fec_engine,cell_area_um2,4337.78
 fec_engine,core_area_um2,11898.4
 fec_engine,die_area_um2,12135.2
 fec_engine,excepted_endpoints,0
 fec_engine,exceptions,4
-fec_engine,hold_slack_ns,0.011371
+fec_engine,hold_slack_ns,0.012627
 fec_engine,period_ns,0.98
-fec_engine,power_mw,91.1089
-fec_engine,setup_slack_ns,0.071871
-fec_engine,synth_cells,24785
-fec_engine,timed_endpoints,21632
-fec_engine,wire_length_um,177507
+fec_engine,power_mw,91.2877
+fec_engine,setup_slack_ns,0.065096
+fec_engine,synth_cells,25661
+fec_engine,timed_endpoints,22184
+fec_engine,wire_length_um,181351
 fec_top,bench_cycles,2502
 fec_top,bench_latency_cycles,518
 fec_top,bench_throughput_gbps,522.4
