@@ -313,3 +313,6 @@ include scripts/measure.mk
 # LANDING CHECKS
 test:
 	scripts/checks.sh
+
+# ECO REVISION
+include eco/eco.mk
