@@ -19,7 +19,7 @@ ECO_HOLD_MARGIN_fec_engine := 8
 ECO_MOVES_fec_engine := vt_swap,size,buffer
 ECO_SETUP_MARGIN_fec_top := 40
 ECO_HOLD_MARGIN_fec_top := 10
-ECO_MOVES_fec_top := vt_swap,size,buffer
+ECO_MOVES_fec_top := vt_swap
 
 ECO_MACRO_LEFS_fec_engine := $(RAM_LEF)
 ECO_MACRO_LIBS_fec_engine := $(RAM_LIB)

@@ -80,10 +80,18 @@ puts "REPORT [llength $untouched] registers, clock cells and clock nets left unt
 # buffers, with no cloning, pin swap or rebuilt logic, so that the netlist
 # stays provably the base's, and leaves the clock tree alone.
 remove_fillers
-global_route -start_incremental
 set_dont_use $::env(DONT_USE)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence $::env(REPAIR_MOVES) \
-  -skip_last_gasp -skip_gate_cloning -skip_pin_swap -skip_remap -skip_buffer_removal -copy_registers off
+set repair_options {-skip_last_gasp -skip_gate_cloning -skip_pin_swap -skip_remap -skip_buffer_removal -copy_registers off}
+
+# Threshold swaps keep every pin shape, so they come ahead of the incremental
+# route session, which would take the wires off their nets. On the top's
+# crowded east edge six such nets did not route clean again.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence vt_swap {*}$repair_options
+
+global_route -start_incremental
+if {$::env(REPAIR_MOVES) ne "vt_swap"} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence $::env(REPAIR_MOVES) {*}$repair_options
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only -skip_last_gasp -copy_registers off
 
 foreach object $untouched {
