@@ -30,8 +30,13 @@ foreach engine $engines {
 # core_clk arriving through the engine pin, its case analysis arrives from
 # the top's scan pins (checked below), and real paths take the place of its
 # pin budgets. Both SDCs set the same uncertainty and 5% derates.
+# TOP_SDC names the ECO revision's constraints in place of the base's.
 set ::clock_tree_built 1
-source constraints/fec_top.sdc
+set top_sdc constraints/fec_top.sdc
+if {[info exists ::env(TOP_SDC)]} {
+  set top_sdc $::env(TOP_SDC)
+}
+source $top_sdc
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_*]
 set_propagated_clock [all_clocks]
