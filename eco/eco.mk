@@ -134,9 +134,13 @@ eco-slvt:
 
 # BAD INPUTS
 # Each check is fed an input it must refuse:
-#   changes     the engine's ECO DEF with every twentieth cell moved by a site
-#   SLVT share  the top's ECO database named as the engine's
+#   changes      the engine's ECO DEF with every twentieth cell moved by a site
+#   SLVT share   the top's ECO database named as the engine's
+#   equivalence  the engine's round netlist with its first AND2x2 made an OR2x2
 ECO_BAD := $(ECO_MEASURE)/bad
+
+$(ECO_BAD)/equiv/equivalent: $(ECO_BAD)/fec_engine_swapped.v
+	$(call prove_eco_equivalent,fec_engine,build/fec_engine/final.v,$<,$(SLOW_LIBS) $(ECO_MACRO_LIBS_fec_engine))
 
 eco-bad: MEASURE_BAD := $(ECO_BAD)
 eco-bad:
@@ -144,9 +148,13 @@ eco-bad:
 	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
 	  inside && /\+ PLACED \(/ && ++count % 20 == 0 { for (i = 1; i < NF; i++) if ($$i == "PLACED") { $$(i + 2) += 54; break } } \
 	  { print }' build/fec_engine/eco/final.def > $(ECO_BAD)/fec_engine_moved.def
+	@sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' build/fec_engine/eco/$(lastword $(ECO_ROUNDS_fec_engine)).v \
+	  > $(ECO_BAD)/fec_engine_swapped.v
 	@status=0; \
 	$(call expect_failure,changes,python3 eco/changes.py fec_engine build/fec_engine/final.def $(ECO_BAD)/fec_engine_moved.def $(ECO_LEFS)); \
 	$(call expect_failure,slvt_share,LEVEL=fec_engine DATABASE=$(fec_top_ECO_LAST) $(PLACE_ROUTE) scripts/slvt_share.tcl); \
+	$(call expect_failure,equivalence,$(MAKE) -s $(ECO_BAD)/equiv/equivalent); \
+	sed -n 's/^.*\(Verdict: .*\)/  \1/p' $(ECO_BAD)/equivalence.log; \
 	if [ $$status = 0 ]; then echo "eco-bad: every check refused its bad input"; fi; \
 	exit $$status
 
