@@ -98,11 +98,16 @@ build/$(1)/eco/views/$(1)_slow.lib build/$(1)/eco/views/$(1).lef &: build/$(1)/e
 	done
 
 # GDS. The stream technology names its LEF files relative to the DEF's folder.
+# The stream carries the time it was written, and the top's sign-off judges
+# the engine by its stream's digest, so the GDS is written again only when
+# its inputs change in content.
 build/$(1)/eco/klayout.lyt: flow/kit.mk $$(filter build/%,$$(ECO_MACRO_LEFS_$(1)))
 	python3 $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $$@ --lef-files $$(TECH_LEF) $$(CELL_LEF) $$(ECO_MACRO_LEFS_$(1)) --reference-dir $$(@D)
-build/$(1)/eco/final.gds: build/$(1)/eco/final.def build/$(1)/eco/klayout.lyt $$(filter build/%,$$(ECO_GDS_$(1)))
-	GDS_ALLOW_EMPTY='$$(EMPTY_CELLS)' klayout -zz -rd design_name=$(1) -rd in_def=$$< \
+build/$(1)/eco/gds.sum: build/$(1)/eco/final.def build/$(1)/eco/klayout.lyt $$(filter build/%,$$(ECO_GDS_$(1))) FORCE
+	$$(content_sum)
+build/$(1)/eco/final.gds: build/$(1)/eco/gds.sum
+	GDS_ALLOW_EMPTY='$$(EMPTY_CELLS)' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/eco/final.def \
 	  -rd in_files="$$(CELL_GDS) $$(ECO_GDS_$(1))" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$$(@D)/klayout.lyt -rd out_file=$$@ -r $$(FLOW_HOME)/util/def2stream.py \
 	  > $$(@D)/gds.log 2>&1 || (tail -20 $$(@D)/gds.log; false)
