@@ -52,7 +52,7 @@ eco_session = CORNERS="$(2)" LEVEL=$(1) BUILD=build/$(1) OUT=build/$(1)/eco $(5)
 # $(1) level, $(2) round, $(3) start database, $(4) folder of its parasitics
 # (SS.spef and FF.spef). Each round's netlist is proved equal to the base's.
 define eco_round
-build/$(1)/eco/$(2).sum: $(3) $(4)/SS.spef $$(ECO_INPUTS_$(1)) eco/round.tcl eco/$(1).sdc $$($(1)_SETTINGS) FORCE
+build/$(1)/eco/$(2).sum: $(3) $(4)/SS.spef $$(ECO_INPUTS_$(1)) eco/round.tcl tools/eco.router.tcl eco/$(1).sdc $$($(1)_SETTINGS) FORCE
 	$$(content_sum)
 build/$(1)/eco/$(2).odb build/$(1)/eco/$(2).v &: build/$(1)/eco/$(2).sum
 	@$$(call eco_session,$(1),slow fast,eco/round.tcl,$(2),ROUND=$(2) START=$(3) SPEF_DIR=$(4) \

@@ -81,7 +81,8 @@ puts "REPORT [llength $untouched] registers, clock cells and clock nets left unt
 # stays provably the base's, and leaves the clock tree alone.
 remove_fillers
 set_dont_use $::env(DONT_USE)
-set repair_options {-skip_last_gasp -skip_gate_cloning -skip_pin_swap -skip_remap -skip_buffer_removal -copy_registers off}
+source tools/eco.router.tcl
+set repair_options [concat {-skip_last_gasp -skip_gate_cloning -skip_pin_swap -skip_buffer_removal} $eco_setup_options]
 
 # Threshold swaps keep every pin shape, so they come ahead of the incremental
 # route session, which would take the wires off their nets. On the top's
@@ -92,7 +93,7 @@ global_route -start_incremental
 if {$::env(REPAIR_MOVES) ne "vt_swap"} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence $::env(REPAIR_MOVES) {*}$repair_options
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only -skip_last_gasp -copy_registers off
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_last_gasp {*}$eco_hold_options
 
 foreach object $untouched {
   $object setDoNotTouch 0
