@@ -32,6 +32,7 @@ utilization is standard cells and macros over the core after placement.
    "route-5", "7e3bdcf", "fec_engine", "SIGNOFF PASS", "+71.9", "0", "+11.4", "0", "0", "24,785", "52.1%"
    "top-route-4", "7e3bdcf", "fec_top", "whole sign-off, OPEN", "+81.2", "0", "+19.5", "0", "0", "12,215", "engines as macros"
    "top-route-5", "0f43e76", "fec_top", "SIGNOFF PASS", "+81.2", "0", "+19.5", "0", "0", "12,215", "engines as macros"
+   "eco-engine-2", "8704e31", "fec_engine", "SIGNOFF PASS at 0.943 ns", "+46.7", "0", "+11.4", "no net rerouted", "0", "24,785", "52.1%"
 
 Records
 -------
@@ -41,6 +42,8 @@ Records
 * `First routed engine <engine_route.rst>`_
 * `First routed top and the 52% outline <top_route.rst>`_
 * `Final top grid, slew ECO and full sign-off <top_final.rst>`_
+* `ECO rounds at 1.06 GHz <eco_rounds.rst>`_
 
 Slack of the route runs is sign-off's, extracted, at SS for setup and FF for
-hold. Trial runs are the router's own figures after placement.
+hold. Trial runs are the router's own figures after placement. The eco runs
+are timed at the ECO period of 0.943 ns, the others at 0.980 ns.

@@ -1,0 +1,117 @@
+==========================
+ECO rounds at 1.06 GHz
+==========================
+
+The ECO revision runs the core clock at 0.943 ns. Each level's rounds start
+from the base's routed database (engine ``12_fill.odb``, top ``13_eco.odb``)
+and read the base sign-off's parasitics at SS and FF. A round repairs setup
+with threshold swaps, sizes and buffers, repairs only the hold ends that
+miss, legalizes the new and resized cells with every other cell locked,
+reroutes the nets whose pins changed, and fills again. Registers, clock gates
+and the clock tree are left untouched. ``make fec_engine-eco`` and ``make
+fec_top-eco`` build both levels from whatever base make builds, and the top's
+rounds read the engine's ECO views.
+
+The base is commit 2df6d27 as built in the shared cache, the same content as
+the signed-off layout.
+
+Rounds
+------
+
+WNS, TNS and hold come from the router's timer: "start" on the base
+sign-off's parasitics, "after" on the round's own extraction, at SS for setup
+and FF for hold. Instances are the level's cells without fillers and taps.
+Changed counts every instance added, resized or moved against the base
+(``make eco-changes``).
+
+.. csv-table::
+   :header: "Level", "Round", "Commit", "Setup WNS start, after (ps)", "TNS after (ps)", "Hold WNS start, after (ps)", "Instances", "Changed", "Nets rerouted", "Equivalent"
+   :widths: 10, 7, 8, 12, 8, 12, 8, 12, 8, 10
+
+   "fec_engine", "round1", "8704e31", "+30.6, +36.0", "0", "+12.7, +13.4", "28,542", "35 (0.12%), all threshold swaps", "0", "yes"
+   "fec_top", "round1", "8704e31", "+11.5, +15.3", "0", "+17.6, +16.8", "25,329", "3 (0.01%), all threshold swaps", "0", "yes"
+
+The router's extraction reads setup some 8 to 10 ps worse than sign-off's:
+the engine's repair reached +45.5 ps on sign-off's parasitics and read
++36.0 ps on its own, the top's +23.4 ps and +15.3 ps. The sign-off runs
+below are the figures that count.
+
+Sign-off
+--------
+
+The engine's whole run on ``signoff/fec_engine_eco.toml`` (run eco-engine-2,
+layout of 8704e31, with ``--record``) passed::
+
+  PASS  frozen       6 of 6 items passed
+  PASS  slack        36 of 36 items passed
+        setup/func/SS: 0.046713 ns, u_writer.word_data[34]$_DFF_P_/QN to u_generator.row_sums[14]$_DFFE_PP_/D
+        hold/func/FF: 0.011371 ns, scan_in[3] to u_dispatcher.low_column[12]$_DFF_P_/SI
+  PASS  goals        5 of 5 items passed
+        period_ns: 0.943 (at most 0.943)
+        bench_throughput_gbps: 67.87 (at least 67.84)
+  SIGNOFF PASS fec_engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Frozen counted 35 cells resized and none added, removed or moved, and no net
+rerouted. Its first whole run (eco-engine-1, same layout) failed only on
+record, since it ran without ``--record``. The stream was then written again,
+so the top's run needed the second engine run on the new stream's digest.
+
+.. csv-table::
+   :header: "Figure", "Base at 0.980 ns (route-5)", "Engine ECO at 0.943 ns (eco-engine-2)"
+
+   "setup at SS, hold at FF", "+71.9 ps, +11.4 ps", "+46.7 ps, +11.4 ps"
+   "bench throughput", "65.31 Gb/s", "67.87 Gb/s"
+   "power", "91.1 mW", "94.0 mW"
+   "SLVT cells", "0", "11 (0.04%)"
+
+Where the paths were
+--------------------
+
+Flat timing of the base at 0.943 ns (func, SS, the flat script with the ECO
+constraints on the base sign-off runs) passed by +4.50 ps. The worst paths
+were the top's own, from the collector's ``dfr_data`` flops to the deframer
+pins::
+
+  u_collector.dfr_data[275]$_DFF_P_/QN (SDFHx3_ASAP7_75t_R)   22.30 fF  137.6 ps slew
+  _12662_/Y (INVx2_ASAP7_75t_R)                               21.23 fF  196.9 ps slew  122.8 ps
+  output7953/Y (BUFx6f_ASAP7_75t_L)
+  dfr_data[275] (out)                                         4.50 ps slack
+
+19 ``dfr_data`` pins had under 45 ps. Inside each engine 21 ends had under
+45 ps, with the same slack flat as alone (+30.65 ps on the decoders'
+``out_position`` registers and the scheduler's ``check_unread``). No path
+that crosses an engine pin had under 98 ps, so neither level's pin budgets
+needed work. The engine's round aims at 45 ps and the top's at 40 ps.
+
+Records
+-------
+
+Hold padding. The router's hold repair pads every end that meets hold by a small
+margin. On the engine that added 240 hold buffers and resized 67 cells where
+no end missed, which would have spent a third of the change budget on
+nothing. The rounds repair only the ends that miss the hold margin (8 ps on
+the engine, 10 ps on the top), and neither level had one.
+
+Sizes and buffers at the top. The top's first round with swaps, sizes and
+buffers added 62 buffers, resized 118 cells, moved 8 of the base's cells and
+rerouted 264 nets. The router ended with 51 shorts and spacing faults on the
+crowded east edge by the deframer pins, and extraction refused the layout. Moved base cells would also have failed sign-off's frozen
+placement. The top's rounds now take threshold swaps alone.
+
+Swaps and the route session. With swaps alone, the incremental global route
+still took the wires off the six nets of the swapped cells (among them
+``dfr_data[275]``), and the detailed router left one M6 short at the east
+edge. A threshold swap keeps every pin shape, so the rounds now swap
+thresholds before they open the incremental session, and only the later
+sizes and buffers open nets. Both levels then rerouted nothing and ended with
+no router marker.
+
+Repair price. Raising the area that 1% of the period is worth from 1.2% to
+20% at the top changed nothing (the same three swaps and +15.3 ps), so it
+was not kept.
+
+Stream digests. The top's sign-off judges the engine by the digest of its
+GDS, and KLayout writes the time into each stream. A rerun of the engine's
+round that gave an equal DEF still wrote a new GDS, so the ECO streams are
+now written again only when their inputs change in content, as the base's
+stages are.
