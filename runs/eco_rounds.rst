@@ -64,6 +64,31 @@ so the top's run needed the second engine run on the new stream's digest.
    "power", "91.1 mW", "94.0 mW"
    "SLVT cells", "0", "11 (0.04%)"
 
+Flat timing
+-----------
+
+``make eco-flat-timing`` runs the flat script at 0.943 ns in both modes at SS
+and FF on the ECO sign-off runs of both levels (eco-engine-2 and the top's
+run of 8704e31), with ``TOP_SDC`` naming the ECO constraints. The base
+column is the same script at 0.943 ns on the base sign-off's parasitics:
+
+.. csv-table::
+   :header: "Figure", "Base at 0.943 ns", "ECO"
+
+   "setup at SS, func", "+4.50 ps", "+16.39 ps"
+   "setup at SS, shift", "+194.42 ps", "+194.42 ps"
+   "hold at FF, func and shift", "+12.82 ps", "+12.82 ps"
+   "hold at SS, func and shift", "+40.24 ps", "+40.24 ps"
+   "insertion, core_clk at SS (FF)", "577.0 ps (361.1 ps)", "577.0 ps (361.1 ps)"
+   "skew, core_clk at SS (FF)", "98.6 ps (56.8 ps)", "98.6 ps (56.8 ps)"
+
+The worst flat path is still ``dfr_data[275]`` from the collector. Its
+inverter (``_12662_``, INVx2 at RVT) drives 21 fF with a 197 ps slew, and
+the top's repair swapped only the output buffer after it, since sizing and
+buffering on that edge did not route clean (see below). The next four
+``dfr_data`` pins have +25.8 to +28.8 ps. The clock tree is untouched, so
+insertion and skew keep their base figures.
+
 Where the paths were
 --------------------
 

@@ -81,6 +81,9 @@ report, a review or a failing test.
 | `make test` | the landing checks that CI runs (model self-tests, sign-off of function with mutants and coverage at both levels, the engine flow through placement with its floorplan check and equivalence proof, early sign-off at both levels, the four-state and engine scan checks with their broken copies, and the listed miss with a passing run that it must refuse); ends with `N passed, N failed` |
 | `make fec_engine-final`, `make fec_top-final` | a level to GDS, netlist, SPEF and per-corner views |
 | `make signoff` | both levels from a clean build, the whole sign-off at each, then the scan shift, four-state, flat timing and target scripts, with each step's time and memory in `build/usage` |
+| `make fec_engine-eco`, `make fec_top-eco` | the ECO revision of a level at 0.943 ns from the base's routed database: rounds with their equivalence proofs, GDS, DEF, netlist, SPEF per corner, views per corner and SDC per mode in `build/LEVEL/eco` |
+| `make eco-changes`, `make eco-slvt`, `make eco-flat-timing` | the ECO's change share and SLVT share at each level, and flat timing at 0.943 ns on the ECO sign-off runs |
+| `make eco-bad` | the change count, SLVT share and equivalence proof each fed a bad input they must refuse |
 | `make measure`, `make scan-shift`, `make xcheck` | the project's own scripts alone |
 | `make dense-burst-miss` | the listed miss: passes only while the dense-burst run still fails |
 | `python3 model/gen_cases.py` | rewrites the bench vectors in `tests/cases/` |
@@ -88,7 +91,7 @@ report, a review or a failing test.
 Required tools: the installed `signoff` command (the project's sign-off), a
 simulator, synthesis, the router and an equivalence checker. `tools/README.rst`
 names the tools, their versions and the step each one runs; every command
-line lives in `tools/tools.mk`. Build products go to `build/`, which is best
+line lives in `tools/tools.mk` and, for the ECO, `tools/eco.mk`. Build products go to `build/`, which is best
 made a link to a cache folder. Python 3 runs the model's tests.
 
 ## Documents
