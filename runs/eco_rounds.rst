@@ -69,16 +69,18 @@ Flat timing
 
 ``make eco-flat-timing`` runs the flat script at 0.943 ns in both modes at SS
 and FF on the ECO sign-off runs of both levels (eco-engine-2 and the top's
-run of 8704e31), with ``TOP_SDC`` naming the ECO constraints. The base
-column is the same script at 0.943 ns on the base sign-off's parasitics:
+run of 8704e31), with ``TOP_SDC`` naming the ECO constraints. At 0.943 ns we
+ran the base only in func at SS, on the base sign-off's parasitics. The
+other base figures come from the flat script at 0.980 ns on the layout of
+7e3bdcf, and hold, insertion and skew do not depend on the period:
 
 .. csv-table::
-   :header: "Figure", "Base at 0.943 ns", "ECO"
+   :header: "Figure", "Base", "ECO at 0.943 ns"
 
-   "setup at SS, func", "+4.50 ps", "+16.39 ps"
-   "setup at SS, shift", "+194.42 ps", "+194.42 ps"
-   "hold at FF, func and shift", "+12.82 ps", "+12.82 ps"
-   "hold at SS, func and shift", "+40.24 ps", "+40.24 ps"
+   "setup at SS, func", "+4.50 ps (0.943 ns)", "+16.39 ps"
+   "setup at SS, shift", "not run at 0.943 ns", "+194.42 ps"
+   "hold at FF, func and shift", "+12.8 ps", "+12.82 ps"
+   "hold at SS, func", "+40.24 ps (0.943 ns)", "+40.24 ps"
    "insertion, core_clk at SS (FF)", "577.0 ps (361.1 ps)", "577.0 ps (361.1 ps)"
    "skew, core_clk at SS (FF)", "98.6 ps (56.8 ps)", "98.6 ps (56.8 ps)"
 
