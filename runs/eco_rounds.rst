@@ -142,3 +142,18 @@ GDS, and KLayout writes the time into each stream. A rerun of the engine's
 round that gave an equal DEF still wrote a new GDS, so the ECO streams are
 now written again only when their inputs change in content, as the base's
 stages are.
+
+Open
+----
+
+* The top's worst flat path (``dfr_data[275]``) keeps +16.39 ps. Its RVT
+  inverter is not swapped, and sizes and buffers on the east edge need a
+  route that ends clean before they can be kept.
+* ``eco/eco.mk`` wires one round a level. A second round needs its own
+  ``eco_round`` line with the first round's database as its start, and
+  parasitics of that database at SS and FF. The round writes its own
+  extraction as one file, which reads 8 to 10 ps worse than sign-off's.
+* The top's database keeps the base engine's abstract. The ECO engine's LEF
+  differs from it only by the SLVT implant layers that its swaps brought in,
+  and sign-off reads the ECO LEF.
+* ``make signoff`` does not run the ECO yet.
