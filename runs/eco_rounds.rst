@@ -64,12 +64,31 @@ so the top's run needed the second engine run on the new stream's digest.
    "power", "91.1 mW", "94.0 mW"
    "SLVT cells", "0", "11 (0.04%)"
 
+The top's whole run on ``signoff/fec_top_eco.toml`` (eco-top-1, layout of
+8704e31, ``-j 4`` on a loaded machine) passed 26 checks, among them frozen,
+equiv, rtl, slack, electrical, clocks, sdc, bench, gatesim, lvs, routing and
+ir. It was stopped after 63 minutes, with drc through 97 of its 245 windows
+and mutants unfinished, so levels, goals and record were not reached and the
+run has no verdict. Its reports read setup +44.2 ps at SS
+(``u_regfile_core.uncorr_threshold_hold[17]`` to
+``uncorrectable_upper_greater[1]``) and hold +19.5 ps at FF. Its bench
+printed::
+
+  FIGURE throughput_gbps 542.4
+  FIGURE latency_cycles 518
+
+which is under the goal of 542.7 Gb/s. The bench's timescale is 1 ns/1 ps,
+so the half period of 0.4715 ns rounds to 0.472 ns, and the top's figure,
+taken in simulated time, is 512 / 0.944. The engine's bench computes its
+figure from the nominal period and reads 67.87 Gb/s on the same rounded
+clock. The goals check would fail the top on this figure.
+
 Flat timing
 -----------
 
 ``make eco-flat-timing`` runs the flat script at 0.943 ns in both modes at SS
-and FF on the ECO sign-off runs of both levels (eco-engine-2 and the top's
-run of 8704e31), with ``TOP_SDC`` naming the ECO constraints. At 0.943 ns we
+and FF on the ECO sign-off runs of both levels (eco-engine-2 and eco-top-1,
+whose layout and parasitics it reads), with ``TOP_SDC`` naming the ECO constraints. At 0.943 ns we
 ran the base only in func at SS, on the base sign-off's parasitics. The
 other base figures come from the flat script at 0.980 ns on the layout of
 7e3bdcf, and hold, insertion and skew do not depend on the period:
@@ -157,3 +176,5 @@ Open
   differs from it only by the SLVT implant layers that its swaps brought in,
   and sign-off reads the ECO LEF.
 * ``make signoff`` does not run the ECO yet.
+* The top's ECO run has no verdict: drc and mutants did not finish, and its
+  throughput goal fails on the bench clock's rounding (see Sign-off).

@@ -33,6 +33,7 @@ utilization is standard cells and macros over the core after placement.
    "top-route-4", "7e3bdcf", "fec_top", "whole sign-off, OPEN", "+81.2", "0", "+19.5", "0", "0", "12,215", "engines as macros"
    "top-route-5", "0f43e76", "fec_top", "SIGNOFF PASS", "+81.2", "0", "+19.5", "0", "0", "12,215", "engines as macros"
    "eco-engine-2", "8704e31", "fec_engine", "SIGNOFF PASS at 0.943 ns", "+46.7", "0", "+11.4", "no net rerouted", "0", "24,785", "52.1%"
+   "eco-top-1", "8704e31", "fec_top", "whole sign-off at 0.943 ns, stopped in drc", "+44.2", "0", "+19.5", "no net rerouted", "not finished", "12,215", "engines as macros"
 
 Records
 -------

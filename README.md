@@ -12,9 +12,15 @@ revision targets 1.02 GHz (0.980 ns) at SS, 0.63 V, 100 C.
 Both levels of the base revision are signed off at 1.02 GHz: the engine
 and the top each end in SIGNOFF PASS (runs route-5 and top-route-5), and
 `make signoff` rebuilt both from a clean checkout to GDS in 64.5 minutes.
-The ECO revision at 1.06 GHz is not started. Figures come from the runs in
-`runs/runs.rst`, at the commit named, and the open weaknesses below are not
-sign-off items. `signoff/pending` is empty.
+The ECO revision at 1.06 GHz (0.943 ns) is made by timing ECO rounds on the
+base's routed databases (`runs/eco_rounds.rst`): 35 threshold swaps in the
+engine and 3 in the top, with no cell added or moved and no net rerouted.
+The engine's ECO ends in SIGNOFF PASS (run eco-engine-2). The top's ECO run
+(eco-top-1) passed every check it finished but was stopped in drc, and its
+bench measured 542.4 Gb/s against the 542.7 Gb/s goal. Figures come from
+the runs in `runs/runs.rst`, at the commit named, and the open weaknesses
+below are not sign-off items. `signoff/pending` holds the top ECO's
+throughput goal alone.
 
 ![Routed top](doc/images/fec_top_routed.png)
 
@@ -47,7 +53,14 @@ sign-off items. `signoff/pending` is empty.
 | Top mutants (all, control) | >= 26 of 30, >= 14 of 20 | 26 of 30, 16 of 20 | top-route-5 |
 | Coverage, engine and top (lines, branches) | >= 90% | 91.0%, 97.9% and 93.0%, 97.8% | route-5, top-route-5 |
 | Decodes per codeword | twice the decoder count (6) | about 5 (estimate, not measured) | specification |
-| ECO revision at 1.06 GHz | SIGNOFF PASS | not started | |
+| ECO engine sign-off at 1.06 GHz | SIGNOFF PASS | **SIGNOFF PASS** | eco-engine-2, 8704e31 |
+| ECO engine setup at SS, hold at FF (0.943 ns) | >= 0 | +46.7 ps, +11.4 ps | eco-engine-2 |
+| ECO flat setup at SS, hold at FF (func, 0.943 ns) | >= 0 | +16.39 ps, +12.82 ps | flat timing script, 8704e31 |
+| ECO engine throughput | >= 67.84 Gb/s | 67.87 Gb/s | eco-engine-2 bench |
+| ECO instances added, resized or moved | <= 3% per level | 0.12% engine, 0.01% top | change script, 8704e31 |
+| ECO SLVT share per level | <= 25% | 0.04% engine, 0.00% top | SLVT script, 8704e31 |
+| ECO top sign-off at 1.06 GHz | SIGNOFF PASS | open: 26 checks passed, drc and mutants unfinished, goals would fail on throughput | eco-top-1, 8704e31 |
+| ECO top throughput | >= 542.7 Gb/s | 542.4 Gb/s (the bench clock rounds to 0.944 ns, see below) | eco-top-1 bench |
 
 The drop figures count each register file at its placeholder Liberty power
 (5.6 mW) plus the specification's budget, so 541 mW of the top's 750 mW is
@@ -62,6 +75,14 @@ the targets from then on, and an RTL change now needs a reason from a
 report, a review or a failing test.
 
 ## Open weaknesses
+
+- The top's bench runs at 1 ps precision, so the ECO's half period of
+  0.4715 ns rounds to 0.472 ns and the simulated clock is 0.944 ns. The top
+  bench's throughput, measured in simulated time, reads 542.4 Gb/s
+  (512 / 0.944) against the goal of 542.7. The engine's bench figure is
+  computed from the nominal period, so it reads 67.87 Gb/s on the same
+  rounded clock. A bench at 100 fs precision would need a test patch that
+  make applies to a copy, and a new top run.
 
 - With 12 errors per block and lane on every syndrome bank, 2 idle cycles
   between blocks and decoding switched off and on, the scheduler's check
