@@ -60,7 +60,7 @@ throughput goal alone.
 | ECO instances added, resized or moved | <= 3% per level | 0.12% engine, 0.01% top | change script, 8704e31 |
 | ECO SLVT share per level | <= 25% | 0.04% engine, 0.00% top | SLVT script, 8704e31 |
 | ECO top sign-off at 1.06 GHz | SIGNOFF PASS | open: 26 checks passed, drc and mutants unfinished, goals would fail on throughput | eco-top-1, 8704e31 |
-| ECO top throughput | >= 542.7 Gb/s | 542.4 Gb/s (the bench clock rounds to 0.944 ns, see below) | eco-top-1 bench |
+| ECO top throughput | >= 542.7 Gb/s | 542.4 Gb/s (the bench clock runs slow at 1 ps precision, see below) | eco-top-1 bench |
 
 The drop figures count each register file at its placeholder Liberty power
 (5.6 mW) plus the specification's budget, so 541 mW of the top's 750 mW is
@@ -77,9 +77,10 @@ report, a review or a failing test.
 ## Open weaknesses
 
 - The top's bench runs at 1 ps precision, so the ECO's half period of
-  0.4715 ns rounds to 0.472 ns and the simulated clock is 0.944 ns. The top
-  bench's throughput, measured in simulated time, reads 542.4 Gb/s
-  (512 / 0.944) against the goal of 542.7. The engine's bench figure is
+  0.4715 ns is rounded and the simulated clock is slower than 0.943 ns: the
+  same clock statement ran 2,000 periods in 1,887.528 ns (0.9438 ns each) in
+  the simulator. The top bench's throughput, measured in simulated time,
+  reads 542.4 Gb/s against the goal of 542.7. The engine's bench figure is
   computed from the nominal period, so it reads 67.87 Gb/s on the same
   rounded clock. A bench at 100 fs precision would need a test patch that
   make applies to a copy, and a new top run.
