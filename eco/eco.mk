@@ -19,6 +19,8 @@ ECO_HOLD_MARGIN_fec_engine := 8
 ECO_MOVES_fec_engine := vt_swap,size,buffer
 ECO_SETUP_MARGIN_fec_top := 40
 ECO_HOLD_MARGIN_fec_top := 10
+# Sizes and buffers by the deframer pins left router shorts on the top's
+# crowded east edge, so the top takes threshold swaps alone.
 ECO_MOVES_fec_top := vt_swap
 
 ECO_MACRO_LEFS_fec_engine := $(RAM_LEF)
