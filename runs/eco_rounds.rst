@@ -71,15 +71,14 @@ ir. It was stopped after 63 minutes, with drc through 97 of its 245 windows
 and mutants unfinished, so levels, goals and record were not reached and the
 run has no verdict. Its reports read setup +44.2 ps at SS
 (``u_regfile_core.uncorr_threshold_hold[17]`` to
-``uncorrectable_upper_greater[1]``) and hold +19.5 ps at FF. Its bench
-printed::
+``uncorrectable_upper_greater[1]``) and hold +19.5 ps at FF. A run of levels alone on the same layout
+(eco-top-levels) passed, so the engine's run eco-engine-2 stands for the
+engines' GDS in the top. The top's bench printed::
 
   FIGURE throughput_gbps 542.4
   FIGURE latency_cycles 518
 
-which is under the goal of 542.7 Gb/s. A run of levels alone on the same
-layout (eco-top-levels) passed, so the engine's run eco-engine-2 stands for
-the engines' GDS in the top. The bench's timescale is 1 ns/1 ps,
+which is under the goal of 542.7 Gb/s. The bench's timescale is 1 ns/1 ps,
 so the half period of 0.4715 ns is rounded. The same clock statement in a
 bench of its own ran 2,000 periods in 1,887.528 ns, 0.9438 ns each, in the
 simulator, and the top's figure is taken in simulated time. The engine's
