@@ -85,6 +85,16 @@ simulator, and the top's figure is taken in simulated time. The engine's
 bench computes its figure from the nominal period and reads 67.87 Gb/s on
 the same slow clock. The goals check would fail the top on this figure.
 
+A run of mutants alone on the ECO configuration (eco-top-mutants) failed the
+all draw, with control passing::
+
+  FAIL  mutants      1 of 2 items passed
+        fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+The base top caught 26 of 30 at 0.980 ns (top-route-5) and 25 in
+top-route-4. The bench's clock is the only input that differs, and we have
+not traced which survivor it adds.
+
 Flat timing
 -----------
 
@@ -178,5 +188,6 @@ Open
   differs from it only by the SLVT implant layers that its swaps brought in,
   and sign-off reads the ECO LEF.
 * ``make signoff`` does not run the ECO yet.
-* The top's ECO run has no verdict: drc and mutants did not finish, and its
-  throughput goal fails on the bench clock's rounding (see Sign-off).
+* The top's ECO run has no verdict: drc did not finish, its throughput goal
+  fails on the bench clock's rounding and its mutant draw catches 25 of 30
+  (see Sign-off). Both stand in ``signoff/pending``.

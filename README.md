@@ -20,7 +20,7 @@ The engine's ECO ends in SIGNOFF PASS (run eco-engine-2). The top's ECO run
 bench measured 542.4 Gb/s against the 542.7 Gb/s goal. Figures come from
 the runs in `runs/runs.rst`, at the commit named, and the open weaknesses
 below are not sign-off items. `signoff/pending` holds the top ECO's
-throughput goal alone.
+throughput goal and its mutant draw (25 of 30).
 
 ![Routed top](doc/images/fec_top_routed.png)
 
@@ -59,7 +59,7 @@ throughput goal alone.
 | ECO engine throughput | >= 67.84 Gb/s | 67.87 Gb/s | eco-engine-2 bench |
 | ECO instances added, resized or moved | <= 3% per level | 0.12% engine, 0.01% top | change script, 8704e31 |
 | ECO SLVT share per level | <= 25% | 0.04% engine, 0.00% top | SLVT script, 8704e31 |
-| ECO top sign-off at 1.06 GHz | SIGNOFF PASS | open: 26 checks passed, drc and mutants unfinished, goals would fail on throughput | eco-top-1, 8704e31 |
+| ECO top sign-off at 1.06 GHz | SIGNOFF PASS | open: 26 checks passed, drc unfinished, mutants 25 of 30, goals would fail on throughput | eco-top-1, 8704e31 |
 | ECO top throughput | >= 542.7 Gb/s | 542.4 Gb/s (the bench clock runs slow at 1 ps precision, see below) | eco-top-1 bench |
 
 The drop figures count each register file at its placeholder Liberty power
