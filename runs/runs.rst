@@ -34,6 +34,8 @@ utilization is standard cells and macros over the core after placement.
    "top-route-5", "0f43e76", "fec_top", "SIGNOFF PASS", "+81.2", "0", "+19.5", "0", "0", "12,215", "engines as macros"
    "clock-1", "8601ec0", "fec_top", "slack, electrical, clocks, ir, grid", "+23.9", "0", "+21.1", "0", "0", "12,215", "engines as macros"
    "clock-2", "ec3bfa5", "fec_top", "slack, electrical, clocks, ir, grid: FAIL (hold, port skew)", "+47.7", "0", "-13.0", "0", "0", "12,213", "engines as macros"
+   "eco-engine-2", "8704e31", "fec_engine", "SIGNOFF PASS at 0.943 ns", "+46.7", "0", "+11.4", "no net rerouted", "0", "24,785", "52.1%"
+   "eco-top-1", "8704e31", "fec_top", "whole sign-off at 0.943 ns, stopped in drc", "+44.2", "0", "+19.5", "no net rerouted", "not finished", "12,215", "engines as macros"
 
 Records
 -------
@@ -44,6 +46,8 @@ Records
 * `First routed top and the 52% outline <top_route.rst>`_
 * `Final top grid, slew ECO and full sign-off <top_final.rst>`_
 * `Top clock insertion and skew margin <top_clock.rst>`_
+* `ECO rounds at 1.06 GHz <eco_rounds.rst>`_
 
 Slack of the route runs is sign-off's, extracted, at SS for setup and FF for
-hold. Trial runs are the router's own figures after placement.
+hold. Trial runs are the router's own figures after placement. The eco runs
+are timed at the ECO period of 0.943 ns, the others at 0.980 ns.
