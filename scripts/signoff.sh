@@ -50,10 +50,20 @@ step top_layout make fec_top-final
 step top_bumps python3 scripts/bump_sources.py --check build/fec_top/final.def signoff/fec_top.toml
 step top_signoff signoff run signoff/fec_top.toml -j 8 --record
 
+# ECO REVISION
+# Rounds on the base's routed databases at 0.943 ns, engine first, since the
+# top's rounds read the engine's ECO views.
+step engine_eco_layout make fec_engine-eco
+step engine_eco_signoff signoff run signoff/fec_engine_eco.toml -j 8 --record
+step top_eco_layout make fec_top-eco
+step top_eco_bumps python3 scripts/bump_sources.py --check build/fec_top/eco/final.def signoff/fec_top_eco.toml
+step top_eco_signoff signoff run signoff/fec_top_eco.toml -j 8 --record
+
 # PROJECT SCRIPTS
 step scan_shift make scan-shift
 step four_state make xcheck
 step targets make -k measure
+step eco_targets make -k eco-changes eco-slvt eco-bad eco-flat-timing
 
 echo
 if [ "$failed" -gt 0 ]; then
