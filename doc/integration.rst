@@ -32,6 +32,32 @@ that no driver is counted into the arcs. The register files have no layout,
 so both GDS files leave them as empty cells, and their timing is a typical
 view with a 10% derate.
 
+ECO revision
+------------
+
+The ECO revision runs the core clock at 0.943 ns (1.06 GHz) and is made by
+timing ECO rounds on the base's routed databases, with function, floorplan,
+pins, macro placement, power grid and clock tree unchanged. ``make
+fec_engine-eco`` and ``make fec_top-eco`` build it from whatever base make
+builds, the engine first, since the top's rounds read the engine's ECO views.
+
+=====================  ==============================================  ==============================================
+View                   Top                                             Engine
+=====================  ==============================================  ==============================================
+GDS                    ``build/fec_top/eco/final.gds``                 ``build/fec_engine/eco/final.gds``
+Netlist                ``build/fec_top/eco/final.v``                   ``build/fec_engine/eco/final.v``
+Parasitics             ``build/fec_top/eco/final_CORNER.spef``         ``build/fec_engine/eco/final_CORNER.spef``
+Abstract               ``build/fec_top/eco/views/fec_top.lef``         ``build/fec_engine/eco/views/fec_engine.lef``
+Timing (per corner)    ``build/fec_top/eco/views/fec_top_CORNER.lib``  ``build/fec_engine/eco/views/fec_engine_CORNER.lib``
+Constraints (per mode) ``build/fec_top/eco/views/fec_top_MODE.sdc``    ``build/fec_engine/eco/views/fec_engine_MODE.sdc``
+=====================  ==============================================  ==============================================
+
+CORNER is slow, fast or typical, and MODE func or shift. The constraints are
+written from ``eco/fec_top.sdc`` and ``eco/fec_engine.sdc``, which differ
+from the base's in the core period and the crossing bounds that follow it.
+The line, deframer and AHB delays are the base's. The base has no written
+SDC per mode: ``constraints/LEVEL.sdc`` takes the mode from ``SDC_MODE``.
+
 Placement
 =========
 
@@ -52,6 +78,14 @@ Clock          Functional  Scan shift   Setup uncertainty      Hold uncertainty
 ``core_clk``   0.980 ns    10 ns        30 ps                  8 ps
 ``fabric_clk`` 2.5 ns      10 ns        75 ps                  8 ps
 =============  ==========  ===========  =====================  ====================
+
+The ECO revision runs ``core_clk`` at 0.943 ns and keeps everything else in
+this table. Its clock tree is the base's.
+
+The top's tree reaches the engines' ``core_clk`` pins at 288.7 to 291.8 ps at
+SS and 190.2 to 193.2 ps at FF, from the top's pin, in both revisions (router
+report after the tree, commit f9f7b93). The engines' own trees add about
+180 ps at SS and 108 ps at FF to their registers.
 
 The clocks are asynchronous to each other. The port delays count from the
 mean clock arrival at the block's registers, so the chip's own tree must
