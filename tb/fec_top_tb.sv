@@ -187,6 +187,7 @@ module fec_top_tb;
   int  shared_bank [8] = '{default: -1};    // the one syndrome bank of a lane's shared bank errors
   int  block_gap = 0;                       // idle cycles after every block
   bit  engines_correct = 1;                 // the engines' configuration corrects
+  bit  mirror_lanes = 0;                    // every lane repeats lane 0's blocks and errors
 
   logic [63:0] clean_block [8][32];
   logic [63:0] sent_block [8][32];
@@ -277,7 +278,25 @@ module fec_top_tb;
     end
   endfunction
 
+  function automatic void copy_lane_zero();
+    for (int lane = 1; lane < 8; lane++) begin
+      previous_block[lane] = previous_block[0];
+      clean_block[lane] = clean_block[0];
+      sent_block[lane] = sent_block[0];
+      expect_block[lane] = expect_block[0];
+      codeword_hit[lane] = codeword_hit[0];
+      codeword_errors[lane] = codeword_errors[0];
+      injected_corrected[lane] = injected_corrected[0];
+      injected_uncorrectable[lane] = injected_uncorrectable[0];
+    end
+  endfunction
+
   function automatic void new_block();
+    make_block();
+    if (mirror_lanes) copy_lane_zero();
+  endfunction
+
+  function automatic void make_block();
     int rows [16];
     int diagonals [16];
     int swap, pick, row, j, count;
@@ -1044,6 +1063,17 @@ module fec_top_tb;
       if ((total_uncorrectable[k] == 0) != (left_bits[k] == 0))
         fail($sformatf("%s: engine %0d left %0d bits wrong and counted %0d uncorrectable", what, k, left_bits[k],
                        total_uncorrectable[k]));
+    end
+  endtask
+
+  // Identical lanes reach the eight engines in the same cycle, so every engine
+  // must count exactly what engine 0 counts.
+  task automatic check_engines_agree(string what);
+    for (int k = 1; k < 8; k++) begin
+      expect_equal($sformatf("%s: corrected bits of engine %0d against engine 0", what, k), 32'(total_corrected[k]),
+                   32'(total_corrected[0]));
+      expect_equal($sformatf("%s: uncorrectable codewords of engine %0d against engine 0", what, k),
+                   32'(total_uncorrectable[k]), 32'(total_uncorrectable[0]));
     end
   endtask
 
@@ -1901,6 +1931,7 @@ module fec_top_tb;
     drain();
     take_snapshot();
     check_accounting(what);
+    if (mirror_lanes) check_engines_agree(what);
   endtask
 
   // It follows the counters test in the same run, on the running design, since
@@ -1945,6 +1976,12 @@ module fec_top_tb;
     allow_left = 1;
     shared_bank_errors = 12;
     block_gap = 2;
+
+    // The mirrored phase comes first, since a lane's next block is encoded over
+    // that lane's own last block and mirroring can't copy that into the engines.
+    mirror_lanes = 1;
+    burst_phase("the same dense bursts in every lane", 10);
+    mirror_lanes = 0;
     burst_phase("dense bursts on every bank", 10);
     shared_bank_errors = 0;
     block_gap = 0;
