@@ -475,9 +475,8 @@ is ever dropped. A discarded result changes no syndrome and flips no bit, so
 the syndromes, the data and the check's count stay consistent. The codeword
 keeps its nonzero syndrome and is counted by its own group's check, since
 that group is stopped by then. Results are discarded only in overloaded
-traffic. In
-``dense_burst`` with seed 1, 3 to 10 of the 154 checks of an engine were
-overdue, and the latest check started at age 496 (counted with a temporary
+traffic. In ``dense_burst`` with seed 1, before the run gained its mirrored
+first phase, 3 to 10 of the 154 checks of an engine were overdue, and the latest check started at age 496 (counted with a temporary
 monitor that is not part of the RTL). The engine testbench's ``late_flip``
 run makes 43 checks overdue, counted the same way.
 

@@ -71,19 +71,19 @@ report, a review or a failing test.
   Its stat_uncorrectable check allows one count less for each pair of an
   unlinked block that left both errors, since the pins don't show whether
   that pair was ever decoded.
-- The top's mutant score is under its bar, 24 of 30 (control 15 of 20).
-  Two survivors drop the busy mark of a syndrome queue entry (engines 3 and
-  5). Such an entry matters only if its bank's port is taken for two cycles
-  in a row just as a neighbour group starts, and dropping every such mark in
-  all eight banks left every engine run passing. Two sit in engine 6. One
-  never clears slot_unread, which shows only with a flip into an unlinked
-  block after its read-out while its slot is still free, and no top run
-  makes one. The other loses the closing of overdue checks, which changed
-  engine 6's counts in the counters run, but the top bench compares the
-  uncorrectable count with zero only. Bank 7 requested in every issue cycle
-  holds the check's bank 7 reads to cycles without issue, and a lost reset
-  of read_valid ends within the 4 reset cycles, since the read pointer's own
-  reset stops every read.
+- The top's mutant score is under its bar, 25 of 30 (control 15 of 20, run
+  bench3_top). Two survivors drop the busy mark of a syndrome queue entry
+  (engines 3 and 5). Such an entry matters only if its bank's port is taken
+  for two cycles in a row just as a neighbour group starts, and dropping
+  every such mark in all eight banks left every engine run passing. One in
+  engine 6 never clears slot_unread, which shows only with a flip into an
+  unlinked block after its read-out while its slot is still free, and no
+  top run makes one. Bank 7 requested in every issue cycle holds the
+  check's bank 7 reads to cycles without issue, and a lost reset of
+  read_valid ends within the 4 reset cycles, since the read pointer's own
+  reset stops every read. The `dense_burst` run now starts with the same
+  blocks and errors in every lane and requires equal counts from all eight
+  engines, which catches engine 6 losing the closing of overdue checks.
 - Engine mutants, 27 of 30 (control 18 of 20). A lost full flag of syndrome
   bank 6 overwrites a delta only when the queue is full and the bank's port
   is taken for two cycles in a row, which no run produced. A closed slot's
