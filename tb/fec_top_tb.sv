@@ -1963,9 +1963,7 @@ module fec_top_tb;
     allow_left = 0;
   endtask
 
-  // Dense errors on every bank with 2 idle cycles between blocks. This run is
-  // kept out of the bench list and is a listed miss, since a check in engine 2
-  // is still open when its slot's next block completes.
+  // Dense errors on every bank with 2 idle cycles between blocks
   task automatic test_dense_burst();
     start_up();
     write_register(ADDR_CORR_THRESHOLD, 32'hFFFF_FFFF);
