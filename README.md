@@ -78,7 +78,10 @@ report, a review or a failing test.
   every such mark in all eight banks left every engine run passing. One in
   engine 6 never clears slot_unread, which shows only with a flip into an
   unlinked block after its read-out while its slot is still free, and no
-  top run makes one. Bank 7 requested in every issue cycle holds the
+  top run makes one. The output's assertion on slot_unread fails in the
+  counters, dense_burst and release,idle runs on a copy of the RTL with
+  this change in every engine, but sign-off builds its mutants without
+  assertions, so only the pins can catch it there. Bank 7 requested in every issue cycle holds the
   check's bank 7 reads to cycles without issue, and a lost reset of
   read_valid ends within the 4 reset cycles, since the read pointer's own
   reset stops every read. The `dense_burst` run now starts with the same
