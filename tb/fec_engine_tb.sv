@@ -62,6 +62,7 @@ module fec_engine_tb;
 
   // CLOCK AND CYCLE COUNT
   real period_ns;
+  real half_ns;  // first half of the period, in whole picoseconds
   int  cycle;
 
   initial begin
@@ -69,7 +70,11 @@ module fec_engine_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     core_clk = 1'b0;
     // verilator lint_off ZERODLY
-    forever #(period_ns / 2.0) core_clk = ~core_clk;
+    half_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(half_ns) core_clk = ~core_clk;
+      #(period_ns - half_ns) core_clk = ~core_clk;
+    end
     // verilator lint_on ZERODLY
   end
 

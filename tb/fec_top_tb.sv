@@ -33,6 +33,7 @@ module fec_top_tb;
   string case_name = "workload";
   real   core_period = 0.98;
   real   fabric_period = 2.5;
+  real   core_high;      // first half of the core period, in whole picoseconds
   real   fabric_phase = 0.3183;             // keeps fabric edges off core edges
   int    timeout_us = 400;
   bit    verbose = 0;
@@ -2001,7 +2002,13 @@ module fec_top_tb;
     verbose = $test$plusargs("verbose");
     build_code();
     fork
-      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
+        forever begin
+          #(core_high) core_clk = ~core_clk;
+          #(core_period - core_high) core_clk = ~core_clk;
+        end
+      end
       begin
         #(fabric_phase);
         forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
