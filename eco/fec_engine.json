@@ -41,16 +41,16 @@
     "plusargs": [
       "+case=workload +figures",
       "+case=patterns,miscorrect,oscillation",
-      "+case=rescue",
+      "+case=rescue,shared_error",
       "+case=newest_half,diagonal",
-      "+case=shared_error",
       "+case=same_entry,burst",
       "+case=edge,gaps",
       "+case=long_pause,misplaced_sob",
       "+case=single_pass,disabled",
       "+case=burst +reset_at=700",
       "+case=edge +reset_at=1300",
-      "+case=newest_half +enable=0 +pause=600"
+      "+case=newest_half +enable=0 +pause=600",
+      "+case=late_flip"
     ],
     "timescale": "1ns/1ps"
   },

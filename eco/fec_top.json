@@ -61,8 +61,8 @@
       "+test=fabric_reset +fabric_phase_ns=1.7071",
       "+test=min_reset +verilator+rand+reset+2 +seed=5",
       "+test=transfer_reset +fabric_phase_ns=0.6180",
-      "+test=release",
-      "+test=idle +seed=3"
+      "+test=release,idle +seed=3",
+      "+test=dense_burst"
     ],
     "timescale": "1ns/1ps"
   },
