@@ -15,18 +15,18 @@ fec_engine,timed_endpoints,22184
 fec_engine,wire_length_um,181351
 fec_engine_eco,bench_latency_cycles,512
 fec_engine_eco,bench_throughput_gbps,67.87
-fec_engine_eco,cell_area_um2,4205.19
+fec_engine_eco,cell_area_um2,4337.78
 fec_engine_eco,core_area_um2,11898.4
 fec_engine_eco,die_area_um2,12135.2
 fec_engine_eco,excepted_endpoints,0
 fec_engine_eco,exceptions,4
-fec_engine_eco,hold_slack_ns,0.011371
+fec_engine_eco,hold_slack_ns,0.012642
 fec_engine_eco,period_ns,0.943
-fec_engine_eco,power_mw,93.975
-fec_engine_eco,setup_slack_ns,0.046713
-fec_engine_eco,synth_cells,24785
-fec_engine_eco,timed_endpoints,21632
-fec_engine_eco,wire_length_um,177507
+fec_engine_eco,power_mw,94.244
+fec_engine_eco,setup_slack_ns,0.046105
+fec_engine_eco,synth_cells,25661
+fec_engine_eco,timed_endpoints,22184
+fec_engine_eco,wire_length_um,181351
 fec_top,bench_cycles,2502
 fec_top,bench_latency_cycles,518
 fec_top,bench_throughput_gbps,522.4
