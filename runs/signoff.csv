@@ -30,17 +30,17 @@ fec_engine_eco,wire_length_um,181351
 fec_top,bench_cycles,2502
 fec_top,bench_latency_cycles,518
 fec_top,bench_throughput_gbps,522.4
-fec_top,cell_area_um2,3534.26
+fec_top,cell_area_um2,3386.44
 fec_top,core_area_um2,115229
 fec_top,die_area_um2,116008
 fec_top,die_aspect,2
 fec_top,excepted_endpoints,514
 fec_top,exceptions,12
-fec_top,hold_slack_ns,0.019529
+fec_top,hold_slack_ns,0.020014
 fec_top,max_delays_ns,0.98
 fec_top,period_ns,0.98
-fec_top,power_mw,749.625
-fec_top,setup_slack_ns,0.081223
-fec_top,synth_cells,12215
+fec_top,power_mw,750.477
+fec_top,setup_slack_ns,0.090957
+fec_top,synth_cells,12205
 fec_top,timed_endpoints,20841
-fec_top,wire_length_um,583475
+fec_top,wire_length_um,566798
