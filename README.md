@@ -84,14 +84,22 @@ report, a review or a failing test.
   Its stat_uncorrectable check allows one count less for each pair of an
   unlinked block that left both errors, since the pins don't show whether
   that pair was ever decoded.
-- The top's mutant score is under its bar, 25 of 30 (control 15 of 20, run
-  bench3_top). Two survivors drop the busy mark of a syndrome queue entry
+- The top's mutant score is under its bar, 25 of 30 (control 15 of 20, runs
+  bench3_top and bench4_top). Two survivors drop the busy mark of a syndrome queue entry
   (engines 3 and 5). Such an entry matters only if its bank's port is taken
   for two cycles in a row just as a neighbour group starts, and dropping
   every such mark in all eight banks left every engine run passing. One in
   engine 6 never clears slot_unread, which shows only with a flip into an
   unlinked block after its read-out while its slot is still free, and no
-  top run makes one. The output's assertion on slot_unread fails in the
+  top run makes one. A trial on a copy of the bench ran 32 cut episodes in
+  the mirrored dense_burst phase, each with errors of ten blocks in one data
+  bank and CTRL.enable written 150 to 460 cycles after the unlinked block
+  started. Engine 0 dropped no flip and the mutant kept all eight engines'
+  counts equal. The enable reached the engines no earlier than 319 cycles
+  after that start, and with the line paused behind the tenth block the
+  correction path drained about three flips in four cycles, so every flip
+  landed before its word was read. A pause placed just before the slot's
+  next block, with full-rate traffic until then, was not tried. The output's assertion on slot_unread fails in the
   counters, dense_burst and release,idle runs on a copy of the RTL with
   this change in every engine, but sign-off builds its mutants without
   assertions, so only the pins can catch it there. Bank 7 requested in every issue cycle holds the
