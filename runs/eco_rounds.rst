@@ -30,6 +30,8 @@ Changed counts every instance added, resized or moved against the base
 
    "fec_engine", "round1", "8704e31", "+30.6, +36.0", "0", "+12.7, +13.4", "28,542", "35 (0.12%), all threshold swaps", "0", "yes"
    "fec_top", "round1", "8704e31", "+11.5, +15.3", "0", "+17.6, +16.8", "25,329", "3 (0.01%), all threshold swaps", "0", "yes"
+   "fec_engine", "round1", "f9f7b93 base", "+27.3, +36.7", "0", "+12.6, +13.1", "29,311", "24 (0.08%), all threshold swaps", "0", "yes"
+   "fec_top", "round1", "f9f7b93 base", "+21.8, +29.1", "0", "+21.5, +22.5", "23,846", "3 (0.01%), all threshold swaps", "0", "yes"
 
 The router's extraction reads setup some 8 to 10 ps worse than sign-off's:
 the engine's repair reached +45.5 ps on sign-off's parasitics and read

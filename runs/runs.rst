@@ -36,6 +36,10 @@ utilization is standard cells and macros over the core after placement.
    "clock-2", "ec3bfa5", "fec_top", "slack, electrical, clocks, ir, grid: FAIL (hold, port skew)", "+47.7", "0", "-13.0", "0", "0", "12,213", "engines as macros"
    "eco-engine-2", "8704e31", "fec_engine", "SIGNOFF PASS at 0.943 ns", "+46.7", "0", "+11.4", "no net rerouted", "0", "24,785", "52.1%"
    "eco-top-1", "8704e31", "fec_top", "whole sign-off at 0.943 ns, stopped in drc", "+44.2", "0", "+19.5", "no net rerouted", "not finished", "12,215", "engines as macros"
+   "route-6", "228ead4", "fec_engine", "SIGNOFF PASS (fixed scheduler RTL)", "+65.1", "0", "+12.6", "0", "0", "25,661", "53.2%"
+   "top-route-6", "74ff3b2", "fec_top", "whole sign-off, FAIL (mutants 24 of 30)", "+91.0", "0", "+20.0", "0", "0", "12,205", "engines as macros"
+   "eco-engine-3", "05ff683", "fec_engine", "whole sign-off at 0.943 ns, FAIL (mutants 25 of 30, stale bench list)", "+46.1", "0", "+12.6", "no net rerouted", "0", "25,661", "53.2%"
+   "eco-engine-4", "64b1999", "fec_engine", "SIGNOFF PASS at 0.943 ns", "+46.1", "0", "+12.6", "no net rerouted", "0", "25,661", "53.2%"
 
 Records
 -------

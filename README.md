@@ -9,68 +9,65 @@ central spine of the top (`fec_top`), which adds the line distribution, the
 output collection and an AHB-Lite register file on its own clock. The base
 revision targets 1.02 GHz (0.980 ns) at SS, 0.63 V, 100 C.
 
-Both levels of the base revision are signed off at 1.02 GHz: the engine
-and the top each end in SIGNOFF PASS (runs route-5 and top-route-5), and
-`make signoff` rebuilt both from a clean checkout to GDS in 64.5 minutes.
-The ECO revision at 1.06 GHz (0.943 ns) is made by timing ECO rounds on the
-base's routed databases (`runs/eco_rounds.rst`): 35 threshold swaps in the
-engine and 3 in the top, with no cell added or moved and no net rerouted.
-The engine's ECO ends in SIGNOFF PASS (run eco-engine-2). The top's ECO run
-(eco-top-1) passed every check it finished but was stopped in drc, and its
-bench measured 542.4 Gb/s against the 542.7 Gb/s goal. Figures come from
-the runs in `runs/runs.rst`, at the commit named, and the open weaknesses
-below are not sign-off items. `signoff/pending` holds the top ECO's
-throughput goal and its mutant draw (25 of 30).
+This state changes the engine's scheduler and correction path (commits
+35a969c to 259f978): an overdue uncorrectable check now closes its slot and
+both neighbours, so every check ends before its slot is rewritten, each flip
+carries its block's generation, so a late flip never lands in the slot's next
+block, and the sweep passes slots that are not live in no cycle. Both
+revisions were laid out again on it.
+
+The engine is signed off in both revisions: SIGNOFF PASS at 0.980 ns (run
+route-6) and at 0.943 ns (run eco-engine-4). The top passes every sign-off
+check of both revisions but its mutant score, 25 of 30 against 26, which
+stands in `signoff/pending`, so the top is not signed off in either revision.
+The measured decodes per codeword (5.74 on average, at least 5, against 6)
+also stand there. `make signoff` was not run from a clean checkout on this
+state. The last such run (commit 7e3bdcf, before these changes) passed 8 of
+8 steps in 64.5 minutes. Figures come from the runs in `runs/runs.rst`, at
+the commit named.
 
 ![Routed top](doc/images/fec_top_routed.png)
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| Engine sign-off at 1.02 GHz | SIGNOFF PASS | **SIGNOFF PASS** | route-5, 7e3bdcf |
-| Engine setup at SS, hold at FF | >= 0 | +71.9 ps, +11.4 ps | route-5 |
-| Top sign-off at 1.02 GHz | SIGNOFF PASS | **SIGNOFF PASS** | top-route-5, 0f43e76 (layout of 7e3bdcf) |
-| Top setup at SS, hold at FF (its own level, engine views) | >= 0 | +23.9 ps, +21.1 ps | clock-1 (+81.2 ps, +19.5 ps on top-route-5) |
-| Flat setup at SS, hold at FF, both levels (func) | >= 0 | -20.3 ps (miss, see below), +12.8 ps | flat timing script, run clock-1 |
-| Insertion delay, any flop, flat (SS) | <= 595 ps | 509.3 ps | flat timing script, run clock-1 |
-| Clock skew, flat (SS, FF) | <= 100 ps | 49.5 ps, 46.5 ps | flat timing script, run clock-1 |
-| Engine throughput | >= 65.28 Gb/s | 65.31 Gb/s | route-5 bench |
-| Top throughput | >= 522.2 Gb/s | 522.4 Gb/s | top-route-5 bench |
-| Latency line to deframer | <= 540 cycles | 518 cycles | top-route-5 bench, latency script |
-| Engine cells (plan 24,000, limit 48,000) | <= 48,000 | 24,785 | route-5 |
-| Top own cells (plan 12,000, limit 24,000) | <= 24,000 | 12,215 | top-route-5 |
-| Engine utilization | 52% | 52.08% (routed) | utilization script, 7e3bdcf |
-| Engine outline (at RTL freeze) | 52% of cells and macros | die 110.16 x 110.16 um, core 109.08 x 109.08 um | route-5 |
-| Engine static IR drop | <= 0.5% | 0.461% (estimate: typical-only SRAM views) | route-5 |
-| Top static IR drop | <= 2.5% | VDD 1.57%, VSS 1.82% (estimate, see below) | top-route-5 |
-| Static IR drop, both levels | <= 3% | VDD 2.03%, VSS 2.29% | IR split script, 7e3bdcf |
-| SLVT share per level | <= 25% | 0% at both levels | SLVT script, 7e3bdcf |
-| Die aspect | 1.98 to 2.02 | 2.00 (481.68 x 240.84 um) | channel script |
-| Top channels | <= 12 um | 6.048 um between columns, 11.88 um spine, margins 3.78 to 11.66 um | channel script, 7e3bdcf |
-| Instances failing at 0.943 ns | <= 3% per level | 0 at both levels | path script, 7e3bdcf |
-| Scan shift, every chain | flushes | 36 chains pass (4 x 1,266 per engine, 3 x 1,474 and 209 in the top) | scan shift on the routed netlists, 7e3bdcf |
-| Four-state control outputs after reset | never unknown | none unknown | four-state check on the RTL |
-| Engine mutants (all, control) | >= 26 of 30, >= 14 of 20 | 28 of 30, 19 of 20 | route-5 |
-| Top mutants (all, control) | >= 26 of 30, >= 14 of 20 | 26 of 30, 16 of 20 | top-route-5 |
-| Coverage, engine and top (lines, branches) | >= 90% | 91.0%, 97.9% and 93.0%, 97.8% | route-5, top-route-5 |
-| Decodes per codeword | twice the decoder count (6) | about 5 (estimate, not measured) | specification |
-| ECO engine sign-off at 1.06 GHz | SIGNOFF PASS | **SIGNOFF PASS** | eco-engine-2, 8704e31 |
-| ECO engine setup at SS, hold at FF (0.943 ns) | >= 0 | +46.7 ps, +11.4 ps | eco-engine-2 |
-| ECO flat setup at SS, hold at FF (func, 0.943 ns) | >= 0 | +16.39 ps, +12.82 ps | flat timing script, 8704e31 |
-| ECO engine throughput | >= 67.84 Gb/s | 67.87 Gb/s | eco-engine-2 bench |
-| ECO instances added, resized or moved | <= 3% per level | 0.12% engine, 0.01% top | change script, 8704e31 |
-| ECO SLVT share per level | <= 25% | 0.04% engine, 0.00% top | SLVT script, 8704e31 |
-| ECO top sign-off at 1.06 GHz | SIGNOFF PASS | open: 26 checks passed, drc unfinished, mutants 25 of 30, goals would fail on throughput | eco-top-1, 8704e31 |
-| ECO top throughput | >= 542.7 Gb/s | 542.4 Gb/s (the bench clock runs slow at 1 ps precision, see below) | eco-top-1 bench |
+| target | specification | base, 0.980 ns | ECO, 0.943 ns | runs |
+|---|---|---|---|---|
+| Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | route-6 (228ead4), eco-engine-4 (64b1999) |
+| Engine setup at SS, hold at FF | >= 0 | +65.1 ps, +12.6 ps | +46.1 ps, +12.6 ps | route-6, eco-engine-4 |
+| Top sign-off | SIGNOFF PASS | not signed off: all checks but mutants pass | ECO_TOP_VERDICT | top-route-6 (layout f9f7b93), eco-top-2 |
+| Top setup at SS, hold at FF (own level, engine views) | >= 0 | +91.0 ps, +20.0 ps | ECO_TOP_SETUP_HOLD | top-route-6, eco-top-2 |
+| Flat setup at SS, hold at FF, both levels (func) | >= 0 | +30.57 ps, +10.06 ps | ECO_FLAT | flat timing script on top-route-6 and route-6, and on the ECO runs |
+| Flat setup and hold, shift mode | >= 0 | +330.78 ps, +10.06 ps | ECO_FLAT_SHIFT | same |
+| Insertion delay, any flop, flat (SS) | <= 595 ps (plan margin 565) | 518.6 ps | unchanged tree | flat timing script, top-route-6 |
+| Clock skew, flat (SS, FF) | <= 100 ps (plan margin 70) | 48.9 ps, 36.3 ps | unchanged tree | flat timing script, top-route-6 |
+| Engine throughput | >= 65.28, 67.84 Gb/s | 65.31 Gb/s | 67.87 Gb/s | route-6, eco-engine-4 benches |
+| Top throughput | >= 522.2, 542.7 Gb/s | 522.4 Gb/s | ECO_TOP_TPUT | top-route-6, eco-top-2 benches |
+| Latency line to deframer | <= 540 cycles | 518 cycles | 518 cycles | latency script, top-route-6 |
+| Engine cells (limit 48,000) | <= 48,000 | 25,661 | 25,661 | route-6 |
+| Top own cells (limit 24,000) | <= 24,000 | 12,205 | 12,205 | top-route-6 |
+| Outline (at RTL freeze) | die-area goals | engine 110.16 x 110.16 um, top 481.68 x 240.84 um | same | goals of route-6 and top-route-6 |
+| Engine utilization | 50 to 54% | 53.20% (routed) | same cells and places | utilization script, top-route-6 build |
+| Engine static IR drop | <= 0.5% | 0.461% | 0.476% | route-6, eco-engine-4 |
+| Top static IR drop | <= 2.5% | VDD 1.571%, VSS 1.829% | ECO_TOP_IR | top-route-6, eco-top-2 |
+| Static IR drop, both levels | <= 3% | VDD 2.033%, VSS 2.290% | not run | IR split script, top-route-6 |
+| SLVT share per level | <= 25% | 0% at both levels | ECO_SLVT | SLVT script |
+| ECO instances added, resized or moved | <= 3% per level | | ECO_CHANGES | change script |
+| ECO rounds proved equivalent to the base | every round | | engine and top round 1 | equivalence checker, `make fec_engine-eco fec_top-eco` |
+| Die aspect, channels | 1.98 to 2.02, <= 12 um | 2.00, 6.048 um between columns, 11.88 um spine | same | channel script |
+| Scan shift, every chain | flushes | SCAN_RESULT | not run | scan shift on the routed netlists |
+| Four-state control outputs after reset | never unknown | none unknown | same RTL | four-state check on the RTL |
+| Engine mutants (all, control) | >= 85%, >= 70% | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | route-6, eco-engine-4 |
+| Top mutants (all, control) | >= 85%, >= 70% | **25 of 30** (miss), 15 of 20 | ECO_TOP_MUT | bench3_top and bench4_top, eco-top-2 |
+| Coverage, engine and top (lines, branches) | >= 90% | 91.6%, 98.0% and 93.4%, 97.9% | same | route-6, bench3_top |
+| Decodes per codeword | 6 | **5.74 mean, 5 minimum** (miss) | same | `make engine-probe`, +case=workload |
 
 The drop figures count each register file at its placeholder Liberty power
-(5.6 mW) plus the specification's budget, so 541 mW of the top's 750 mW is
-that placeholder, and sign-off injects each engine's current at one node.
-Run clock-1 moved the hold registers' clock gate to the middle of the die
-and gave the middle channel its own tap, which took insertion and skew from
-577.0 and 98.6 ps to 509.3 and 49.5 ps (`runs/top_clock.rst`). On that
-layout the deframer output `dfr_data[317]` misses flat setup by 20.3 ps,
-and the whole sign-off was not run on it. The other flat timing and target
-figures are from `make signoff` on the layout of 7e3bdcf.
+(5.6 mW) plus the specification's budget, and sign-off injects each engine's
+current at one node, so they stay estimates. Insertion and skew now lie
+inside the plan's margin of 565 ps and 70 ps, but not by a change to the
+tree: on this layout the placer put the register file's hold-register clock
+gate beside the spine (319.7, 124.5 um), where it stood at the north edge
+(254.3, 239.8 um) in the layout of 7e3bdcf that read 577.0 ps and 98.6 ps.
+No script places that gate, so the margin rests on placement
+(`runs/top_clock.rst`).
 
 RTL freeze is declared at commit 03597c7. The engine's outline above joins
 the targets from then on, and an RTL change now needs a reason from a
