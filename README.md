@@ -115,14 +115,18 @@ report, a review or a failing test.
   every pass keeps its neighbours out until its own stop. The sweep's jump
   to another slot and a generator write claimed one cycle too long change
   only the issue order and the timing of a delta.
-- The top's bench runs at 1 ps precision, so the ECO's half period of
-  0.4715 ns is rounded and the simulated clock is slower than 0.943 ns: the
-  same clock statement ran 2,000 periods in 1,887.528 ns (0.9438 ns each) in
-  the simulator. The top bench's throughput, measured in simulated time,
-  reads 542.4 Gb/s against the goal of 542.7. The engine's bench figure is
-  computed from the nominal period, so it reads 67.87 Gb/s on the same
-  rounded clock. A bench at 100 fs precision would need a test patch that
-  make applies to a copy, and a new top run.
+- At the exact ECO period of 0.943 ns the top's `min_reset` run with seed 5
+  and random start state 2 fails: dfr words appear in the two cycles after
+  a core reset is asserted and in its release cycle (run eco_top_bench).
+  It passed while the bench's clock ran at about 0.9438 ns, and the base's
+  runs at 0.980 ns pass. Whether the bench's reset model or the design's
+  reset path is at fault was not found. It stands in `signoff/pending` for
+  the ECO top.
+- The ECO design files (`eco/fec_engine.json`, `eco/fec_top.json`) repeat
+  the base's bench lists by hand. They had fallen behind once (run
+  eco-engine-3), and no check compares them.
+- The clock insertion and skew margin rests on where the placer puts the
+  register file's hold-register clock gate (see above).
 
 ## Using it
 
