@@ -51,6 +51,7 @@ Records
 * `Final top grid, slew ECO and full sign-off <top_final.rst>`_
 * `Top clock insertion and skew margin <top_clock.rst>`_
 * `ECO rounds at 1.06 GHz <eco_rounds.rst>`_
+* `Scheduler fixes and the base laid out again <closure.rst>`_
 
 Slack of the route runs is sign-off's, extracted, at SS for setup and FF for
 hold. Trial runs are the router's own figures after placement. The eco runs
