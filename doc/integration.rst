@@ -133,6 +133,22 @@ The block has one supply pair, VDD and VSS, at 0.7 V nominal (0.63 V at the
 slow corner). The M8 and M9 mesh has straps of 2 um at a 6 um pitch, VDD and
 VSS alternating 3 um apart.
 
+==========================================  ===============  ===============
+Power at TT on the workload run             Base, 0.980 ns   ECO, 0.943 ns
+==========================================  ===============  ===============
+Engine                                      91.3 mW          94.2 mW
+Top with eight engines                      750.5 mW         not read     
+Static drop, engine (limit 0.5%)            0.461%           0.476%
+Static drop in the top, VDD and VSS         1.571%, 1.829%   1.62%, 1.89%
+==========================================  ===============  ===============
+
+The figures are sign-off's (runs route-6, top-route-6, eco-engine-4 and
+eco-top-2). They rest on estimates: the register files have typical timing
+views only and placeholder Liberty power (5.6 mW each, to which sign-off
+adds the specification's budget), so about 730 mW of the top's figure is
+register-file power, and each engine's current enters the top's grid at one
+node.
+
 Bumps
 -----
 

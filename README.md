@@ -17,9 +17,11 @@ block, and the sweep passes slots that are not live in no cycle. Both
 revisions were laid out again on it.
 
 The engine is signed off in both revisions: SIGNOFF PASS at 0.980 ns (run
-route-6) and at 0.943 ns (run eco-engine-4). The top passes every sign-off
-check of both revisions but its mutant score, 25 of 30 against 26, which
-stands in `signoff/pending`, so the top is not signed off in either revision.
+route-6) and at 0.943 ns (run eco-engine-4). The top is not signed off in either
+revision. At 0.980 ns it passes every check but its mutant score, 25 of 30
+against 26. At 0.943 ns (run eco-top-2) the rounds changed 3 of its cells,
+and the top's `min_reset` run fails on the RTL and the netlists at the exact
+period. Both misses stand in `signoff/pending`.
 The measured decodes per codeword (5.74 on average, at least 5, against 6)
 also stand there. `make signoff` was not run from a clean checkout on this
 state. The last such run (commit 7e3bdcf, before these changes) passed 8 of
@@ -32,30 +34,30 @@ the commit named.
 |---|---|---|---|---|
 | Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | route-6 (228ead4), eco-engine-4 (64b1999) |
 | Engine setup at SS, hold at FF | >= 0 | +65.1 ps, +12.6 ps | +46.1 ps, +12.6 ps | route-6, eco-engine-4 |
-| Top sign-off | SIGNOFF PASS | not signed off: all checks but mutants pass | ECO_TOP_VERDICT | top-route-6 (layout f9f7b93), eco-top-2 |
-| Top setup at SS, hold at FF (own level, engine views) | >= 0 | +91.0 ps, +20.0 ps | ECO_TOP_SETUP_HOLD | top-route-6, eco-top-2 |
-| Flat setup at SS, hold at FF, both levels (func) | >= 0 | +30.57 ps, +10.06 ps | ECO_FLAT | flat timing script on top-route-6 and route-6, and on the ECO runs |
-| Flat setup and hold, shift mode | >= 0 | +330.78 ps, +10.06 ps | ECO_FLAT_SHIFT | same |
+| Top sign-off | SIGNOFF PASS | not signed off: all checks but mutants pass | not signed off: bench and gatesim fail on min_reset; drc, mutants and goals unfinished at landing | top-route-6 (layout f9f7b93), eco-top-2 |
+| Top setup at SS, hold at FF (own level, engine views) | >= 0 | +91.0 ps, +20.0 ps | slack, electrical and clocks pass (figures not read) | top-route-6, eco-top-2 |
+| Flat setup at SS, hold at FF, both levels (func) | >= 0 | +30.57 ps, +10.06 ps | +21.09 ps, +10.00 ps | flat timing script on top-route-6 and route-6, and on the ECO runs |
+| Flat setup and hold, shift mode | >= 0 | +330.78 ps, +10.06 ps | +293.78 ps, +10.00 ps | same |
 | Insertion delay, any flop, flat (SS) | <= 595 ps (plan margin 565) | 518.6 ps | unchanged tree | flat timing script, top-route-6 |
 | Clock skew, flat (SS, FF) | <= 100 ps (plan margin 70) | 48.9 ps, 36.3 ps | unchanged tree | flat timing script, top-route-6 |
 | Engine throughput | >= 65.28, 67.84 Gb/s | 65.31 Gb/s | 67.87 Gb/s | route-6, eco-engine-4 benches |
-| Top throughput | >= 522.2, 542.7 Gb/s | 522.4 Gb/s | ECO_TOP_TPUT | top-route-6, eco-top-2 benches |
+| Top throughput | >= 522.2, 542.7 Gb/s | 522.4 Gb/s | 542.9 Gb/s | top-route-6, eco_top_bench |
 | Latency line to deframer | <= 540 cycles | 518 cycles | 518 cycles | latency script, top-route-6 |
 | Engine cells (limit 48,000) | <= 48,000 | 25,661 | 25,661 | route-6 |
 | Top own cells (limit 24,000) | <= 24,000 | 12,205 | 12,205 | top-route-6 |
 | Outline (at RTL freeze) | die-area goals | engine 110.16 x 110.16 um, top 481.68 x 240.84 um | same | goals of route-6 and top-route-6 |
 | Engine utilization | 50 to 54% | 53.20% (routed) | same cells and places | utilization script, top-route-6 build |
 | Engine static IR drop | <= 0.5% | 0.461% | 0.476% | route-6, eco-engine-4 |
-| Top static IR drop | <= 2.5% | VDD 1.571%, VSS 1.829% | ECO_TOP_IR | top-route-6, eco-top-2 |
+| Top static IR drop | <= 2.5% | VDD 1.571%, VSS 1.829% | VDD 1.62%, VSS 1.89% | top-route-6, eco-top-2 |
 | Static IR drop, both levels | <= 3% | VDD 2.033%, VSS 2.290% | not run | IR split script, top-route-6 |
-| SLVT share per level | <= 25% | 0% at both levels | ECO_SLVT | SLVT script |
-| ECO instances added, resized or moved | <= 3% per level | | ECO_CHANGES | change script |
+| SLVT share per level | <= 25% | 0% at both levels | 0.03% engine, 0% top | SLVT script |
+| ECO instances added, resized or moved | <= 3% per level | | 0.08% engine (24 threshold swaps), 0.01% top (3) | change script |
 | ECO rounds proved equivalent to the base | every round | | engine and top round 1 | equivalence checker, `make fec_engine-eco fec_top-eco` |
 | Die aspect, channels | 1.98 to 2.02, <= 12 um | 2.00, 6.048 um between columns, 11.88 um spine | same | channel script |
-| Scan shift, every chain | flushes | SCAN_RESULT | not run | scan shift on the routed netlists |
+| Scan shift, every chain | flushes | all 36 chains pass | not run on the ECO netlists | scan shift on the routed netlists, layout f9f7b93 |
 | Four-state control outputs after reset | never unknown | none unknown | same RTL | four-state check on the RTL |
 | Engine mutants (all, control) | >= 85%, >= 70% | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | route-6, eco-engine-4 |
-| Top mutants (all, control) | >= 85%, >= 70% | **25 of 30** (miss), 15 of 20 | ECO_TOP_MUT | bench3_top and bench4_top, eco-top-2 |
+| Top mutants (all, control) | >= 85%, >= 70% | **25 of 30** (miss), 15 of 20 | unfinished at landing | bench3_top and bench4_top, eco-top-2 |
 | Coverage, engine and top (lines, branches) | >= 90% | 91.6%, 98.0% and 93.4%, 97.9% | same | route-6, bench3_top |
 | Decodes per codeword | 6 | **5.74 mean, 5 minimum** (miss) | same | `make engine-probe`, +case=workload |
 
