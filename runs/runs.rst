@@ -40,7 +40,7 @@ utilization is standard cells and macros over the core after placement.
    "top-route-6", "74ff3b2", "fec_top", "whole sign-off, FAIL (mutants 24 of 30)", "+91.0", "0", "+20.0", "0", "0", "12,205", "engines as macros"
    "eco-engine-3", "05ff683", "fec_engine", "whole sign-off at 0.943 ns, FAIL (mutants 25 of 30, stale bench list)", "+46.1", "0", "+12.6", "no net rerouted", "0", "25,661", "53.2%"
    "eco-engine-4", "64b1999", "fec_engine", "SIGNOFF PASS at 0.943 ns", "+46.1", "0", "+12.6", "no net rerouted", "0", "25,661", "53.2%"
-   "eco-top-2", "ffb76c0", "fec_top", "whole sign-off at 0.943 ns: bench and gatesim FAIL (min_reset), drc and mutants unfinished at landing", "passes", "0", "+20.0", "no net rerouted", "not finished", "12,205", "engines as macros"
+   "eco-top-2", "3d7c9ba", "fec_top", "whole sign-off at 0.943 ns: bench and gatesim FAIL (min_reset), drc and mutants unfinished at landing", "passes", "0", "+20.0", "no net rerouted", "not finished", "12,205", "engines as macros"
 
 Records
 -------
