@@ -25,8 +25,9 @@ period. Both misses stand in `signoff/pending`.
 The measured decodes per codeword (5.74 on average, at least 5, against 6)
 also stand there. `make signoff` was not run from a clean checkout on this
 state. The last such run (commit 7e3bdcf, before these changes) passed 8 of
-8 steps in 64.5 minutes. Figures come from the runs in `runs/runs.rst`, at
-the commit named.
+8 steps in 64.5 minutes. The landing checks passed from a fresh clone with
+an empty HOME at commit ffb76c0 (16 passed, 0 failed). Figures come from the
+runs in `runs/runs.rst`, at the commit named.
 
 ![Routed top](doc/images/fec_top_routed.png)
 
