@@ -412,6 +412,7 @@ module fec_top_tb;
   bit  model_wait_start = 0;                // a core reset ended, the first block is not known yet
   longint release_cycle = 0;
   entry_t history [$];                      // line words since the release, word field holds sob
+  entry_t unresolved [$];                   // the history of a release whose start a new reset cut off
   int  start_low [2] = '{2, 0};             // release to first accepted sob, by scan_mode
   int  start_high [2] = '{START_WINDOW, START_WINDOW};
   int  releases_resolved = 0;
@@ -504,6 +505,31 @@ module fec_top_tb;
     for (int i = index; i < history.size(); i++)
       accept_word(history[i].arrival, history[i].word == 1, history[i].data, history[i].errors);
     history.delete();
+    unresolved.delete();
+  endfunction
+
+  // A core reset asserted before the first word of the previous release left: that
+  // word and those behind it may still leave until the reset reaches the output.
+  // Each may leave or not, but one that leaves is checked, and the first must be a
+  // block start seen on the line TOP_LATENCY cycles before.
+  function automatic void resolve_unresolved(longint at);
+    longint start = at - TOP_LATENCY;
+    int index = -1;
+    bit aligned = model_aligned;
+    int count = model_count;
+    longint block_start = model_block_start;
+    for (int i = 0; i < unresolved.size(); i++)
+      if (unresolved[i].arrival == start && unresolved[i].word == 1) index = i;
+    if (index >= 0) begin
+      model_aligned = 0;
+      for (int i = index; i < unresolved.size(); i++)
+        accept_word(unresolved[i].arrival, unresolved[i].word == 1, unresolved[i].data, unresolved[i].errors);
+      foreach (expect_q[i]) expect_q[i].optional = 1;
+      model_aligned = aligned;
+      model_count = count;
+      model_block_start = block_start;
+    end
+    unresolved.delete();
   endfunction
 
   function automatic void check_output(longint at, bit sob, logic [511:0] data);
@@ -515,6 +541,7 @@ module fec_top_tb;
     if (first_output_ns < 0) first_output_ns = $realtime;
     last_output_ns = $realtime;
     while (expect_q.size() > 0 && expect_q[0].optional && exit_late(expect_q[0]) < at) void'(expect_q.pop_front());
+    if (expect_q.size() == 0 && unresolved.size() > 0) resolve_unresolved(at);
     if (model_wait_start && (expect_q.size() == 0 || at < exit_early(expect_q[0]))) begin
       if (!sob) fail("first word after a core reset has no dfr_sob");
       resolve_start(at);
@@ -574,6 +601,8 @@ module fec_top_tb;
     // reset on the pin
     if (!core_rst_n && last_reset_pin) begin
       model_reset = 1;
+      if (model_wait_start) unresolved = history;
+      else unresolved.delete();
       model_wait_start = 0;
       history.delete();
       foreach (expect_q[i]) expect_q[i].optional = 1;
@@ -610,6 +639,7 @@ module fec_top_tb;
         model_aligned = 0;
         foreach (history[i]) accept_word(history[i].arrival, history[i].word == 1, history[i].data, history[i].errors);
         history.delete();
+        unresolved.delete();
       end else if (cycle > release_cycle + START_WINDOW + TOP_LATENCY + 8) begin
         fail($sformatf("nothing left the design after the core reset released at %0d", release_cycle));
         model_wait_start = 0;
