@@ -38,7 +38,7 @@ ECO_BASE_SIGNOFF_fec_top := $(ECO_SIGNOFF)/eco_base_fec_top
 ECO_BASE_INPUTS_fec_engine := build/fec_engine/final.def
 ECO_BASE_INPUTS_fec_top := build/fec_top/final.def build/fec_engine/routed_views/fec_engine_slow.lib
 
-.PHONY: eco eco-changes eco-slvt eco-bad eco-flat-timing
+.PHONY: eco eco-changes eco-slvt eco-bad eco-flat-timing eco-designs
 .PHONY: $(foreach level,$(ECO_LEVELS),$(level)-eco $(level)-eco-parasitics $(level)-eco-rounds $(level)-eco-equiv $(level)-eco-final)
 
 eco: fec_engine-eco fec_top-eco
@@ -133,6 +133,12 @@ eco-changes:
 	$(call measure_run,$(ECO_MEASURE)/changes_fec_top.log,python3 eco/changes.py fec_top build/fec_top/final.def build/fec_top/eco/final.def $(ECO_LEFS) --list $(ECO_MEASURE)/changes_fec_top.txt); \
 	exit $$status
 
+# The ECO descriptions repeat the base's, bench lists included, but for the
+# clock periods and the constraint files.
+eco-designs:
+	@python3 eco/same_design.py designs/fec_engine.json eco/fec_engine.json && \
+	  python3 eco/same_design.py design.json eco/fec_top.json
+
 eco-slvt:
 	@mkdir -p $(ECO_MEASURE); status=0; \
 	$(call measure_run,$(ECO_MEASURE)/slvt_fec_engine.log,LEVEL=fec_engine DATABASE=$(fec_engine_ECO_LAST) $(PLACE_ROUTE) scripts/slvt_share.tcl); \
@@ -144,6 +150,7 @@ eco-slvt:
 #   changes      the engine's ECO DEF with every twentieth cell moved by a site
 #   SLVT share   the top's ECO database named as the engine's
 #   equivalence  the engine's round netlist with its first AND2x2 made an OR2x2
+#   designs      the top's ECO description with its last bench run left out
 ECO_BAD := $(ECO_MEASURE)/bad
 
 $(ECO_BAD)/equiv/equivalent: $(ECO_BAD)/fec_engine_swapped.v
@@ -157,7 +164,10 @@ eco-bad:
 	  { print }' build/fec_engine/eco/final.def > $(ECO_BAD)/fec_engine_moved.def
 	@sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' build/fec_engine/eco/$(lastword $(ECO_ROUNDS_fec_engine)).v \
 	  > $(ECO_BAD)/fec_engine_swapped.v
+	@python3 -c "import json, sys; d = json.load(open('eco/fec_top.json')); d['bench']['plusargs'].pop(); \
+	  json.dump(d, open(sys.argv[1], 'w'), indent=2)" $(ECO_BAD)/fec_top_short_bench.json
 	@status=0; \
+	$(call expect_failure,designs,python3 eco/same_design.py design.json $(ECO_BAD)/fec_top_short_bench.json); \
 	$(call expect_failure,changes,python3 eco/changes.py fec_engine build/fec_engine/final.def $(ECO_BAD)/fec_engine_moved.def $(ECO_LEFS)); \
 	$(call expect_failure,slvt_share,LEVEL=fec_engine DATABASE=$(fec_top_ECO_LAST) $(PLACE_ROUTE) scripts/slvt_share.tcl); \
 	$(call expect_failure,equivalence,$(MAKE) -s $(ECO_BAD)/equiv/equivalent); \

@@ -63,7 +63,8 @@ step top_eco_signoff signoff run signoff/fec_top_eco.toml -j 8 --record
 step scan_shift make scan-shift
 step four_state make xcheck
 step targets make -k measure
-step eco_targets make -k eco-changes eco-slvt eco-bad eco-flat-timing
+step scan_shift_eco make scan-shift-eco
+step eco_targets make -k eco-designs eco-changes eco-slvt eco-bad eco-flat-timing
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -1,6 +1,6 @@
 include tools/verify.mk
 
-.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-broken xcheck xcheck-unreset engine-probe late-flip-undropped
+.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-eco scan-shift-eco-engine scan-shift-eco-top scan-shift-broken xcheck xcheck-unreset engine-probe late-flip-undropped
 
 # SCAN SHIFT
 # The routed netlists are only read here. They are named in recipes and sums,
@@ -20,10 +20,16 @@ SCAN_NETLISTS_top := build/fec_engine/final.v build/fec_top/final.v
 SCAN_TOP_engine := fec_engine
 SCAN_TOP_top := fec_top
 SCAN_DEFINES_top := -DSCAN_TOP
+# The ECO revision's netlists, through the same chains
+SCAN_NETLISTS_eco-engine := build/fec_engine/eco/final.v
+SCAN_NETLISTS_eco-top := build/fec_engine/eco/final.v build/fec_top/eco/final.v
+SCAN_TOP_eco-engine := fec_engine
+SCAN_TOP_eco-top := fec_top
+SCAN_DEFINES_eco-top := -DSCAN_TOP
 
 # Chains, cell models and the netlist copy of a level are traced again when
 # a netlist changes, and the bench is compiled again when one of them does.
-.SECONDARY: $(foreach level,engine top,$(addprefix build/scan/$(level)/,inputs.sum traced bench.sum))
+.SECONDARY: $(foreach level,engine top eco-engine eco-top,$(addprefix build/scan/$(level)/,inputs.sum traced bench.sum))
 
 build/scan/%/inputs.sum: FORCE
 	@mkdir -p $(@D)
@@ -45,12 +51,13 @@ build/scan/%/obj/shift: build/scan/%/bench.sum
 	  $(SCAN_MODELS) build/scan/$*/netlist.v $(SCAN_BENCH) > build/scan/$*/build.log 2>&1 \
 	  || (tail -20 build/scan/$*/build.log; false)
 
-scan-shift-engine scan-shift-top: scan-shift-%: build/scan/%/obj/shift
+scan-shift-engine scan-shift-top scan-shift-eco-engine scan-shift-eco-top: scan-shift-%: build/scan/%/obj/shift
 	@$< $(SCAN_RUN) > build/scan/$*/shift.log 2>&1; status=$$?; \
 	  grep -E "^chain [0-9]+ on|scan shift:" build/scan/$*/shift.log; \
 	  [ $$status -eq 0 ] && grep -q "^scan shift: all" build/scan/$*/shift.log
 
 scan-shift: scan-shift-engine scan-shift-top
+scan-shift-eco: scan-shift-eco-engine scan-shift-eco-top
 
 # BROKEN CHAIN
 # A copy of the engine's netlist with one flop taken out of a chain runs
