@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
-# Rebuilds every level to GDS, runs the whole sign-off on each and then the
-# project's own scripts, keeps going after a failure, and ends with the count.
+# Rebuilds every level of both revisions to GDS, runs the whole sign-off on
+# each and then the project's own scripts, keeps going after a failure, and
+# ends with the count. Sign-off runs go on in the background while the next
+# layouts are built; make itself runs one target at a time.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,66 +11,84 @@ if [ ! -x /usr/bin/time ]; then
   exit 1
 fi
 mkdir -p build/usage
-passed=0
-failed=0
-failures=()
+rm -f build/usage/summary.txt build/usage/*.status
+JOBS=${SIGNOFF_JOBS:-6}
 
 # STEPS
-# Each step's wall time and peak memory go to build/usage/STEP.txt.
+# Each step's wall time and peak memory go to build/usage/STEP.txt, and its
+# result to build/usage/STEP.status.
 step() {
   local name=$1
   shift
   local log=build/usage/$name.log
+  local status
   if /usr/bin/time -v -o "build/usage/$name.txt" "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
     status=PASS
   else
-    failed=$((failed + 1))
-    failures+=("$name")
     status=FAIL
   fi
+  echo $status > "build/usage/$name.status"
   local wall memory
   wall=$(sed -n 's/.*Elapsed (wall clock) time (h:mm:ss or m:ss): //p' "build/usage/$name.txt")
   memory=$(sed -n 's/.*Maximum resident set size (kbytes): //p' "build/usage/$name.txt")
-  printf "%-5s %-16s %9s %6s GB\n" "$status" "$name" "$wall" \
-    "$(awk -v kilobytes="${memory:-0}" 'BEGIN { printf "%.1f", kilobytes / 1048576 }')" | tee -a build/usage/summary.txt
+  printf "%-5s %-18s %9s %6s GB  ended %s\n" "$status" "$name" "$wall" \
+    "$(awk -v kilobytes="${memory:-0}" 'BEGIN { printf "%.1f", kilobytes / 1048576 }')" "$(date -u +%H:%M:%S)" \
+    | tee -a build/usage/summary.txt
   if [ "$status" = FAIL ]; then
     tail -5 "$log" | sed 's/^/    /'
   fi
 }
 
-rm -f build/usage/summary.txt
+# A background step; its process id is kept under its name.
+declare -A running
+background() {
+  local name=$1
+  step "$@" &
+  running[$name]=$!
+}
+finish() {
+  local name
+  for name in "$@"; do
+    [ -n "${running[$name]:-}" ] && wait "${running[$name]}"
+  done
+  return 0
+}
 
-# ENGINE
 # Each whole run records its figures in runs/signoff.csv, to be committed.
-step engine_layout make fec_engine-final
-step engine_signoff signoff run signoff/fec_engine.toml -j 8 --record
+# The top's run judges the engine's by its GDS, and an ECO level's by its
+# base, so each follows the runs it reads.
 
-# TOP
-# The top's run judges the engine's by its GDS, so it follows it.
+# ENGINE, BOTH REVISIONS
+step engine_layout make fec_engine-final
+background engine_signoff signoff run signoff/fec_engine.toml -j "$JOBS" --record
+# The ECO rounds start from the base's routed database at 0.943 ns.
+step engine_eco_layout make fec_engine-eco
+finish engine_signoff
+background engine_eco_signoff signoff run signoff/fec_engine_eco.toml -j "$JOBS" --record
+
+# TOP, BOTH REVISIONS
 step top_layout make fec_top-final
 step top_bumps python3 scripts/bump_sources.py --check build/fec_top/final.def signoff/fec_top.toml
-step top_signoff signoff run signoff/fec_top.toml -j 8 --record
-
-# ECO REVISION
-# Rounds on the base's routed databases at 0.943 ns, engine first, since the
-# top's rounds read the engine's ECO views.
-step engine_eco_layout make fec_engine-eco
-step engine_eco_signoff signoff run signoff/fec_engine_eco.toml -j 8 --record
+background top_signoff signoff run signoff/fec_top.toml -j "$JOBS" --record
+# The top's ECO rounds read the engine's ECO views.
 step top_eco_layout make fec_top-eco
 step top_eco_bumps python3 scripts/bump_sources.py --check build/fec_top/eco/final.def signoff/fec_top_eco.toml
-step top_eco_signoff signoff run signoff/fec_top_eco.toml -j 8 --record
+finish engine_eco_signoff top_signoff
+background top_eco_signoff signoff run signoff/fec_top_eco.toml -j "$JOBS" --record
 
 # PROJECT SCRIPTS
 step scan_shift make scan-shift
-step four_state make xcheck
-step targets make -k measure
 step scan_shift_eco make scan-shift-eco
+step four_state make xcheck
+finish top_eco_signoff
+step targets make -k measure
 step eco_targets make -k eco-designs eco-changes eco-slvt eco-bad eco-flat-timing
 
 echo
+passed=$(grep -l PASS build/usage/*.status | wc -l)
+failed=$(grep -l FAIL build/usage/*.status | wc -l)
 if [ "$failed" -gt 0 ]; then
-  echo "failed: ${failures[*]}"
+  echo "failed: $(grep -l FAIL build/usage/*.status | xargs -n1 basename | sed 's/\.status$//' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
