@@ -208,6 +208,7 @@ module fec_top_tb;
   logic [511:0] line_expect = '0;           // the word an engine delivers, beside line_data
   logic [511:0] line_errors = '0;           // injected bits of that word
   int  line_word = -1;                      // word index on the line now, -1 when idle or junk
+  bit  line_mirrored = 0;                   // the word on the line repeats lane 0 in every lane
 
   // case vectors
   logic [515:0] case_in [0:32767];
@@ -399,6 +400,7 @@ module fec_top_tb;
     bit     optional;
     logic [511:0] data;
     logic [511:0] errors;
+    bit     mirrored;                       // sent with every lane equal to lane 0
   } entry_t;
 
   entry_t expect_q [$];
@@ -422,6 +424,7 @@ module fec_top_tb;
   longint left_bits [8] = '{default: 0};
   longint outputs_seen = 0;
   longint outputs_checked = 0;
+  longint mirrored_words = 0;               // words compared across the lanes
   int  worst_latency = 0;
   real first_output_ns = -1.0;
   real last_output_ns = 0.0;
@@ -439,7 +442,7 @@ module fec_top_tb;
     return scheduled > e.arrival + minimum_high ? scheduled : e.arrival + minimum_high;
   endfunction
 
-  function automatic void accept_word(longint at, bit sob, logic [511:0] expected, logic [511:0] errors);
+  function automatic void accept_word(longint at, bit sob, logic [511:0] expected, logic [511:0] errors, bit mirrored);
     entry_t e;
     if (sob) begin
       if (model_aligned && model_count > 0 && model_count < 32) cut_block(at);
@@ -456,6 +459,7 @@ module fec_top_tb;
     e.optional = 0;
     e.data = expected;
     e.errors = errors;
+    e.mirrored = mirrored;
     expect_q.push_back(e);
     model_count++;
   endfunction
@@ -503,7 +507,7 @@ module fec_top_tb;
     model_wait_start = 0;
     model_aligned = 0;
     for (int i = index; i < history.size(); i++)
-      accept_word(history[i].arrival, history[i].word == 1, history[i].data, history[i].errors);
+      accept_word(history[i].arrival, history[i].word == 1, history[i].data, history[i].errors, history[i].mirrored);
     history.delete();
     unresolved.delete();
   endfunction
@@ -523,7 +527,8 @@ module fec_top_tb;
     if (index >= 0) begin
       model_aligned = 0;
       for (int i = index; i < unresolved.size(); i++)
-        accept_word(unresolved[i].arrival, unresolved[i].word == 1, unresolved[i].data, unresolved[i].errors);
+        accept_word(unresolved[i].arrival, unresolved[i].word == 1, unresolved[i].data, unresolved[i].errors,
+                    unresolved[i].mirrored);
       foreach (expect_q[i]) expect_q[i].optional = 1;
       model_aligned = aligned;
       model_count = count;
@@ -573,6 +578,17 @@ module fec_top_tb;
       if (minimum_high < minimum_low) fail("late words left with different latencies");
     end
     if (sob !== (head.word == 0)) fail($sformatf("dfr_sob %0d on word %0d", sob, head.word));
+    // Equal lanes in, equal lanes out: the engines are copies and see the same
+    // words and configuration on the same edges, so a lane that corrected other
+    // bits than lane 0, or at another time, differs here even when both keep
+    // errors that the reference allows.
+    if (head.mirrored) begin
+      mirrored_words++;
+      for (int lane = 1; lane < 8; lane++)
+        if (data[64 * lane +: 64] !== data[63:0])
+          fail($sformatf("mirrored word %0d (arrived %0d): engine %0d gave %016h, engine 0 %016h",
+                         head.word, head.arrival, lane, data[64 * lane +: 64], data[63:0]));
+    end
     if (source_mode == SOURCE_CASE) begin
       reference = case_out[case_out_index];
       if (case_out_index >= case_outputs) fail("more output words than the case expects");
@@ -637,7 +653,8 @@ module fec_top_tb;
       if (!candidate) begin
         model_wait_start = 0;
         model_aligned = 0;
-        foreach (history[i]) accept_word(history[i].arrival, history[i].word == 1, history[i].data, history[i].errors);
+        foreach (history[i]) accept_word(history[i].arrival, history[i].word == 1, history[i].data, history[i].errors,
+                                         history[i].mirrored);
         history.delete();
         unresolved.delete();
       end else if (cycle > release_cycle + START_WINDOW + TOP_LATENCY + 8) begin
@@ -657,8 +674,9 @@ module fec_top_tb;
         e.optional = 0;
         e.data = line_expect;
         e.errors = line_errors;
+        e.mirrored = line_mirrored;
         history.push_back(e);
-      end else if (!model_reset) accept_word(cycle, line_sob, line_expect, line_errors);
+      end else if (!model_reset) accept_word(cycle, line_sob, line_expect, line_errors, line_mirrored);
     end
 
     cycle++;
@@ -668,6 +686,7 @@ module fec_top_tb;
   function automatic void drive_line();
     logic [515:0] word;
     line_word <= -1;
+    line_mirrored <= 0;
     line_errors <= '0;
     if (source_mode == SOURCE_CASE) begin
       if (case_index < case_lines) begin
@@ -704,6 +723,7 @@ module fec_top_tb;
           line_expect <= engines_correct ? expected_word(source_word) : sent_word(source_word);
           line_errors <= sent_word(source_word) ^ expected_word(source_word);
           line_word <= source_word;
+          line_mirrored <= mirror_lanes;
           source_word++;
           if (source_word == 32 && block_gap > 0) pause_left = block_gap;
           if (source_word == 32 && junk_words > 0) begin
@@ -1994,7 +2014,8 @@ module fec_top_tb;
     allow_left = 0;
   endtask
 
-  // Dense errors on every bank with 2 idle cycles between blocks
+  // Dense errors on every bank with 2 idle cycles between blocks, the same in
+  // every lane and then lane by lane
   task automatic test_dense_burst();
     start_up();
     write_register(ADDR_CORR_THRESHOLD, 32'hFFFF_FFFF);
@@ -2006,10 +2027,23 @@ module fec_top_tb;
     shared_bank_errors = 12;
     block_gap = 2;
 
-    // The mirrored phase comes first, since a lane's next block is encoded over
+    // The mirrored phases come first, since a lane's next block is encoded over
     // that lane's own last block and mirroring can't copy that into the engines.
     mirror_lanes = 1;
     burst_phase("the same dense bursts in every lane", 10);
+    // Every delta on one syndrome bank, in turn, without gaps: its queue then
+    // waits behind the bank's reads, and a group with a delta still queued must
+    // not issue. An engine that issued it would correct from a stale syndrome,
+    // and its lane would differ from lane 0.
+    shared_bank_errors = 16;
+    block_gap = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      shared_bank = '{default: bank};
+      burst_phase($sformatf("the same bursts on syndrome bank %0d in every lane", bank), 2);
+    end
+    shared_bank = '{default: -1};
+    shared_bank_errors = 12;
+    block_gap = 2;
     mirror_lanes = 0;
     burst_phase("dense bursts on every bank", 10);
     shared_bank_errors = 0;
@@ -2083,8 +2117,8 @@ module fec_top_tb;
     end
     test_name = test_list;
 
-    $display("[%s] %0d checks, %0d words out, %0d checked, %0d core cycles", test_name, bench_support::checks, outputs_seen,
-             outputs_checked, cycle);
+    $display("[%s] %0d checks, %0d words out, %0d checked, %0d compared across the lanes, %0d core cycles", test_name,
+             bench_support::checks, outputs_seen, outputs_checked, mirrored_words, cycle);
     if (bench_support::errors == 0 && bench_support::checks > 0) $display("BENCH PASS");
     else $display("BENCH FAIL [%s] %0d errors", test_name, bench_support::errors);
     $finish;
