@@ -63,24 +63,24 @@ step engine_layout make fec_engine-final
 background engine_signoff signoff run signoff/fec_engine.toml -j "$JOBS" --record
 # The ECO rounds start from the base's routed database at 0.943 ns.
 step engine_eco_layout make fec_engine-eco
-finish engine_signoff
 background engine_eco_signoff signoff run signoff/fec_engine_eco.toml -j "$JOBS" --record
 
 # TOP, BOTH REVISIONS
 step top_layout make fec_top-final
 step top_bumps python3 scripts/bump_sources.py --check build/fec_top/final.def signoff/fec_top.toml
+finish engine_signoff
 background top_signoff signoff run signoff/fec_top.toml -j "$JOBS" --record
 # The top's ECO rounds read the engine's ECO views.
 step top_eco_layout make fec_top-eco
 step top_eco_bumps python3 scripts/bump_sources.py --check build/fec_top/eco/final.def signoff/fec_top_eco.toml
-finish engine_eco_signoff top_signoff
+finish engine_eco_signoff
 background top_eco_signoff signoff run signoff/fec_top_eco.toml -j "$JOBS" --record
 
 # PROJECT SCRIPTS
 step scan_shift make scan-shift
 step scan_shift_eco make scan-shift-eco
 step four_state make xcheck
-finish top_eco_signoff
+finish top_signoff top_eco_signoff
 step targets make -k measure
 step eco_targets make -k eco-designs eco-changes eco-slvt eco-bad eco-flat-timing
 
