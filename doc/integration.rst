@@ -137,14 +137,13 @@ VSS alternating 3 um apart.
 Power at TT on the workload run             Base, 0.980 ns   ECO, 0.943 ns
 ==========================================  ===============  ===============
 Engine                                      91.3 mW          94.2 mW
-Top with eight engines                      750.5 mW         not read     
+Top with eight engines                      750.5 mW         774.2 mW
 Static drop, engine (limit 0.5%)            0.461%           0.476%
-Static drop in the top, VDD and VSS         1.571%, 1.829%   1.62%, 1.89%
+Static drop in the top, VDD and VSS         1.570%, 1.826%   1.621%, 1.885%
 ==========================================  ===============  ===============
 
-The figures are sign-off's (runs route-6, top-route-6, eco-engine-4 and
-eco-top-2). They rest on estimates: the register files have typical timing
-views only and placeholder Liberty power (5.6 mW each, to which sign-off
+The figures are sign-off's (run clean-2, all four configurations). They
+rest on estimates: the register files have typical timing views only and placeholder Liberty power (5.6 mW each, to which sign-off
 adds the specification's budget), so about 730 mW of the top's figure is
 register-file power, and each engine's current enters the top's grid at one
 node.

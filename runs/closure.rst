@@ -78,4 +78,4 @@ top drop VDD, VSS                                1.57%, 1.82%                 1.
 Insertion and skew fell because the placer put the hold registers' clock
 gate beside the spine in this layout, not because of a change to the tree.
 
-Not run on this state: ``make signoff`` from a clean checkout.
+``make signoff`` from a clean checkout of this layout was run later (run clean-2, ``release.rst``).

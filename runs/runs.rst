@@ -41,6 +41,10 @@ utilization is standard cells and macros over the core after placement.
    "eco-engine-3", "05ff683", "fec_engine", "whole sign-off at 0.943 ns, FAIL (mutants 25 of 30, stale bench list)", "+46.1", "0", "+12.6", "no net rerouted", "0", "25,661", "53.2%"
    "eco-engine-4", "64b1999", "fec_engine", "SIGNOFF PASS at 0.943 ns", "+46.1", "0", "+12.6", "no net rerouted", "0", "25,661", "53.2%"
    "eco-top-2", "3d7c9ba", "fec_top", "whole sign-off at 0.943 ns: bench and gatesim FAIL (min_reset), drc and mutants unfinished at landing", "passes", "0", "+20.0", "no net rerouted", "not finished", "12,205", "engines as macros"
+   "clean-1", "791fee2", "fec_engine", "SIGNOFF PASS at 0.980 and 0.943 ns, layouts equal to route-6's", "+65.1", "0", "+12.6", "0", "0", "25,661", "53.2%"
+   "clean-1", "791fee2", "fec_top", "ECO top: all passed but drc, which was stopped; bench and gatesim failed only on stale pending rows, base top stopped", "passes", "0", "+20.0", "0", "not finished", "12,205", "engines as macros"
+   "clean-2", "e0381bc", "fec_engine", "SIGNOFF PASS at 0.980 ns and, ECO, at 0.943 ns (+46.1 ps setup)", "+65.1", "0", "+12.6", "0", "0", "25,661", "53.2%"
+   "clean-2", "e0381bc", "fec_top", "SIGNOFF PASS at 0.980 ns and, ECO, at 0.943 ns (+71.8 ps setup)", "+91.0", "0", "+20.0", "0", "0", "12,205", "engines as macros"
 
 Records
 -------
@@ -53,6 +57,7 @@ Records
 * `Top clock insertion and skew margin <top_clock.rst>`_
 * `ECO rounds at 1.06 GHz <eco_rounds.rst>`_
 * `Scheduler fixes and the base laid out again <closure.rst>`_
+* `Bench fixes and sign-off of both revisions from one build <release.rst>`_
 
 Slack of the route runs is sign-off's, extracted, at SS for setup and FF for
 hold. Trial runs are the router's own figures after placement. The eco runs

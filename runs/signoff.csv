@@ -44,3 +44,20 @@ fec_top,setup_slack_ns,0.090957
 fec_top,synth_cells,12205
 fec_top,timed_endpoints,20841
 fec_top,wire_length_um,566798
+fec_top_eco,bench_cycles,2889
+fec_top_eco,bench_latency_cycles,518
+fec_top_eco,bench_throughput_gbps,542.9
+fec_top_eco,cell_area_um2,3386.44
+fec_top_eco,core_area_um2,115229
+fec_top_eco,die_area_um2,116008
+fec_top_eco,die_aspect,2
+fec_top_eco,excepted_endpoints,514
+fec_top_eco,exceptions,12
+fec_top_eco,hold_slack_ns,0.020014
+fec_top_eco,max_delays_ns,0.943
+fec_top_eco,period_ns,0.943
+fec_top_eco,power_mw,774.217
+fec_top_eco,setup_slack_ns,0.071776
+fec_top_eco,synth_cells,12205
+fec_top_eco,timed_endpoints,20841
+fec_top_eco,wire_length_um,566798
