@@ -189,7 +189,7 @@ Open
 * The top's database keeps the base engine's abstract. The ECO engine's LEF
   differs from it only by the SLVT implant layers that its swaps brought in,
   and sign-off reads the ECO LEF.
-* ``make signoff`` does not run the ECO yet.
-* The top's ECO run has no verdict: drc did not finish, its throughput goal
-  fails on the bench clock's rounding and its mutant draw catches 25 of 30
-  (see Sign-off). Both stand in ``signoff/pending``.
+* ``make signoff`` now runs the ECO of both levels and signs off both ECO
+  configurations. The ECO top's throughput reads 542.9 Gb/s on the bench's
+  exact clock, its mutants 26 of 30 after the bench's mirrored-lane change,
+  and it ends in SIGNOFF PASS in run clean-2 (``release.rst``).
