@@ -32,7 +32,7 @@ kernel's out-of-memory killer while five sign-offs shared the machine, and
 the other was stopped to make room for clean-2. The one open item is the
 measured decodes per codeword: 5.74 on average and at least 5, against 6.
 It stands in `signoff/pending`. The landing checks (`make test`) passed from a
-fresh clone with an empty HOME at e0381bc: 16 passed, 0 failed, 34 min. Figures
+fresh clone with an empty HOME at b047b10: 16 passed, 0 failed, 26 min. Figures
 come from the runs in `runs/runs.rst`, at the commit named.
 
 ![Routed top](doc/images/fec_top_routed.png)
