@@ -117,6 +117,34 @@ foreach {x column_net} $column_nets {
   lappend tap_nets $x $net
   incr column
 }
+# HOLD REGISTERS' CLOCK GATE
+# Where the register file's hold-register gate stands sets the depth of the
+# tree below it, and so the arrival of its 577 registers against the rest.
+# Placed at the north edge (254.3, 239.8 um) it gave 577.0 ps of insertion
+# and 98.6 ps of skew at SS; in the spine at the place below, with two gate
+# stages, 518.6 ps and 48.9 ps. The script puts it there whatever the placer
+# chose, in the row's orientation, before its stages are placed.
+set hold_gate [$block findInst $hold_gate_name]
+if {$hold_gate eq "NULL"} {
+  error "no instance $hold_gate_name"
+}
+lassign [lmap value $hold_gate_location { expr {round($value * 1000)} }] gate_x gate_y
+set gate_row ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == $gate_y && [$box xMin] <= $gate_x && $gate_x < [$box xMax]} {
+    set gate_row $row
+  }
+}
+if {$gate_row eq ""} {
+  error "no row holds $hold_gate_location for $hold_gate_name"
+}
+if {[$hold_gate getOrient] ne [$gate_row getOrient]} {
+  $hold_gate setOrient [$gate_row getOrient]
+}
+$hold_gate setLocation $gate_x $gate_y
+puts "REPORT $hold_gate_name at [$hold_gate getLocation] [$hold_gate getOrient]"
+
 set moved 0
 set gates 0
 foreach iterm [$clock_net getITerms] {

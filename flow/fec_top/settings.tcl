@@ -66,6 +66,11 @@ set column_buffer BUFx12f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
 set tap_stages 3
 set gate_stages 2
+# The hold registers' clock gate stands in the spine, east of the middle
+# channel, where the placer put it in the layout of commit f9f7b93 (lower
+# left corner, um). See cts.tcl.
+set hold_gate_name u_regfile_core.u_hold_gate.u_cell
+set hold_gate_location {319.68 124.47}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 40
