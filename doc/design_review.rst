@@ -26,7 +26,7 @@ Findings of the plan review
    "R7", "medium", "With 32 sums the next block's word 0 overwrote group sums still waiting to be written.", "48 sums of 17 bits (A, B, F), and F is written in 16 cycles.", "Engine run ``+case=newest_half,diagonal``: every codeword of the diagonal case has one error in each half, at full rate, against the model."
    "R8", "medium", "At an error rate of 4e-3 a 32-bit saturating counter stops after 16 s.", "A snapshot restarts the counters in the cycle it copies them and keeps that cycle's count.", "Top run ``+test=counters``: the snapshots must add up to the model's totals."
    "R9", "medium", "24,000 cells and the macros already fill 53% of a 104 um engine at synthesis, before hold buffers and 8 to 24% growth to routing.", "Engine sized from the routed estimate, first about 112 um square, then at RTL freeze 110.16 um from the routed area at 52%; top 481.68 by 240.84 um.", "First synthesis count (24,798 cells with three decoders), the floorplan check on the placed engine, and the utilization script on the routed engine: 52.1% (run route-4)."
-   "R10", "medium", "300 ps of trunk, an unproven 215 ps engine tree and the 5% derate give 590 to 630 ps against 595 ps, and M7 is vertical.", "East-west legs on M6 and north-south on M7, faster Vt allowed for clock buffers, engine share at most 235 ps with 30 ps for derate and 30 ps margin.", "Trial tree on the placed engine (183 ps mean insertion, 14 ps skew at SS), then the flat insertion and skew script across both levels on the routed top: 480.3 ps and 38.6 ps at SS on top-route-2, and 577.0 ps and 98.6 ps at SS, 361.1 ps and 56.8 ps at FF on the final layout (top-route-4), inside the limits with little margin. The plan's margin (565 ps, 70 ps) is open: a tree that moved the hold registers' gate and gave the middle channel its own tap read 509.3 ps and 49.5 ps (run clock-1), but on the fixed engine its line-input registers arrived 52 ps after the top's mean arrival and their inputs missed hold at FF in sign-off (run clock-2), so the base keeps the column taps."
+   "R10", "medium", "300 ps of trunk, an unproven 215 ps engine tree and the 5% derate give 590 to 630 ps against 595 ps, and M7 is vertical.", "East-west legs on M6 and north-south on M7, faster Vt allowed for clock buffers, engine share at most 235 ps with 30 ps for derate and 30 ps margin.", "Trial tree on the placed engine (183 ps mean insertion, 14 ps skew at SS), then the flat insertion and skew script across both levels on the routed top: 480.3 ps and 38.6 ps at SS on top-route-2, and 577.0 ps and 98.6 ps at SS, 361.1 ps and 56.8 ps at FF on the final layout (top-route-4), inside the limits with little margin. The plan's margin (565 ps, 70 ps) is open: a tree that moved the hold registers' gate and gave the middle channel its own tap read 509.3 ps and 49.5 ps (run clock-1), but on the fixed engine its line-input registers arrived 52 ps after the top's mean arrival and their inputs missed hold at FF in sign-off (run clock-2), so the base keeps the column taps. On the layout of f9f7b93 the placer put the hold registers' gate in the spine, and run clean-2 read 518.6 ps of insertion and 48.9 ps of skew at SS (336.0 ps and 36.3 ps at FF), inside the margin; the top's clock script places the gate there since d97947e, and the rebuilt clock tree database equals clean-2's byte for byte (run clock-3)."
    "R11", "medium", "At about 1.6 W/mm2 with 50 um bumps the top's drop was 2.7%, over its 2.25% share.", "Split 0.5% engine and 2.5% top, bumps of one rail at most 40 um apart, fed over the pads' full width.", "Sign-off ir at both levels with the planned bump positions: engine 0.461% (route-4), top 1.57% VDD and 1.82% VSS on the 6 um mesh (ir-4)."
 
 Findings not taken

@@ -146,10 +146,41 @@ margin of 565 ps insertion and 70 ps skew stays open. A tree that meets it
 must also bring the west margin's port registers to the new mean, for
 instance with a tap of their own one stage shorter, and was not tried.
 
+Layout of f9f7b93 and the gate's place
+--------------------------------------
+
+The layout of f9f7b93 keeps the column taps and two gate stages, and the
+whole sign-off of run clean-2 (``release.rst``) read 518.6 ps of insertion
+and 48.9 ps of skew at SS, 336.0 ps and 36.3 ps at FF, inside the plan's
+565 ps and 70 ps. The tree scripts were not changed for it: global
+placement put the hold registers' gate in the spine at (319.68, 124.47 um),
+77 um east of its 577 registers' centroid (242.9, 123.2 um) and 46 um east
+of its enable's driver, where on 7e3bdcf it had put it at the north edge.
+From the north edge its tree spanned the core height (see Cause); the tree
+below the gate in the spine was not traced level by level. The margin thus
+rested on a placer's choice that no script made.
+
+Since commit d97947e the top's clock script moves the gate to that place,
+in its row's orientation, before its stages are placed
+(``hold_gate_location`` in the top's settings), whatever global placement
+chose. Its registers and the rest of the top keep their placement.
+
+The top rebuilt from synthesis with ``make fec_top-final THREADS=8`` on
+d97947e (run clock-3) gave a clock tree database (``9_cts.odb``) equal byte
+for byte to that of run clean-2, and was stopped in detailed routing once
+run clean-3 started. Run clean-3, ``make signoff THREADS=8`` from a clean
+clone of d97947e (``release_1_0.rst``), reported the gate at (319680,
+124470) in database units, orientation MX, and rebuilt the top's routed DEF
+and netlist equal byte for byte to clean-2's, and its GDS equal but for the
+dates in its headers. The figures of clean-2 are thus those of the scripted
+gate.
+
+Other places for the gate were not laid out. Which places along the spine
+keep the margin is therefore not known; a change to the register file's
+RTL or to the top's floorplan should lay the top out again and read the
+flat script's figures.
+
 Open
 ----
 
-The plan's margin of 565 ps insertion and 70 ps skew is not met by the base,
-which keeps 577.0 ps and 98.6 ps (inside the specification's 595 ps and
-100 ps). The whole sign-off and ``make signoff`` were not run on clock-1 or
-clock-2.
+Nothing of the clock margin. The ECO revision keeps this tree.
