@@ -10,6 +10,36 @@ if [ ! -x /usr/bin/time ]; then
   echo "missing /usr/bin/time (Debian package time), which measures each step"
   exit 1
 fi
+# Every step of a run, in order. A step passes only when its status file
+# says PASS: a step that was not run or whose status could not be written
+# (a full disk, a killed shell) fails the run.
+STEPS=(engine_layout engine_signoff engine_eco_layout engine_eco_signoff
+       top_layout top_bumps top_signoff top_eco_layout top_eco_bumps
+       top_eco_signoff scan_shift scan_shift_eco four_state targets eco_targets)
+
+# The count at the end of a run; 'scripts/signoff.sh --summary' judges the
+# status files of an earlier run again.
+summary() {
+  local name passed=0 failed=()
+  for name in "${STEPS[@]}"; do
+    if [ "$(cat "build/usage/$name.status" 2>/dev/null)" = PASS ]; then
+      passed=$((passed + 1))
+    else
+      failed+=("$name")
+    fi
+  done
+  echo
+  if [ ${#failed[@]} -gt 0 ]; then
+    echo "failed: ${failed[*]}"
+  fi
+  echo "$passed passed, ${#failed[@]} failed"
+  [ ${#failed[@]} -eq 0 ]
+}
+if [ "${1:-}" = --summary ]; then
+  summary
+  exit
+fi
+
 mkdir -p build/usage
 rm -f build/usage/summary.txt build/usage/*.status
 JOBS=${SIGNOFF_JOBS:-6}
@@ -22,6 +52,10 @@ step() {
   shift
   local log=build/usage/$name.log
   local status
+  if [[ " ${STEPS[*]} " != *" $name "* ]]; then
+    echo "step $name is not in STEPS, so the count would not judge it" >&2
+    exit 1
+  fi
   if /usr/bin/time -v -o "build/usage/$name.txt" "$@" >"$log" 2>&1; then
     status=PASS
   else
@@ -84,11 +118,4 @@ finish top_signoff top_eco_signoff
 step targets make -k measure
 step eco_targets make -k eco-designs eco-changes eco-slvt eco-bad eco-flat-timing
 
-echo
-passed=$(grep -l PASS build/usage/*.status | wc -l)
-failed=$(grep -l FAIL build/usage/*.status | wc -l)
-if [ "$failed" -gt 0 ]; then
-  echo "failed: $(grep -l FAIL build/usage/*.status | xargs -n1 basename | sed 's/\.status$//' | tr '\n' ' ')"
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary
