@@ -45,6 +45,9 @@ utilization is standard cells and macros over the core after placement.
    "clean-1", "791fee2", "fec_top", "ECO top: all passed but drc, which was stopped; bench and gatesim failed only on stale pending rows, base top stopped", "passes", "0", "+20.0", "0", "not finished", "12,205", "engines as macros"
    "clean-2", "e0381bc", "fec_engine", "SIGNOFF PASS at 0.980 ns and, ECO, at 0.943 ns (+46.1 ps setup)", "+65.1", "0", "+12.6", "0", "0", "25,661", "53.2%"
    "clean-2", "e0381bc", "fec_top", "SIGNOFF PASS at 0.980 ns and, ECO, at 0.943 ns (+71.8 ps setup)", "+91.0", "0", "+20.0", "0", "0", "12,205", "engines as macros"
+   "clock-3", "d97947e", "fec_top", "clock tree, equal to clean-2's byte for byte; stopped in detailed route", "+33.8 (router, after the tree)", "0", "+25.0 (router)", "not run", "not run", "12,205", "engines as macros"
+   "clean-3", "d97947e", "fec_engine", "SIGNOFF PASS at 0.980 and 0.943 ns, release runs SIGNOFF PASS on both, layouts equal to clean-2's", "+65.1", "0", "+12.6", "0", "0", "25,661", "53.2%"
+   "clean-3", "d97947e", "fec_top", "both revisions: layouts equal to clean-2's; sign-offs stopped by a full disk, then as release runs every check passed but record (emptied record file)", "+91.0", "0", "+20.0", "0", "0", "12,205", "engines as macros"
 
 Records
 -------
@@ -58,6 +61,7 @@ Records
 * `ECO rounds at 1.06 GHz <eco_rounds.rst>`_
 * `Scheduler fixes and the base laid out again <closure.rst>`_
 * `Bench fixes and sign-off of both revisions from one build <release.rst>`_
+* `Release 1.0: the clock gate's place and run clean-3 <release_1_0.rst>`_
 
 Slack of the route runs is sign-off's, extracted, at SS for setup and FF for
 hold. Trial runs are the router's own figures after placement. The eco runs

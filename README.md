@@ -9,39 +9,48 @@ central spine of the top (`fec_top`), which adds the line distribution, the
 output collection and an AHB-Lite register file on its own clock. The base
 revision targets 1.02 GHz (0.980 ns) at SS, 0.63 V, 100 C.
 
-This state keeps the RTL and layout scripts of the last layout (commit
-f9f7b93, with the scheduler and correction-path fixes of 35a969c to 259f978)
-and changes the top's bench twice. The `min_reset` miss at the exact ECO
-period was the bench's: a core reset that came before the first word of the
-previous release had left deleted that release's line history, while the
-design still delivered a few of its words (commit faa7cc8). The mirrored
-phases of `dense_burst` now compare every dfr word across the eight lanes
-and burst on each syndrome bank in turn, which brings the top's mutants to
-26 of 30 (commit 97d04a4). `make signoff` now runs each sign-off beside the
-next layouts and covers both revisions, and the ECO design descriptions are
-checked against the base's (`make eco-designs`).
+## Release 1.0
 
-Both revisions are signed off at both levels. `make signoff THREADS=8` from a
-clean clone of commit e0381bc (run clean-2) passed all 15 steps in 2 h 45 min.
-It gave SIGNOFF PASS for `fec_engine` and `fec_top` at 0.980 ns and for
-`fec_engine_eco` and `fec_top_eco` at 0.943 ns, and every project script
-passed. The layouts it rebuilt equal those of commit f9f7b93 byte for byte.
-`signoff run --release` gave SIGNOFF PASS on both engine configurations. It
-was not finished on the two top configurations: one run was stopped by the
-kernel's out-of-memory killer while five sign-offs shared the machine, and
-the other was stopped to make room for clean-2. The one open item is the
-measured decodes per codeword: 5.74 on average and at least 5, against 6.
-It stands in `signoff/pending`. The landing checks (`make test`) passed from a
-fresh clone with an empty HOME at b047b10: 16 passed, 0 failed, 26 min. Figures
-come from the runs in `runs/runs.rst`, at the commit named.
+Release 1.0 covers both revisions at both levels: the base at 0.980 ns and the
+ECO revision at 0.943 ns. Its scripts are those of commit d97947e; later
+commits change the `make signoff` count and the records. Run clean-3 is
+`make signoff THREADS=8` from a clean clone of d97947e. Its layouts,
+scan-shift and four-state steps passed, and so did both engine sign-offs
+(SIGNOFF PASS at 0.980 and 0.943 ns). Then the disk filled, and the two top
+sign-offs stopped on a write error. The count printed "11 passed, 0 failed",
+which is a bug, fixed in commit 3183664. Those steps were taken up again on
+the same build, as release runs, and both target steps then passed.
+
+`signoff run --release` gave SIGNOFF PASS on `fec_engine` and
+`fec_engine_eco`. On `fec_top` and `fec_top_eco` every check passed but the
+record check: the disk-full crash had emptied the clone's record file. The
+file was restored and both runs were started again. Those second runs had not ended at this commit.
+
+The layouts of clean-3 equal those of run clean-2 (commit e0381bc) and of
+f9f7b93: DEF and netlists byte for byte, GDS all but the header dates. Its
+sign-off figures equal clean-2's (flat timing and targets included), so the
+clean-2 figures in the table below also stand for clean-3
+(`runs/release_1_0.rst`).
+
+The one change to the flow since clean-2 places the register file's
+hold-register clock gate from the top's clock script (commit d97947e), at
+the spot where the placer had put it in the layout of f9f7b93. The plan's
+clock margin of 565 ps insertion and 70 ps skew at SS (518.6 ps, 48.9 ps)
+therefore no longer rests on the placer's choice (`runs/top_clock.rst`).
+
+The one open item is the measured decodes per codeword: 5.74 on average and
+at least 5, against 6. It stands in `signoff/pending`. `.ci/run` passed from
+a fresh clone of 3183664 with an empty HOME: 16 passed, 0 failed, in 40 min
+beside two top sign-offs. Figures come from the runs in `runs/runs.rst`, at
+the commit named.
 
 ![Routed top](doc/images/fec_top_routed.png)
 
 | target | specification | base, 0.980 ns | ECO, 0.943 ns | runs |
 |---|---|---|---|---|
-| Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | clean-2 (e0381bc) |
+| Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | clean-2 (e0381bc); clean-3 and its release runs (d97947e) |
 | Engine setup at SS, hold at FF | >= 0 | +65.1 ps, +12.6 ps | +46.1 ps, +12.6 ps | clean-2 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | clean-2 (e0381bc) |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | clean-2 (e0381bc); clean-3's release runs passed every check but the record check (d97947e) |
 | Top setup at SS, hold at FF (own level, engine views) | >= 0 | +91.0 ps, +20.0 ps | +71.8 ps, +20.0 ps | clean-2 |
 | Flat setup at SS, hold at FF, both levels (func) | >= 0 | +30.57 ps, +10.06 ps | +21.09 ps, +10.00 ps | flat timing script on the sign-off runs of clean-2 |
 | Flat setup and hold, shift mode | >= 0 | +330.78 ps, +10.06 ps | +293.78 ps, +10.00 ps | same |
@@ -70,14 +79,14 @@ come from the runs in `runs/runs.rst`, at the commit named.
 
 The drop figures count each register file at its placeholder Liberty power
 (5.6 mW) plus the specification's budget, and sign-off injects each engine's
-current at one node, so they stay estimates. Insertion and skew now lie
-inside the plan's margin of 565 ps and 70 ps, but not by a change to the
-tree: on this layout the placer put the register file's hold-register clock
-gate beside the spine (319.7, 124.5 um), where it stood at the north edge
-(254.3, 239.8 um) in the layout of 7e3bdcf that read 577.0 ps and 98.6 ps.
-No script places that gate, so the margin rests on placement
-(`runs/top_clock.rst`). The flow is deterministic at a pinned thread count:
-runs clean-1 and clean-2 rebuilt the same DEF, gate included.
+current at one node, so they stay estimates. Insertion and skew lie inside the plan's margin
+of 565 ps and 70 ps. The top's clock script places the register file's
+hold-register clock gate in the spine (319.68, 124.47 um), where the placer
+had put it in the layout of f9f7b93; at the north edge (254.3, 239.8 um), in
+the layout of 7e3bdcf, the same tree read 577.0 ps and 98.6 ps
+(`runs/top_clock.rst`). Other places for the gate were not laid out. The flow
+is deterministic at a pinned thread count: runs clean-1, clean-2 and clean-3
+rebuilt the same DEF.
 
 RTL freeze is declared at commit 03597c7. The engine's outline above joins
 the targets from then on, and an RTL change now needs a reason from a
@@ -118,8 +127,9 @@ report, a review or a failing test.
   every pass keeps its neighbours out until its own stop. The sweep's jump
   to another slot and a generator write claimed one cycle too long change
   only the issue order and the timing of a delta.
-- The clock insertion and skew margin rests on where the placer puts the
-  register file's hold-register clock gate (see above).
+- The clock gate's place was taken from one layout. Which places keep the
+  clock margin was not explored, so a change to the register file or to the
+  top's floorplan needs the top laid out again and the flat script read.
 
 ## Using it
 
@@ -127,7 +137,7 @@ report, a review or a failing test.
 |---|---|
 | `make test` | the landing checks that CI runs (model self-tests, sign-off of function with mutants and coverage at both levels, the engine flow through placement with its floorplan check and equivalence proof, early sign-off at both levels, the four-state and engine scan checks with their broken copies, and the engine probe runs with the late flip check's broken copy); ends with `N passed, N failed` |
 | `make fec_engine-final`, `make fec_top-final` | a level to GDS, netlist, SPEF and per-corner views |
-| `make signoff` | both levels of both revisions from a clean build, the whole sign-off on all four configurations (each beside the next layouts), then the scan shift on both revisions' netlists, the four-state, flat timing, target and ECO scripts, with each step's time and memory in `build/usage` |
+| `make signoff` | both levels of both revisions from a clean build, the whole sign-off on all four configurations (each beside the next layouts), then the scan shift on both revisions' netlists, the four-state, flat timing, target and ECO scripts, with each step's time and memory in `build/usage`; a step without a PASS status fails the run, and `scripts/signoff.sh --summary` counts an earlier run's steps again. It needs about 16 GB of disk for the build folder |
 | `make fec_engine-eco`, `make fec_top-eco` | the ECO revision of a level at 0.943 ns from the base's routed database: rounds with their equivalence proofs, GDS, DEF, netlist, SPEF per corner, views per corner and SDC per mode in `build/LEVEL/eco` |
 | `make eco-changes`, `make eco-slvt`, `make eco-flat-timing` | the ECO's change share and SLVT share at each level, and flat timing at 0.943 ns on the ECO sign-off runs |
 | `make eco-designs` | checks that the ECO design descriptions repeat the base's, bench lists included, but for the clock periods and constraint files |
