@@ -79,11 +79,12 @@ the commit named.
 
 The drop figures count each register file at its placeholder Liberty power
 (5.6 mW) plus the specification's budget, and sign-off injects each engine's
-current at one node, so they stay estimates. Insertion and skew lie inside the plan's margin
-of 565 ps and 70 ps. The top's clock script places the register file's
-hold-register clock gate in the spine (319.68, 124.47 um), where the placer
-had put it in the layout of f9f7b93; at the north edge (254.3, 239.8 um), in
-the layout of 7e3bdcf, the same tree read 577.0 ps and 98.6 ps
+current at one node, so they stay estimates. Insertion and skew lie inside
+the plan's margin of 565 ps and 70 ps. The top's clock script places the
+register file's hold-register clock gate in the spine (319.68, 124.47 um),
+where the placer had put it in the layout of f9f7b93. With the gate at the
+north edge (254.3, 239.8 um), in the layout of 7e3bdcf, the same column-tap
+tree read 577.0 ps and 98.6 ps; that layout also held an older engine
 (`runs/top_clock.rst`). Other places for the gate were not laid out. The flow
 is deterministic at a pinned thread count: runs clean-1, clean-2 and clean-3
 rebuilt the same DEF.
