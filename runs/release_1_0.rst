@@ -85,8 +85,8 @@ fec_engine             10:08 to 10:48               40:11       4.2 GB    SIGNOF
 fec_engine_eco         10:08 to 10:51               42:55       5.6 GB    SIGNOFF PASS, 29 passed
 fec_top                12:18 to 13:48               1:30:23     11.0 GB   SIGNOFF FAIL: record (error)
 fec_top_eco            12:18 to 13:48               1:29:50     12.0 GB   SIGNOFF FAIL: record (error)
-fec_top, again         from 13:52                   running        running      not ended at this commit
-fec_top_eco, again     from 13:52                   running        running      not ended at this commit
+fec_top, again         13:52 to 15:14               1:21:21     11.2 GB   SIGNOFF PASS, 29 passed
+fec_top_eco, again     13:52 to 15:14               1:21:06     12.2 GB   SIGNOFF PASS, 30 passed
 =====================  ===========================  ==========  ========  =================================
 
 In the first runs of the two tops every check passed but ``record``, which
@@ -100,7 +100,14 @@ When the disk filled, the two top sign-offs of clean-3, which run with
 file holds the rows of clean-2. Their figures equal these runs' but for the
 simulators' run times (for example ``rtl_simulation_s`` 22.4 s against
 20.9 s). The file was restored from the commit, and both top release runs
-were started again on the same build.
+were started again on the same build. Both ended in SIGNOFF PASS::
+
+  SIGNOFF PASS fec_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS fec_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Their record checks passed (19 of 19 items against clean-2's rows). As in
+every top run, sign-off's drc ran the deck on 245 of the die's 1225 windows,
+and its mutant draw set aside 4 mutants by its own rule and drew others.
 
 The release runs start from the clone, which has no lock folder beside it,
 so their lock check reads N/A. ``signoff lock`` in the project's own

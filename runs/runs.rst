@@ -47,7 +47,7 @@ utilization is standard cells and macros over the core after placement.
    "clean-2", "e0381bc", "fec_top", "SIGNOFF PASS at 0.980 ns and, ECO, at 0.943 ns (+71.8 ps setup)", "+91.0", "0", "+20.0", "0", "0", "12,205", "engines as macros"
    "clock-3", "d97947e", "fec_top", "clock tree, equal to clean-2's byte for byte; stopped in detailed route", "+33.8 (router, after the tree)", "0", "+25.0 (router)", "not run", "not run", "12,205", "engines as macros"
    "clean-3", "d97947e", "fec_engine", "SIGNOFF PASS at 0.980 and 0.943 ns, release runs SIGNOFF PASS on both, layouts equal to clean-2's", "+65.1", "0", "+12.6", "0", "0", "25,661", "53.2%"
-   "clean-3", "d97947e", "fec_top", "both revisions: layouts equal to clean-2's; sign-offs stopped by a full disk, then as release runs every check passed but record (emptied record file)", "+91.0", "0", "+20.0", "0", "0", "12,205", "engines as macros"
+   "clean-3", "d97947e", "fec_top", "both revisions: layouts equal to clean-2's; sign-offs stopped by a full disk; release runs SIGNOFF PASS on both (the second, after the emptied record file was restored)", "+91.0", "0", "+20.0", "0", "0", "12,205", "engines as macros"
 
 Records
 -------

@@ -21,10 +21,12 @@ sign-offs stopped on a write error. The count printed "11 passed, 0 failed",
 which is a bug, fixed in commit 3183664. Those steps were taken up again on
 the same build, as release runs, and both target steps then passed.
 
-`signoff run --release` gave SIGNOFF PASS on `fec_engine` and
-`fec_engine_eco`. On `fec_top` and `fec_top_eco` every check passed but the
-record check: the disk-full crash had emptied the clone's record file. The
-file was restored and both runs were started again. Those second runs had not ended at this commit.
+`signoff run --release` on clean-3's build gave **SIGNOFF PASS on all four
+configurations**: `fec_engine`, `fec_engine_eco`, `fec_top` (29 checks passed)
+and `fec_top_eco` (30 passed). The first release runs of the two tops passed
+every check but the record check, because the disk-full crash had emptied
+the clone's record file. The file was restored from the commit and both runs
+were repeated. `signoff lock` passes in this checkout.
 
 The layouts of clean-3 equal those of run clean-2 (commit e0381bc) and of
 f9f7b93: DEF and netlists byte for byte, GDS all but the header dates. Its
@@ -50,7 +52,7 @@ the commit named.
 |---|---|---|---|---|
 | Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | clean-2 (e0381bc); clean-3 and its release runs (d97947e) |
 | Engine setup at SS, hold at FF | >= 0 | +65.1 ps, +12.6 ps | +46.1 ps, +12.6 ps | clean-2 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | clean-2 (e0381bc); clean-3's release runs passed every check but the record check (d97947e) |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | clean-2 (e0381bc); clean-3's release runs (d97947e) |
 | Top setup at SS, hold at FF (own level, engine views) | >= 0 | +91.0 ps, +20.0 ps | +71.8 ps, +20.0 ps | clean-2 |
 | Flat setup at SS, hold at FF, both levels (func) | >= 0 | +30.57 ps, +10.06 ps | +21.09 ps, +10.00 ps | flat timing script on the sign-off runs of clean-2 |
 | Flat setup and hold, shift mode | >= 0 | +330.78 ps, +10.06 ps | +293.78 ps, +10.00 ps | same |
