@@ -11,9 +11,9 @@ revision targets 1.02 GHz (0.980 ns) at SS, 0.63 V, 100 C.
 
 ## Release 1.0
 
-Release 1.0 covers both revisions at both levels: the base at 0.980 ns and the
-ECO revision at 0.943 ns. Its scripts are those of commit d97947e; later
-commits change the `make signoff` count and the records. Run clean-3 is
+Release 1.0 is the RTL, constraints and layout scripts of commit d97947e, in
+both revisions at both levels: the base at 0.980 ns and the ECO revision at
+0.943 ns. Later commits change only the `make signoff` count and the records. Run clean-3 is
 `make signoff THREADS=8` from a clean clone of d97947e. Its layouts,
 scan-shift and four-state steps passed, and so did both engine sign-offs
 (SIGNOFF PASS at 0.980 and 0.943 ns). Then the disk filled, and the two top
