@@ -117,7 +117,7 @@ of 2 missing or changed).
 Memory and disk
 ---------------
 
-Three release runs of a top were stopped by the kernel's out-of-memory
+Two release runs of a top were stopped by the kernel's out-of-memory
 killer and are not counted: the ECO top's on clean-2's build at 09:46, 34
 minutes in, beside the base top's release run, two top layouts and two
 engine sign-offs, and the ECO top's on clean-3's build at 11:06, 11 minutes in, beside
