@@ -10,7 +10,7 @@ ENGINE_LATENCY = 512
 GUARD = 48
 STOP_AGE = ENGINE_LATENCY - GUARD
 CHECK_AGE = STOP_AGE + 16
-WRITE_CYCLES = 16
+WRITE_CYCLES = 2                   # the generator writes a finished group in two cycles
 MIN_LATENCY_RANGE = (1, 16)        # the RTL picks one value in this range
 NEVER = 1 << 40
 
