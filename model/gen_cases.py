@@ -196,13 +196,25 @@ def full_chain(errors, first=0, last=1):
     return list(range(first, len(errors.window.chain) - last))
 
 
-def case_workload():
-    stream = Stream([101])
+# The specification's error rate at full rate: 6 errors for each of the 47 blocks
+# that have a following block. The second seed gives the decode count a second
+# stream and error pattern at the same rate; its errors take their own seed from
+# the case name, as every case does.
+def workload(stream_seed):
+    stream = Stream([stream_seed])
     stream.blocks(48)
 
     def place(errors):
         errors.scatter(full_chain(errors), 6 * 47)
     return stream, [place], {}
+
+
+def case_workload():
+    return workload(101)
+
+
+def case_workload_2():
+    return workload(117)
 
 
 def case_patterns():
@@ -599,6 +611,7 @@ def case_top_lanes():
 
 ENGINE_CASES = [
     ('workload', case_workload),
+    ('workload_2', case_workload_2),
     ('patterns', case_patterns),
     ('rescue', case_rescue),
     ('miscorrect', case_miscorrect),

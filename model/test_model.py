@@ -310,10 +310,19 @@ def case_flips(name, folder=None):
 
 def test_cases_carry_their_errors():
     # Full-rate cases whose output is exact: every corrected bit is a difference between input and output.
-    for name in ('workload.engine', 'patterns.engine', 'shared_error.engine', 'burst.engine', 'workload.top'):
+    for name in ('workload.engine', 'workload_2.engine', 'patterns.engine', 'shared_error.engine', 'burst.engine', 'workload.top'):
         differences, corrected, exact = case_flips(name)
         assert exact == 1 and corrected > 0
         assert differences == corrected, (name, differences, corrected)
+
+
+def test_workload_seeds_share_the_error_rate():
+    # The two full-rate workloads carry the same number of errors in different streams.
+    flips = [case_flips(name) for name in ('workload.engine', 'workload_2.engine')]
+    assert flips[0][1] == flips[1][1] == 6 * 47
+    sent = [open(os.path.join(ROOT, 'tests', 'cases', name + '.in')).read()
+            for name in ('workload.engine', 'workload_2.engine')]
+    assert sent[0] != sent[1]
 
 
 def main():
