@@ -1,6 +1,6 @@
 include tools/verify.mk
 
-.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-eco scan-shift-eco-engine scan-shift-eco-top scan-shift-broken xcheck xcheck-unreset engine-probe late-flip-undropped
+.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-eco scan-shift-eco-engine scan-shift-eco-top scan-shift-broken xcheck xcheck-unreset engine-probe engine-probe-overload engine-probe-bad probe-check-log late-flip-undropped
 
 # SCAN SHIFT
 # The routed netlists are only read here. They are named in recipes and sums,
@@ -133,22 +133,118 @@ xcheck-unreset:
 
 # ENGINE PROBE
 # The engine bench runs on the RTL with the probe bound into the engine, which
-# counts the decodes of each codeword and the late flips. Sign-off's runs
-# can't print these figures, because the nets the probe reads are not in the
-# netlists it also runs the bench on.
+# counts the decodes of each codeword, the idle decoder lanes, the cycles each
+# group is live and the late flips. Sign-off's runs can't print these figures,
+# because the nets the probe reads are not in the netlists it also runs the
+# bench on.
+#
+# `make engine-probe` runs the full-rate workload at the specification's error
+# rate with two seeds (PROBE_CASES) side by side, and fails on a case whose
+# bench fails, whose probe fails, that lacks a figure, or whose decodes_min is
+# under 2D while $(PENDING) has no decodes_per_codeword line. D is
+# NUM_DECODERS of rtl/fec_pkg.sv. With PROBE_RUN set it runs that one bench
+# run instead, with the same checks but no decode bar, which is how the
+# overload figures are measured: `make engine-probe PROBE_RUN=+case=late_flip`,
+# or all of PROBE_OVERLOAD with `make engine-probe-overload`.
 PROBE_SEED ?= 1
-PROBE_RUN ?= +case=workload +figures
+PROBE_CASES ?= workload workload_2
+PROBE_RUN ?=
+PROBE_OVERLOAD ?= late_flip burst diagonal
 PROBE_LOG ?= build/probe/$(firstword $(subst +case=, ,$(PROBE_RUN))).log
+PENDING ?= signoff/pending
+PROBE_DECODERS := $(shell sed -n 's/^ *localparam int NUM_DECODERS *= *\([0-9][0-9]*\);.*/\1/p' rtl/fec_pkg.sv)
+PROBE_BAR = $(shell expr 2 \* $(PROBE_DECODERS))
+PROBE_FIGURES := decodes_mean decodes_min idle_lane_fraction live_cycles_min live_cycles_max
 ENGINE_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fec_engine.json"))["files"]))')
 
-engine-probe:
+# $(1) plusargs, $(2) log. The simulator's exit code ends the log.
+probe_sim = { $(call simulate_run,build/probe/engine.f,fec_engine_tb,$(PROBE_SEED),$(1) +period_ns=0.98) \
+  > $(2) 2>&1; echo "probe: simulator exit $$?" >> $(2); }
+
+# $(1) log, $(2) name, $(3) 1 to hold decodes_min to the bar. Prints the
+# figures and one line for each reason of a failure, and exits 1 on any.
+probe_check = ( fail=0; \
+  grep -E "^case |^decode count|^idle lanes|^FIGURE|^BENCH|^PROBE" $(1) | sed "s/^/$(2): /"; \
+  grep -qx "probe: simulator exit 0" $(1) || { echo "engine-probe: $(2) FAILED: $$(grep '^probe: simulator exit' $(1) || echo 'the simulator left no exit code')"; fail=1; }; \
+  grep -q "^BENCH PASS" $(1) || { echo "engine-probe: $(2) FAILED: the bench did not pass"; fail=1; }; \
+  ! grep -q "^PROBE FAIL" $(1) || { echo "engine-probe: $(2) FAILED: the probe found decoder lanes out of order"; fail=1; }; \
+  for figure in $(PROBE_FIGURES); do \
+    grep -q "^FIGURE $$figure " $(1) || { echo "engine-probe: $(2) FAILED: FIGURE $$figure is missing"; fail=1; }; \
+  done; \
+  least=$$(sed -n 's/^FIGURE decodes_min \([0-9][0-9]*\)$$/\1/p' $(1) | tail -1); \
+  if [ "$(3)" = 1 ] && [ -n "$$least" ] && [ "$$least" -lt $(PROBE_BAR) ]; then \
+    if grep -q "^decodes_per_codeword" $(PENDING); then \
+      echo "engine-probe: $(2): decodes_min $$least is under $(PROBE_BAR) (2D), pending in $(PENDING)"; \
+    else \
+      echo "engine-probe: $(2) FAILED: decodes_min $$least is under $(PROBE_BAR) (2D) and $(PENDING) has no decodes_per_codeword line"; fail=1; \
+    fi; \
+  fi; \
+  exit $$fail )
+
+.PHONY: build/probe/engine.f
+build/probe/engine.f:
 	@mkdir -p build/probe
-	@printf '%s\n' $(XCHECK_CELLS) $(ENGINE_FILES) $(SCAN_MODELS) tb/fec_engine_tb.sv tb/fec_engine_probe.sv \
-	  > build/probe/engine.f
-	@$(call simulate_run,build/probe/engine.f,fec_engine_tb,$(PROBE_SEED),$(PROBE_RUN) +period_ns=0.98) \
-	  > $(PROBE_LOG) 2>&1; \
-	  status=$$?; grep -E "^case |^decode count|^FIGURE|^BENCH" $(PROBE_LOG); \
-	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(PROBE_LOG) && grep -q "^FIGURE decodes_min" $(PROBE_LOG)
+	@[ -n "$(PROBE_DECODERS)" ] || { echo "engine-probe: no NUM_DECODERS in rtl/fec_pkg.sv"; exit 1; }
+	@printf '%s\n' $(XCHECK_CELLS) $(ENGINE_FILES) $(SCAN_MODELS) tb/fec_engine_tb.sv tb/fec_engine_probe.sv > $@
+
+ifeq ($(strip $(PROBE_RUN)),)
+engine-probe: build/probe/engine.f
+	@for name in $(PROBE_CASES); do $(call probe_sim,+case=$$name +figures,build/probe/$$name.log) & done; wait
+	@status=0; for name in $(PROBE_CASES); do $(call probe_check,build/probe/$$name.log,$$name,1) || status=1; done; \
+	  exit $$status
+else
+engine-probe: build/probe/engine.f
+	@$(call probe_sim,$(PROBE_RUN),$(PROBE_LOG))
+	@$(call probe_check,$(PROBE_LOG),$(notdir $(basename $(PROBE_LOG))),0)
+endif
+
+# OVERLOAD
+# Measured figures, not a target: each run of PROBE_OVERLOAD in turn, with the
+# checks of engine-probe but no decode bar.
+engine-probe-overload:
+	@status=0; for name in $(PROBE_OVERLOAD); do \
+	  $(MAKE) --no-print-directory engine-probe PROBE_RUN="+case=$$name +figures" PROBE_LOG=build/probe/$$name.log || status=1; \
+	done; exit $$status
+
+# DECODE BAR ON BAD INPUTS
+# The checks of engine-probe are fed copies of a fresh log of the first
+# workload: one without its decodes_min line, which must fail for that missing
+# figure alone, and one whose decodes_min is 2D - 1, which must fail for the
+# bar alone against a copy of $(PENDING) without the decodes_per_codeword
+# line, and pass against one that has it.
+PROBE_BAD = build/probe/bad
+PROBE_BAD_CASE = $(firstword $(PROBE_CASES))
+
+engine-probe-bad: build/probe/engine.f
+	@mkdir -p $(PROBE_BAD)
+	@grep -v "^decodes_per_codeword" $(PENDING) > $(PROBE_BAD)/pending.without || true
+	@{ grep -v "^decodes_per_codeword" $(PENDING); echo "decodes_per_codeword  a copy for engine-probe-bad"; } > $(PROBE_BAD)/pending.with
+	@$(call probe_sim,+case=$(PROBE_BAD_CASE) +figures,$(PROBE_BAD)/source.log)
+	@$(MAKE) --no-print-directory probe-check-log PROBE_CHECK_LOG=$(PROBE_BAD)/source.log PENDING=$(PROBE_BAD)/pending.with \
+	  > $(PROBE_BAD)/source.out 2>&1 || { cat $(PROBE_BAD)/source.out; echo "engine-probe-bad: the $(PROBE_BAD_CASE) run itself fails the checks"; exit 1; }
+	@grep -v "^FIGURE decodes_min " $(PROBE_BAD)/source.log > $(PROBE_BAD)/missing.log
+	@sed "s/^FIGURE decodes_min .*/FIGURE decodes_min $$(expr $(PROBE_BAR) - 1)/" $(PROBE_BAD)/source.log > $(PROBE_BAD)/under.log
+	@$(MAKE) --no-print-directory probe-check-log PROBE_CHECK_LOG=$(PROBE_BAD)/missing.log PENDING=$(PROBE_BAD)/pending.with \
+	  > $(PROBE_BAD)/missing.out 2>&1; status=$$?; grep "^engine-probe:" $(PROBE_BAD)/missing.out; \
+	  if [ $$status -ne 0 ] && [ "$$(grep -c 'FAILED' $(PROBE_BAD)/missing.out)" = 1 ] \
+	    && grep -q "FAILED: FIGURE decodes_min is missing" $(PROBE_BAD)/missing.out; then \
+	    echo "engine-probe-bad: the missing decodes_min was caught"; \
+	  else echo "engine-probe-bad: the missing decodes_min was not caught"; exit 1; fi
+	@$(MAKE) --no-print-directory probe-check-log PROBE_CHECK_LOG=$(PROBE_BAD)/under.log PENDING=$(PROBE_BAD)/pending.without \
+	  > $(PROBE_BAD)/under.out 2>&1; status=$$?; grep "^engine-probe:" $(PROBE_BAD)/under.out; \
+	  if [ $$status -ne 0 ] && [ "$$(grep -c 'FAILED' $(PROBE_BAD)/under.out)" = 1 ] \
+	    && grep -q "FAILED: decodes_min $$(expr $(PROBE_BAR) - 1) is under $(PROBE_BAR) (2D) and .* has no decodes_per_codeword line" $(PROBE_BAD)/under.out; then \
+	    echo "engine-probe-bad: decodes_min under 2D without a pending row was caught"; \
+	  else echo "engine-probe-bad: decodes_min under 2D without a pending row was not caught"; exit 1; fi
+	@$(MAKE) --no-print-directory probe-check-log PROBE_CHECK_LOG=$(PROBE_BAD)/under.log PENDING=$(PROBE_BAD)/pending.with \
+	  > $(PROBE_BAD)/pending.out 2>&1; status=$$?; grep "^engine-probe:" $(PROBE_BAD)/pending.out; \
+	  if [ $$status -eq 0 ]; then echo "engine-probe-bad: the same log passes with the pending row"; \
+	  else echo "engine-probe-bad: the same log fails with the pending row"; exit 1; fi
+
+# The checks alone, on one log
+PROBE_CHECK_LOG ?= build/probe/$(firstword $(PROBE_CASES)).log
+probe-check-log:
+	@$(call probe_check,$(PROBE_CHECK_LOG),$(notdir $(basename $(PROBE_CHECK_LOG))),1)
 
 # LATE FLIPS NEVER DROPPED
 # The engine bench's late_flip case on a copy of the data bank that lets every
