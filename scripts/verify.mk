@@ -1,6 +1,6 @@
 include tools/verify.mk
 
-.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-eco scan-shift-eco-engine scan-shift-eco-top scan-shift-broken xcheck xcheck-unreset engine-probe engine-probe-overload engine-probe-bad probe-check-log late-flip-undropped
+.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-eco scan-shift-eco-engine scan-shift-eco-top scan-shift-broken xcheck xcheck-unreset engine-probe engine-probe-overload engine-probe-bad probe-check-log engine-bench-list late-flip-undropped
 
 # SCAN SHIFT
 # The routed netlists are only read here. They are named in recipes and sums,
@@ -165,7 +165,8 @@ probe_sim = { $(call simulate_run,build/probe/engine.f,fec_engine_tb,$(PROBE_SEE
 # figures and one line for each reason of a failure, and exits 1 on any.
 probe_check = ( fail=0; \
   grep -E "^case |^decode count|^idle lanes|^FIGURE|^BENCH|^PROBE" $(1) | sed "s/^/$(2): /"; \
-  grep -qx "probe: simulator exit 0" $(1) || { echo "engine-probe: $(2) FAILED: $$(grep '^probe: simulator exit' $(1) || echo 'the simulator left no exit code')"; fail=1; }; \
+  grep -qx "probe: simulator exit 0" $(1) || { echo "engine-probe: $(2) FAILED: $$(grep '^probe: simulator exit' $(1) || echo 'the simulator left no exit code')"; \
+    grep -m3 -i "error" $(1) | sed "s/^/    /"; fail=1; }; \
   grep -q "^BENCH PASS" $(1) || { echo "engine-probe: $(2) FAILED: the bench did not pass"; fail=1; }; \
   ! grep -q "^PROBE FAIL" $(1) || { echo "engine-probe: $(2) FAILED: the probe found decoder lanes out of order"; fail=1; }; \
   for figure in $(PROBE_FIGURES); do \
@@ -245,6 +246,26 @@ engine-probe-bad: build/probe/engine.f
 PROBE_CHECK_LOG ?= build/probe/$(firstword $(PROBE_CASES)).log
 probe-check-log:
 	@$(call probe_check,$(PROBE_CHECK_LOG),$(notdir $(basename $(PROBE_CHECK_LOG))),1)
+
+# ENGINE BENCH LIST
+# Every run of the engine bench's list in designs/fec_engine.json, on the RTL
+# without the probe, four at a time, each to its own log. Fails if any run
+# fails, and prints the first failure lines of each.
+BENCH_LIST_JOBS ?= 4
+
+engine-bench-list:
+	@mkdir -p build/bench_list
+	@printf '%s\n' $(XCHECK_CELLS) $(ENGINE_FILES) $(SCAN_MODELS) tb/fec_engine_tb.sv > build/bench_list/engine.f
+	@python3 -c 'import json; [print(p) for p in json.load(open("designs/fec_engine.json"))["bench"]["plusargs"]]' \
+	  > build/bench_list/runs
+	@nl -ba build/bench_list/runs | xargs -P $(BENCH_LIST_JOBS) -L 1 sh -c \
+	  'log=build/bench_list/run$$0.log; \
+	   $(SIMULATE) -f build/bench_list/engine.f --top fec_engine_tb --seed $(PROBE_SEED) "$$@" +period_ns=0.98 > $$log 2>&1; \
+	   echo "bench: simulator exit $$?" >> $$log'
+	@status=0; n=0; while read -r run; do n=$$((n + 1)); log=build/bench_list/run$$n.log; \
+	  if grep -qx "bench: simulator exit 0" $$log && grep -q "^BENCH PASS" $$log; then echo "PASS $$run"; \
+	  else echo "FAIL $$run ($$log):"; grep -m4 -E "BENCH FAIL|rror|exit" $$log | sed "s/^/    /"; status=1; fi; \
+	done < build/bench_list/runs; exit $$status
 
 # LATE FLIPS NEVER DROPPED
 # The engine bench's late_flip case on a copy of the data bank that lets every
