@@ -243,10 +243,11 @@ cut block leaves nothing behind. A takes A plus the row contribution if the
 block is linked, and the row contribution alone if not, since its group is
 invalid anyway.
 
-F is written during the 16 cycles after the capture, entry r in the r-th cycle,
-counted in cycles whether or not words arrive. A generator write has priority
-on its bank's write port, and the bank's read-modify-write unit is told a cycle
-ahead. The generator raises ``group_written`` after the 16th entry.
+F is written in the two cycles after the capture, whether or not words
+arrive: rows 0 to 7 in the first and rows 8 to 15 in the second, one entry in
+each bank per cycle. A generator write has priority on its bank's write port,
+and the bank's read-modify-write unit is told a cycle ahead. The generator
+raises ``group_written`` after the second cycle.
 
 Decoder
 =======
@@ -285,7 +286,7 @@ Each slot keeps the state of its group:
 
 * valid, when block g is complete and linked
 * ready, when it is valid and group g+1's sums are fully written (block g+1
-  complete and linked, then its 16 write cycles)
+  complete and linked, then its two write cycles)
 * stopped, when block g-1 has reached STOP_AGE
 * live, when it is ready, not stopped, ``cfg_enable`` is 1 and the pass limit
   is not reached
@@ -300,28 +301,36 @@ Issue order
 -----------
 
 The scheduler has D = NUM_DECODERS = 3 decoders, chosen on the first
-synthesis count (see Decodes per codeword). A sweep pointer visits the slots in
-the order 0, 7, 14, 5, 12, 3, 10, 1, 8, 15, 6, 13, 4, 11, 2, 9 and repeats
-(pointer += 7 mod 16). At a live slot that may start (see the busy rule) it
-issues the 16 codewords of the group, D a cycle, rows kD to kD+D-1 in cycle k.
-A group therefore takes 6 issue cycles, and the last one carries row 15 alone.
-Rows of one cycle are in different syndrome banks for any D up to 8.
+synthesis count (see Decodes per codeword). Issue runs as one stream of rows.
+In each issue cycle lane i takes row base + i, and the base moves on by D. A
+pass over a group's 16 rows therefore ends inside a cycle unless its base is
+16 - D, and then the lanes past row 15 take rows 0, 1 and so on of the next
+group that may start, which starts in that cycle. If none may start, those
+lanes stay idle and the next group starts at row 0 of a later cycle. The D
+rows of a cycle are consecutive modulo 16, so they lie in different syndrome
+banks for any D up to 8. The throttle and a closed slot stop whole cycles, so
+a pass ends inside a cycle only at row 15, and the wrap from row 15 to row 0
+marks the boundary between the two groups of a cycle.
 
-When a group ends, or the pointer's slot may not start, the pointer moves to
-the first later slot in the visiting order that could have started in the
-previous cycle, so slots that are not live cost no cycle. The flags behind
-that choice are a cycle old and are kept off the issue path. The slot found
-is therefore checked again, and it is passed over in one cycle if it may not
-start after all. If no slot could start, the pointer moves by one visit.
+The next group is picked a cycle ahead and registered. Among the live groups
+that may start, the pick takes the one furthest behind an even share of the
+decoders, by the key
 
-We step by 7 because the busy rule blocks a group whose neighbour still has
-work in the correction path. In slot order every group would find its
-predecessor still in the decoders and be passed over. With an odd step k every
-slot is visited once a sweep, and the two neighbours of a slot come m and
-16 - m visits later, where m is the inverse of k mod 16. Step 7 is its own
-inverse, so neighbours are 7 and 9 visits apart, the largest minimum that any
-step gives. Slots 15 and 0 are neighbours like any other pair (slot 0 comes 7
-visits after slot 15).
+::
+
+   urgency = 2 x passes - age in blocks of block g-1   (lowest first)
+
+with every group at 2D passes or more after every group below, and the
+visiting order 0, 7, 14, 5, 12, 3, 10, 1, 8, 15, 6, 13, 4, 11, 2, 9 on ties.
+The key approximates the live time left per missing pass without a divider.
+The flags behind the pick are a cycle old, so the picked slot is tested again
+for live and busy in the cycle it would start, and that test is all that is
+left on the issue path. A pass of a group costs 16/D issue cycles, as many
+as its rows need.
+
+The visiting order keeps neighbours 7 and 9 visits apart, so that a tie is
+not settled in favour of a group whose neighbour has just issued. We chose
+the key on a cycle model of the scheduler (see Decodes per codeword).
 
 Busy rule
 ---------
@@ -337,8 +346,8 @@ Codewords cross only between adjacent groups, so the rule gives two
 properties:
 
 * no codeword is read while a delta for it is outstanding
-* two crossing codewords are never in the correction path together, and only
-  one group issues in any cycle
+* two crossing codewords are never in the correction path together, and two
+  adjacent groups never issue in the same cycle
 
 The reviewed plan kept a pending count on each of the 256 syndrome entries and
 marked a codeword stale when a delta for it was queued while it sat in a
@@ -370,7 +379,12 @@ Correction path
 
 Results with k = 0 or a fail leave the path at the decoder output. The results
 of one issue cycle that hold any correction enter the result FIFO as one entry,
-D results wide.
+D results wide. The entry keeps two tags, each a slot with the generations of
+its blocks: one for the group of lane 0 and one for a group that started
+inside the cycle. A lane belongs to the second group when its row is lower
+than the row of lane 0, so no tag is kept per lane. The issue cycle carries
+the same two tags through the decoders, and the dispatcher gives each result
+the tag of its own group.
 
 The dispatcher takes one result a cycle from the FIFO head, skipping empty
 lanes, and emits
@@ -464,8 +478,8 @@ neighbour slots until it starts. While a slot is closed
 
 * a group of it that is still issuing gives up the rest of its pass
 * its decoder results are not written into the result FIFO
-* its entries in the result FIFO are discarded, and skipped when they reach
-  the head
+* its lanes of entries in the result FIFO are discarded, and an entry left
+  with no lane is skipped when it reaches the head
 * its result in the dispatcher's pick stage is discarded
 
 Only results that have sent nothing are discarded. The result in the

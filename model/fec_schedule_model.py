@@ -49,6 +49,7 @@ def run(order, groups=350, drain=PROFILES[0]):
     current = None        # group of lane 0
     base = 0              # row of lane 0
     pick = None           # registered next group
+    could_start = []      # registered flags
     pointer = 0           # sweep position for the orders that use it
     idle = 0
     lane_cycles = 0
@@ -120,10 +121,12 @@ def run(order, groups=350, drain=PROFILES[0]):
             lane_cycles += LANES
             idle += LANES - lanes
 
-        # NEXT PICK, from this cycle's flags
+        # NEXT PICK
+        # The RTL registers the flags, then the pick, so a pick for cycle t + 1
+        # rests on the flags of cycle t - 1.
+        pick = choose([g for g in could_start if g is not current and g.live(t + 1)], t + 1)
         flags = busy(slots, t + 1, current)
-        candidates = [g for g in slots.values() if g is not current and may_start(g, flags)]
-        pick = choose(candidates, t + 1)
+        could_start = [g for g in slots.values() if g is not current and may_start(g, flags)]
         if pick is not None and order in ('sweep', 'class'):
             pointer = pick.slot
 

@@ -1,18 +1,14 @@
 // Pipelined bounded-distance decoder for the extended t = 2 BCH component code.
-module fec_decoder #(
-  parameter int TAG_WIDTH = 8
-) (
-  input  logic                 core_clk,
-  input  logic                 rst_n,
-  input  logic                 in_valid,
-  input  logic [16:0]          in_syndrome,
-  input  logic [TAG_WIDTH-1:0] in_tag,
-  output logic                 out_valid,
-  output logic                 out_fail,
-  output logic [1:0]           out_count,
-  output logic [7:0]           out_position_0,
-  output logic [7:0]           out_position_1,
-  output logic [TAG_WIDTH-1:0] out_tag
+module fec_decoder (
+  input  logic        core_clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic [16:0] in_syndrome,
+  output logic        out_valid,
+  output logic        out_fail,
+  output logic [1:0]  out_count,
+  output logic [7:0]  out_position_0,
+  output logic [7:0]  out_position_1
 );
 
   import fec_pkg::*;
@@ -37,9 +33,8 @@ module fec_decoder #(
   // STAGE 0: INPUT REGISTER
   // The syndrome comes from the RAM through the lane select, which leaves no room
   // for the tables in the same cycle, so it is registered first.
-  logic                 input_valid;
-  logic [TAG_WIDTH-1:0] input_tag;
-  logic [16:0]          input_syndrome;
+  logic        input_valid;
+  logic [16:0] input_syndrome;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -50,7 +45,6 @@ module fec_decoder #(
   end
 
   always_ff @(posedge core_clk) begin
-    input_tag <= in_tag;
     input_syndrome <= in_syndrome;
   end
 
@@ -63,13 +57,12 @@ module fec_decoder #(
   assign syndrome_3 = input_syndrome[15:8];
   assign syndrome_parity = input_syndrome[16];
 
-  logic                 valid_1;
-  logic [TAG_WIDTH-1:0] tag_1;
-  logic [7:0]           s1_1;
-  logic [7:0]           difference_1;  // S3 + S1^3
-  logic [7:0]           inverse_cube_1;
-  logic [7:0]           log_s1_1;
-  logic                 parity_1;
+  logic       valid_1;
+  logic [7:0] s1_1;
+  logic [7:0] difference_1;  // S3 + S1^3
+  logic [7:0] inverse_cube_1;
+  logic [7:0] log_s1_1;
+  logic       parity_1;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -80,7 +73,6 @@ module fec_decoder #(
   end
 
   always_ff @(posedge core_clk) begin
-    tag_1 <= input_tag;
     s1_1 <= syndrome_1;
     difference_1 <= syndrome_3 ^ CUBE_TABLE[syndrome_1];
     inverse_cube_1 <= INVERSE_CUBE_TABLE[syndrome_1];
@@ -112,14 +104,13 @@ module fec_decoder #(
     end
   end
 
-  logic                 valid_2;
-  logic [TAG_WIDTH-1:0] tag_2;
-  logic [7:0]           s1_2;
-  logic [7:0]           root_2;
-  logic                 use_roots_2;
-  logic [7:0]           first_position_2;  // S1 position or the parity bit
-  logic                 fail_2;
-  logic [1:0]           count_2;
+  logic       valid_2;
+  logic [7:0] s1_2;
+  logic [7:0] root_2;
+  logic       use_roots_2;
+  logic [7:0] first_position_2;  // S1 position or the parity bit
+  logic       fail_2;
+  logic [1:0] count_2;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -130,7 +121,6 @@ module fec_decoder #(
   end
 
   always_ff @(posedge core_clk) begin
-    tag_2 <= tag_1;
     s1_2 <= s1_1;
     root_2 <= gf_quadratic_root(quotient);
     use_roots_2 <= !s1_zero && !difference_zero;
@@ -155,7 +145,6 @@ module fec_decoder #(
   end
 
   always_ff @(posedge core_clk) begin
-    out_tag <= tag_2;
     out_fail <= fail_2;
     out_count <= count_2;
     out_position_0 <= use_roots_2 ? gf_log(locator_0) : first_position_2;

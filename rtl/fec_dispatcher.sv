@@ -14,6 +14,8 @@ module fec_dispatcher #(
   input  logic [NUM_DECODERS-1:0][3:0]      result_row,
   input  logic [3:0]                        result_slot,
   input  logic [1:0]                        result_generation,
+  input  logic [3:0]                        result_start_slot,
+  input  logic [1:0]                        result_start_generation,
   input  logic [15:0]                       slot_closed,
   output logic [$clog2(RESULT_DEPTH+1)-1:0] result_free,
   output logic [7:0]                        delta_valid,
@@ -42,7 +44,6 @@ module fec_dispatcher #(
     logic       two;
     logic [7:0] position_0;
     logic [7:0] position_1;
-    logic [3:0] row;
   } lane_result_t;
 
   typedef struct packed {
@@ -56,29 +57,39 @@ module fec_dispatcher #(
   } target_t;
 
   // RESULT FIFO
-  // One entry per issue cycle that produced any correction. Results of a closed
-  // group are discarded, both on the way in and where they wait in the FIFO.
+  // One entry per issue cycle that produced any correction. An entry keeps the
+  // row and slot of lane 0 and the slot of a group started inside the cycle,
+  // whose lanes are those whose row wrapped past row 15. Lane i holds row + i. Each part is discarded on its own
+  // when its slot closes, both on the way in and where it waits in the FIFO.
   lane_result_t [NUM_DECODERS-1:0] write_lanes;
+  logic [NUM_DECODERS-1:0]         write_inside;
+  logic [1:0]                      write_keep;
   logic                            write;
-  logic                            corrections;
 
   always_comb begin
-    corrections = 1'b0;
+    write_keep = '0;
     for (int i = 0; i < NUM_DECODERS; i++) begin
       write_lanes[i].corrected = result_valid[i] && !result_fail[i] && result_count[i] != 2'd0;
       write_lanes[i].two = result_count[i] == 2'd2;
       write_lanes[i].position_0 = result_position_0[i];
       write_lanes[i].position_1 = result_position_1[i];
-      write_lanes[i].row = result_row[i];
-      corrections = corrections || write_lanes[i].corrected;
+      write_inside[i] = result_row[i] < result_row[0];
+      if (write_lanes[i].corrected) begin
+        write_keep[write_inside[i]] = 1'b1;
+      end
     end
+    write_keep[0] = write_keep[0] && !slot_closed[result_slot];
+    write_keep[1] = write_keep[1] && !slot_closed[result_start_slot];
   end
 
-  assign write = corrections && !slot_closed[result_slot];
+  assign write = write_keep != '0;
 
-  logic [RESULT_DEPTH-1:0]         entry_valid;
+  logic [RESULT_DEPTH-1:0][1:0]    entry_keep;
+  logic [3:0]                      entry_row [RESULT_DEPTH];
   logic [3:0]                      entry_slot [RESULT_DEPTH];
   logic [1:0]                      entry_generation [RESULT_DEPTH];
+  logic [3:0]                      entry_start_slot [RESULT_DEPTH];
+  logic [1:0]                      entry_start_generation [RESULT_DEPTH];
   lane_result_t [NUM_DECODERS-1:0] entry_lanes [RESULT_DEPTH];
   logic [POINTER_WIDTH-1:0]        write_pointer;
   logic [POINTER_WIDTH-1:0]        read_pointer;
@@ -88,8 +99,11 @@ module fec_dispatcher #(
 
   for (genvar e = 0; e < RESULT_DEPTH; e++) begin : g_entry
     logic                            entry_clk;
+    logic [3:0]                      stored_row;
     logic [3:0]                      stored_slot;
     logic [1:0]                      stored_generation;
+    logic [3:0]                      stored_start_slot;
+    logic [1:0]                      stored_start_generation;
     lane_result_t [NUM_DECODERS-1:0] stored_lanes;
 
     fec_clock_gate u_gate (
@@ -100,30 +114,41 @@ module fec_dispatcher #(
     );
 
     always_ff @(posedge entry_clk) begin
+      stored_row <= result_row[0];
       stored_slot <= result_slot;
       stored_generation <= result_generation;
+      stored_start_slot <= result_start_slot;
+      stored_start_generation <= result_start_generation;
       stored_lanes <= write_lanes;
     end
 
+    assign entry_row[e] = stored_row;
     assign entry_slot[e] = stored_slot;
     assign entry_generation[e] = stored_generation;
+    assign entry_start_slot[e] = stored_start_slot;
+    assign entry_start_generation[e] = stored_start_generation;
     assign entry_lanes[e] = stored_lanes;
   end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      entry_valid <= '0;
+      entry_keep <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
       free_count <= FREE_WIDTH'(RESULT_DEPTH);
     end else begin
       for (int e = 0; e < RESULT_DEPTH; e++) begin
         if (write && write_pointer == POINTER_WIDTH'(e)) begin
-          entry_valid[e] <= 1'b1;
+          entry_keep[e] <= write_keep;
         end else if (pop && read_pointer == POINTER_WIDTH'(e)) begin
-          entry_valid[e] <= 1'b0;
-        end else if (entry_valid[e] && slot_closed[entry_slot[e]]) begin
-          entry_valid[e] <= 1'b0;
+          entry_keep[e] <= '0;
+        end else begin
+          if (slot_closed[entry_slot[e]]) begin
+            entry_keep[e][0] <= 1'b0;
+          end
+          if (slot_closed[entry_start_slot[e]]) begin
+            entry_keep[e][1] <= 1'b0;
+          end
         end
       end
       if (write) begin
@@ -142,29 +167,43 @@ module fec_dispatcher #(
   // The lowest lane of the head entry not yet taken moves to the pick stage
   // whenever that stage moves on. The entry leaves with its last lane.
   lane_result_t [NUM_DECODERS-1:0] head_lanes;
+  logic [3:0]                      head_row;
   logic [3:0]                      head_slot;
   logic [1:0]                      head_generation;
-  logic                            head_valid;
+  logic [3:0]                      head_start_slot;
+  logic [1:0]                      head_start_generation;
+  logic [1:0]                      head_keep;
+  logic [NUM_DECODERS-1:0]         head_inside;
   logic [NUM_DECODERS-1:0]         lane_taken;
   logic [NUM_DECODERS-1:0]         remaining;
   logic [NUM_DECODERS-1:0]         pick;
   logic [LANE_WIDTH-1:0]           pick_index;
   lane_result_t                    picked;
+  logic [3:0]                      picked_row;
+  logic                            picked_inside;
+  logic [3:0]                      picked_slot;
+  logic [1:0]                      picked_generation;
   logic                            pick_valid;
   logic                            advance;
   logic                            load;
 
   always_comb begin
     head_lanes = '0;
+    head_row = '0;
     head_slot = '0;
     head_generation = '0;
-    head_valid = 1'b0;
+    head_start_slot = '0;
+    head_start_generation = '0;
+    head_keep = '0;
     for (int e = 0; e < RESULT_DEPTH; e++) begin
       if (read_pointer == POINTER_WIDTH'(e)) begin
         head_lanes = entry_lanes[e];
+        head_row = entry_row[e];
         head_slot = entry_slot[e];
         head_generation = entry_generation[e];
-        head_valid = entry_valid[e];
+        head_start_slot = entry_start_slot[e];
+        head_start_generation = entry_start_generation[e];
+        head_keep = entry_keep[e];
       end
     end
   end
@@ -173,7 +212,8 @@ module fec_dispatcher #(
     pick = '0;
     pick_index = '0;
     for (int i = NUM_DECODERS - 1; i >= 0; i--) begin
-      remaining[i] = head_lanes[i].corrected && !lane_taken[i];
+      head_inside[i] = 5'(head_row) + 5'(i) >= 5'd16;
+      remaining[i] = (head_inside[i] ? head_keep[1] : head_keep[0]) && head_lanes[i].corrected && !lane_taken[i];
       if (remaining[i]) begin
         pick = '0;
         pick[i] = 1'b1;
@@ -185,8 +225,12 @@ module fec_dispatcher #(
   // A discarded entry still holds its place until it reaches the head, where
   // it is skipped in one cycle.
   assign picked = head_lanes[pick_index];
-  assign load = head_valid && (!pick_valid || advance);
-  assign skip = !head_valid && free_count != FREE_WIDTH'(RESULT_DEPTH);
+  assign picked_row = head_row + 4'(pick_index);
+  assign picked_inside = head_inside[pick_index];
+  assign picked_slot = picked_inside ? head_start_slot : head_slot;
+  assign picked_generation = picked_inside ? head_start_generation : head_generation;
+  assign load = remaining != '0 && (!pick_valid || advance);
+  assign skip = remaining == '0 && free_count != FREE_WIDTH'(RESULT_DEPTH);
   assign pop = (load && (remaining & ~pick) == '0) || skip;
 
   always_ff @(posedge core_clk) begin
@@ -208,7 +252,7 @@ module fec_dispatcher #(
   logic [2:0]      picked_own_bank;
 
   assign picked_position = {picked.position_1, picked.position_0};
-  assign picked_own_bank = picked.row[2:0];
+  assign picked_own_bank = picked_row[2:0];
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -220,13 +264,13 @@ module fec_dispatcher #(
 
       row_half = picked_position[k][7];
       offset = picked_position[k][3:0];
-      cross_row = row_half ? picked.row + offset : picked.row - offset;
-      cross_slot = row_half ? head_slot + 4'd1 : head_slot - 4'd1;
-      block_row = row_half ? picked.row : cross_row;
+      cross_row = row_half ? picked_row + offset : picked_row - offset;
+      cross_slot = row_half ? picked_slot + 4'd1 : picked_slot - 4'd1;
+      block_row = row_half ? picked_row : cross_row;
       picked_target[k].cross_bank = cross_row[2:0];
       picked_target[k].cross_address = {cross_slot, cross_row[3]};
-      picked_target[k].flip_slot = row_half ? head_slot : head_slot - 4'd1;
-      picked_target[k].flip_generation = row_half ? head_generation[0] : head_generation[1];
+      picked_target[k].flip_slot = row_half ? picked_slot : picked_slot - 4'd1;
+      picked_target[k].flip_generation = row_half ? picked_generation[0] : picked_generation[1];
       picked_target[k].flip_word = {block_row, picked_position[k][6]};
       picked_target[k].flip_bank = picked_target[k].flip_word[1:0] + picked_target[k].flip_slot[1:0];
       picked_target[k].flip_bit = picked_position[k][5:0];
@@ -261,11 +305,11 @@ module fec_dispatcher #(
   );
 
   always_ff @(posedge pick_clk) begin
-    pick_tag <= head_slot;
+    pick_tag <= picked_slot;
     pick_two <= picked.two;
     pick_position <= picked_position;
     pick_own_bank <= picked_own_bank;
-    pick_own_address <= {head_slot, picked.row[3]};
+    pick_own_address <= {picked_slot, picked_row[3]};
     pick_target <= picked_target;
   end
 
@@ -416,8 +460,11 @@ module fec_dispatcher #(
   always_comb begin
     busy = '0;
     for (int e = 0; e < RESULT_DEPTH; e++) begin
-      if (entry_valid[e]) begin
+      if (entry_keep[e][0]) begin
         busy[entry_slot[e]] = 1'b1;
+      end
+      if (entry_keep[e][1]) begin
+        busy[entry_start_slot[e]] = 1'b1;
       end
     end
     if (pick_valid) begin

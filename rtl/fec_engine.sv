@@ -29,9 +29,9 @@ module fec_engine #(
   localparam int MIN_LATENCY = 6;
   localparam int READ_LEAD = MIN_LATENCY - ARRIVAL_LEAD;
 
-  // The throttle keeps DECODER_STAGES + 3 entries free. Four more let the
-  // sweep run ahead of the dispatcher.
-  localparam int RESULT_DEPTH = DECODER_STAGES + 7;
+  // The throttle keeps DECODER_STAGES + 3 entries free. Three more let issue
+  // run ahead of the dispatcher.
+  localparam int RESULT_DEPTH = DECODER_STAGES + 6;
   localparam int FREE_WIDTH = $clog2(RESULT_DEPTH + 1);
 
   // INPUT PINS
@@ -98,29 +98,26 @@ module fec_engine #(
   );
 
   // SYNDROME GENERATOR
-  logic        generator_write;
-  logic [2:0]  generator_bank;
-  logic [4:0]  generator_address;
-  logic [16:0] generator_syndrome;
-  logic        generator_write_next;
-  logic [2:0]  generator_bank_next;
-  logic        group_written;
-  logic [3:0]  group_written_slot;
+  logic             generator_write;
+  logic [4:0]       generator_address;
+  logic [7:0][16:0] generator_syndrome;
+  logic             generator_write_next;
+  logic             group_written;
+  logic [3:0]       group_written_slot;
 
   fec_syndrome_gen u_generator (
     .core_clk           (core_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .word_valid         (word_valid),
     .word_data          (word_data),
     .word_index         (word_index),
     .word_slot          (word_slot),
     .word_linked        (word_linked),
     .write_valid        (generator_write),
-    .write_bank         (generator_bank),
     .write_address      (generator_address),
     .write_syndrome     (generator_syndrome),
     .write_valid_next   (generator_write_next),
-    .write_bank_next    (generator_bank_next),
     .group_written      (group_written),
     .group_written_slot (group_written_slot)
   );
@@ -133,9 +130,11 @@ module fec_engine #(
   logic [7:0][16:0]              syndrome_data;
   logic [NUM_DECODERS-1:0]       lane_valid;
   logic [NUM_DECODERS-1:0][16:0] lane_syndrome;
-  logic [NUM_DECODERS-1:0][3:0]  lane_row;
+  logic [3:0]                    decoded_row;
   logic [3:0]                    decoded_slot;
   logic [1:0]                    decoded_generation;
+  logic [3:0]                    decoded_start_slot;
+  logic [1:0]                    decoded_start_generation;
   logic [15:0]                   slot_generation;
   logic                          check_nonzero;
   logic [15:0]                   slot_closed;
@@ -146,30 +145,32 @@ module fec_engine #(
     .RESULT_DEPTH (RESULT_DEPTH),
     .DUE_AGE      (ENGINE_LATENCY - READ_LEAD)
   ) u_scheduler (
-    .core_clk           (core_clk),
-    .rst_n              (rst_n),
-    .cfg_enable         (enable),
-    .cfg_passes         (passes),
-    .word_valid         (word_valid),
-    .word_index         (word_index),
-    .word_slot          (word_slot),
-    .word_linked        (word_linked),
-    .group_written      (group_written),
-    .group_written_slot (group_written_slot),
-    .slot_generation    (slot_generation),
-    .path_busy          (path_busy),
-    .result_free        (result_free),
-    .read_valid         (syndrome_read),
-    .read_address       (syndrome_read_address),
-    .read_data          (syndrome_data),
-    .lane_valid         (lane_valid),
-    .lane_syndrome      (lane_syndrome),
-    .lane_row           (lane_row),
-    .decoded_slot       (decoded_slot),
-    .decoded_generation (decoded_generation),
-    .check_nonzero      (check_nonzero),
-    .slot_closed        (slot_closed),
-    .slot_due           (slot_due)
+    .core_clk                 (core_clk),
+    .rst_n                    (rst_n),
+    .cfg_enable               (enable),
+    .cfg_passes               (passes),
+    .word_valid               (word_valid),
+    .word_index               (word_index),
+    .word_slot                (word_slot),
+    .word_linked              (word_linked),
+    .group_written            (group_written),
+    .group_written_slot       (group_written_slot),
+    .slot_generation          (slot_generation),
+    .path_busy                (path_busy),
+    .result_free              (result_free),
+    .read_valid               (syndrome_read),
+    .read_address             (syndrome_read_address),
+    .read_data                (syndrome_data),
+    .lane_valid               (lane_valid),
+    .lane_syndrome            (lane_syndrome),
+    .decoded_row              (decoded_row),
+    .decoded_slot             (decoded_slot),
+    .decoded_generation       (decoded_generation),
+    .decoded_start_slot       (decoded_start_slot),
+    .decoded_start_generation (decoded_start_generation),
+    .check_nonzero            (check_nonzero),
+    .slot_closed              (slot_closed),
+    .slot_due                 (slot_due)
   );
 
   // DECODERS
@@ -181,21 +182,19 @@ module fec_engine #(
   logic [NUM_DECODERS-1:0][3:0] result_row;
 
   for (genvar i = 0; i < NUM_DECODERS; i++) begin : g_decoder
-    fec_decoder #(
-      .TAG_WIDTH (4)
-    ) u_decoder (
+    fec_decoder u_decoder (
       .core_clk       (core_clk),
       .rst_n          (rst_n),
       .in_valid       (lane_valid[i]),
       .in_syndrome    (lane_syndrome[i]),
-      .in_tag         (lane_row[i]),
       .out_valid      (result_valid[i]),
       .out_fail       (result_fail[i]),
       .out_count      (result_count[i]),
       .out_position_0 (result_position_0[i]),
-      .out_position_1 (result_position_1[i]),
-      .out_tag        (result_row[i])
+      .out_position_1 (result_position_1[i])
     );
+
+    assign result_row[i] = decoded_row + 4'(i);
   end
 
   // DISPATCHER
@@ -217,32 +216,34 @@ module fec_engine #(
     .NUM_DECODERS (NUM_DECODERS),
     .RESULT_DEPTH (RESULT_DEPTH)
   ) u_dispatcher (
-    .core_clk          (core_clk),
-    .rst_n             (rst_n),
-    .scan_en           (scan_en),
-    .result_valid      (result_valid),
-    .result_fail       (result_fail),
-    .result_count      (result_count),
-    .result_position_0 (result_position_0),
-    .result_position_1 (result_position_1),
-    .result_row        (result_row),
-    .result_slot       (decoded_slot),
-    .result_generation (decoded_generation),
-    .slot_closed       (slot_closed),
-    .result_free       (result_free),
-    .delta_valid       (delta_valid),
-    .delta_address     (delta_address),
-    .delta_value       (delta_value),
-    .delta_tag         (delta_tag),
-    .delta_full        (delta_full),
-    .flip_valid        (flip_valid),
-    .flip_slot         (flip_slot),
-    .flip_word         (flip_word),
-    .flip_bit          (flip_bit),
-    .flip_tag          (flip_tag),
-    .flip_generation   (flip_generation),
-    .flip_full         (flip_full),
-    .busy              (dispatch_busy)
+    .core_clk                (core_clk),
+    .rst_n                   (rst_n),
+    .scan_en                 (scan_en),
+    .result_valid            (result_valid),
+    .result_fail             (result_fail),
+    .result_count            (result_count),
+    .result_position_0       (result_position_0),
+    .result_position_1       (result_position_1),
+    .result_row              (result_row),
+    .result_slot             (decoded_slot),
+    .result_generation       (decoded_generation),
+    .result_start_slot       (decoded_start_slot),
+    .result_start_generation (decoded_start_generation),
+    .slot_closed             (slot_closed),
+    .result_free             (result_free),
+    .delta_valid             (delta_valid),
+    .delta_address           (delta_address),
+    .delta_value             (delta_value),
+    .delta_tag               (delta_tag),
+    .delta_full              (delta_full),
+    .flip_valid              (flip_valid),
+    .flip_slot               (flip_slot),
+    .flip_word               (flip_word),
+    .flip_bit                (flip_bit),
+    .flip_tag                (flip_tag),
+    .flip_generation         (flip_generation),
+    .flip_full               (flip_full),
+    .busy                    (dispatch_busy)
   );
 
   // SYNDROME BANKS
@@ -256,10 +257,10 @@ module fec_engine #(
       .read_valid           (syndrome_read[b]),
       .read_address         (syndrome_read_address[b]),
       .read_data            (syndrome_data[b]),
-      .generator_write      (generator_write && generator_bank == 3'(b)),
+      .generator_write      (generator_write),
       .generator_address    (generator_address),
-      .generator_syndrome   (generator_syndrome),
-      .generator_write_next (generator_write_next && generator_bank_next == 3'(b)),
+      .generator_syndrome   (generator_syndrome[b]),
+      .generator_write_next (generator_write_next),
       .delta_valid          (delta_valid[b]),
       .delta_address        (delta_address[b]),
       .delta_value          (delta_value[b]),

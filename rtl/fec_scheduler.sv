@@ -1,4 +1,4 @@
-// Group states, decode issue sweep and uncorrectable check of the window.
+// Group states, decoder issue and uncorrectable check of the window.
 module fec_scheduler #(
   parameter int NUM_DECODERS = 4,
   parameter int RESULT_DEPTH = 10,
@@ -22,9 +22,11 @@ module fec_scheduler #(
   input  logic [7:0][16:0]                  read_data,
   output logic [NUM_DECODERS-1:0]           lane_valid,
   output logic [NUM_DECODERS-1:0][16:0]     lane_syndrome,
-  output logic [NUM_DECODERS-1:0][3:0]      lane_row,
+  output logic [3:0]                        decoded_row,
   output logic [3:0]                        decoded_slot,
   output logic [1:0]                        decoded_generation,
+  output logic [3:0]                        decoded_start_slot,
+  output logic [1:0]                        decoded_start_generation,
   output logic                              check_nonzero,
   output logic [15:0]                       slot_closed,
   output logic [15:0]                       slot_due
@@ -32,9 +34,8 @@ module fec_scheduler #(
 
   import fec_pkg::*;
 
-  localparam int STEPS = (GROUP_ROWS + NUM_DECODERS - 1) / NUM_DECODERS;
-  localparam int STEP_WIDTH = $clog2(STEPS);
   localparam int FREE_WIDTH = $clog2(RESULT_DEPTH + 1);
+  localparam int TARGET_PASSES = 2 * NUM_DECODERS;
 
   // An issue decision reads the syndromes in the next cycle, the decoders take
   // them one cycle later and their results enter the result FIFO after
@@ -100,7 +101,7 @@ module fec_scheduler #(
   logic [15:0][3:0] pass_count;
   logic [15:0]      pass_limit;
   logic             start;
-  logic [3:0]       sweep_slot;
+  logic [3:0]       next_slot;
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
@@ -130,7 +131,7 @@ module fec_scheduler #(
     for (int s = 0; s < 16; s++) begin
       if (!rst_n || became_ready[s]) begin
         pass_count[s] <= 4'd0;
-      end else if (start && sweep_slot == 4'(s) && pass_count[s] != 4'd15) begin
+      end else if (start && next_slot == 4'(s) && pass_count[s] != 4'd15) begin
         pass_count[s] <= pass_count[s] + 4'd1;
       end
     end
@@ -148,15 +149,22 @@ module fec_scheduler #(
   end
 
   // BUSY GROUPS
-  // The correction path reports its items a cycle late, so the group being
-  // issued and the reads in flight are added here.
+  // The correction path reports its items a cycle late, so the groups issued
+  // in this cycle and the reads in flight are added ahead of the register.
   logic [FLIGHT_STAGES-1:0]      flight_valid;
   logic [FLIGHT_STAGES-1:0][3:0] flight_slot;
+  logic [FLIGHT_STAGES-1:0]      flight_start_valid;
+  logic [FLIGHT_STAGES-1:0][3:0] flight_start_slot;
   logic [15:0]                   flight_busy;
-  logic [15:0]                   busy_registered;
+  logic [15:0]                   busy_next;
   logic [15:0]                   busy_now;
   logic [15:0]                   blocked;
   logic                          issuing;
+  logic [3:0]                    issue_slot;
+  logic [3:0]                    cycle_slot;
+  logic                          issue_now;
+  logic                          closing;
+  logic                          start_inside;
 
   always_comb begin
     flight_busy = '0;
@@ -164,97 +172,127 @@ module fec_scheduler #(
       if (flight_valid[j]) begin
         flight_busy[flight_slot[j]] = 1'b1;
       end
+      if (flight_start_valid[j]) begin
+        flight_busy[flight_start_slot[j]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    busy_next = path_busy | flight_busy;
+    if (issue_now || (issuing && !closing)) begin
+      busy_next[cycle_slot] = 1'b1;
+    end
+    if (start_inside) begin
+      busy_next[next_slot] = 1'b1;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      busy_registered <= '0;
+      busy_now <= '0;
     end else begin
-      busy_registered <= path_busy | flight_busy;
+      busy_now <= busy_next;
     end
   end
 
   always_comb begin
-    busy_now = busy_registered;
-    if (issuing) begin
-      busy_now[sweep_slot] = 1'b1;
-    end
-    if (flight_valid[0]) begin
-      busy_now[flight_slot[0]] = 1'b1;
-    end
     for (int s = 0; s < 16; s++) begin
       blocked[s] = busy_now[(s + 15) % 16] || busy_now[s] || busy_now[(s + 1) % 16];
     end
   end
 
-  // ISSUE SWEEP
-  // The sweep moves by 7 slots, so that adjacent groups are far apart in
-  // the visiting order. It holds while the result FIFO is short of room.
-  logic                  room;
-  logic                  startable;
-  logic                  issue_now;
-  logic [STEP_WIDTH-1:0] issue_step;
-  logic [STEP_WIDTH-1:0] step;
-  logic                  last_step;
-
-  assign room = result_free >= FREE_WIDTH'(ISSUE_LATENCY + 1);
-  assign startable = !issuing && group_live[sweep_slot] && !blocked[sweep_slot];
-  assign start = startable && room;
-  assign issue_now = start || (issuing && room && !slot_closed[sweep_slot]);
-  assign step = issuing ? issue_step : '0;
-  assign last_step = step == STEP_WIDTH'(STEPS - 1);
-
-  // NEXT SLOT
-  // The sweep moves on to the first slot after it in the visiting order that
-  // could start in the previous cycle, and passes over the others at once. The
-  // flags are a cycle old, so a slot found this way is checked again there.
-  logic [15:0] could_start;
-  logic [15:0] visit_order;
-  logic [3:0]  visit_position;
-  logic [31:0] visit_rotated;
-  logic [3:0]  next_slot;
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      could_start <= '0;
-    end else begin
-      could_start <= group_live & ~blocked;
-    end
-  end
+  // NEXT GROUP
+  // Among the groups that may start, the one furthest behind its share goes
+  // first: two for each pass made, less one for each block of age, with groups
+  // at 2D passes last and the visiting order 0, 7, 14, ... on ties. The pick is
+  // registered, so only the fresh live and busy test of the picked slot is on
+  // the issue path.
+  logic [15:0]      candidate;
+  logic [15:0][3:0] age_blocks;
+  logic [15:0][5:0] urgency;
+  logic [15:0]      remaining;
+  logic [15:0]      lowest;
+  logic [3:0]       pick;
+  logic             next_found;
+  logic             next_ready;
 
   always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      visit_order[k] = could_start[(7 * k) % 16];
+    for (int s = 0; s < 16; s++) begin
+      candidate[s] = group_live[s] && !blocked[s];
+      age_blocks[s] = block_age[(s + 15) % 16][8:5];
+      urgency[s] = {pass_count[s] >= 4'(TARGET_PASSES),
+                    {1'b0, pass_count[s][2:0], 1'b0} + {1'b0, ~age_blocks[s]}};
     end
-    visit_position = 4'(sweep_slot * 4'd7);
-    visit_rotated = {visit_order, visit_order} >> visit_position;
-    next_slot = sweep_slot + 4'd7;
-    for (int k = 15; k >= 1; k--) begin
-      if (visit_rotated[k]) begin
-        next_slot = sweep_slot + 4'(7 * k);
+    remaining = candidate;
+    for (int k = 5; k >= 0; k--) begin
+      for (int s = 0; s < 16; s++) begin
+        lowest[s] = remaining[s] && !urgency[s][k];
+      end
+      if (lowest != '0) begin
+        remaining = lowest;
+      end
+    end
+    pick = 4'd0;
+    for (int k = 15; k >= 0; k--) begin
+      if (remaining[(7 * k) % 16]) begin
+        pick = 4'((7 * k) % 16);
       end
     end
   end
 
-  // A group still issuing when it is closed gives up the rest of its pass.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      next_found <= 1'b0;
+      next_slot <= 4'd0;
+    end else begin
+      next_found <= candidate != '0;
+      next_slot <= pick;
+    end
+  end
+
+  assign next_ready = next_found && group_live[next_slot] && !blocked[next_slot];
+
+  // ISSUE
+  // Issue is one stream of rows, lane i taking row base + i. When a pass ends
+  // inside a cycle, the lanes past row 15 take the first rows of the next
+  // group, which starts there. The throttle and a closed slot stop whole cycles.
+  logic                    room;
+  logic [3:0]              issue_base;
+  logic [3:0]              row_base;
+  logic                    pass_end;
+  logic                    wrapped;
+  logic [NUM_DECODERS-1:0] lane_wrap;
+
+  assign room = result_free >= FREE_WIDTH'(ISSUE_LATENCY + 1);
+  assign closing = issuing && slot_closed[issue_slot];
+  assign row_base = issuing ? issue_base : 4'd0;
+  assign pass_end = issuing && 5'(issue_base) + 5'(NUM_DECODERS) >= 5'd16;
+  assign wrapped = issuing && 5'(issue_base) + 5'(NUM_DECODERS) > 5'd16;
+  assign issue_now = room && !closing && (issuing || next_ready);
+  assign start_inside = issue_now && wrapped && next_ready;
+  assign start = issue_now && (!issuing || start_inside);
+
+  always_comb begin
+    for (int i = 0; i < NUM_DECODERS; i++) begin
+      lane_wrap[i] = 5'(row_base) + 5'(i) >= 5'd16;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       issuing <= 1'b0;
-      issue_step <= '0;
-      sweep_slot <= 4'd0;
-    end else if (issuing && slot_closed[sweep_slot]) begin
+      issue_base <= 4'd0;
+      issue_slot <= 4'd0;
+    end else if (closing) begin
       issuing <= 1'b0;
-      issue_step <= '0;
-      sweep_slot <= next_slot;
+      issue_base <= 4'd0;
     end else if (issue_now) begin
-      issuing <= !last_step;
-      issue_step <= step + STEP_WIDTH'(1);
-      if (last_step) begin
-        sweep_slot <= next_slot;
+      issuing <= !pass_end || start_inside;
+      issue_base <= pass_end && !start_inside ? 4'd0 : row_base + 4'(NUM_DECODERS);
+      if (start) begin
+        issue_slot <= next_slot;
       end
-    end else if (!issuing && !startable) begin
-      sweep_slot <= next_slot;
     end
   end
 
@@ -343,7 +381,7 @@ module fec_scheduler #(
   // Decoder issue keeps the read ports, so the check takes any unread entry in
   // a bank that the issue leaves free. Both picks are made ahead of issue_now,
   // which only chooses between them.
-  logic [NUM_DECODERS-1:0][4:0] lane_next_row;
+  logic [NUM_DECODERS-1:0][3:0] lane_next_row;
   logic [7:0]                   step_banks;
   logic [15:0]                  free_rows;
   logic [3:0]                   free_row;
@@ -354,10 +392,8 @@ module fec_scheduler #(
   always_comb begin
     step_banks = '0;
     for (int i = 0; i < NUM_DECODERS; i++) begin
-      lane_next_row[i] = 5'(int'(step) * NUM_DECODERS + i);
-      if (lane_next_row[i] < 5'd16) begin
-        step_banks[lane_next_row[i][2:0]] = 1'b1;
-      end
+      lane_next_row[i] = row_base + 4'(i);
+      step_banks[lane_next_row[i][2:0]] = 1'b1;
     end
     for (int r = 0; r < 16; r++) begin
       free_rows[r] = check_unread[r] && !step_banks[r % 8];
@@ -388,10 +424,11 @@ module fec_scheduler #(
   end
 
   // SYNDROME READS
-  // Lane i takes row k * NUM_DECODERS + i in step k.
   logic [NUM_DECODERS-1:0] lane_issue;
   logic [7:0]              request_valid;
   logic [7:0][4:0]         request_address;
+
+  assign cycle_slot = issuing ? issue_slot : next_slot;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -399,10 +436,10 @@ module fec_scheduler #(
       request_address[b] = {check_slot, check_row[3]};
     end
     for (int i = 0; i < NUM_DECODERS; i++) begin
-      lane_issue[i] = issue_now && lane_next_row[i] < 5'd16;
+      lane_issue[i] = issue_now && (!lane_wrap[i] || start_inside);
       if (lane_issue[i]) begin
         request_valid[lane_next_row[i][2:0]] = 1'b1;
-        request_address[lane_next_row[i][2:0]] = {sweep_slot, lane_next_row[i][3]};
+        request_address[lane_next_row[i][2:0]] = {lane_wrap[i] ? next_slot : cycle_slot, lane_next_row[i][3]};
       end
     end
   end
@@ -420,19 +457,6 @@ module fec_scheduler #(
   end
 
   // LANE PIPELINE
-  // Each lane only ever reads the banks of its own rows, so its data select is
-  // built for those banks alone.
-  function automatic logic [7:0] lane_banks(input int lane);
-    logic [7:0] banks;
-    banks = '0;
-    for (int k = 0; k < STEPS; k++) begin
-      if (k * NUM_DECODERS + lane < GROUP_ROWS) begin
-        banks[(k * NUM_DECODERS + lane) % 8] = 1'b1;
-      end
-    end
-    return banks;
-  endfunction
-
   logic [NUM_DECODERS-1:0]      lane_requested;
   logic [NUM_DECODERS-1:0][3:0] lane_requested_row;
 
@@ -448,59 +472,62 @@ module fec_scheduler #(
 
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < NUM_DECODERS; i++) begin
-      lane_requested_row[i] <= lane_next_row[i][3:0];
+      lane_requested_row[i] <= lane_next_row[i];
     end
-    lane_row <= lane_requested_row;
   end
 
   for (genvar i = 0; i < NUM_DECODERS; i++) begin : g_lane
-    logic [7:0][16:0] term;
+    logic [7:0] select;
 
-    for (genvar b = 0; b < 8; b++) begin : g_bank
-      if (lane_banks(i)[b]) begin : g_select
-        logic select;
-
-        always_ff @(posedge core_clk) begin
-          select <= lane_requested_row[i][2:0] == 3'(b);
-        end
-
-        assign term[b] = read_data[b] & {17{select}};
-      end else begin : g_none
-        assign term[b] = '0;
+    always_ff @(posedge core_clk) begin
+      for (int b = 0; b < 8; b++) begin
+        select[b] <= lane_requested_row[i][2:0] == 3'(b);
       end
     end
 
     always_comb begin
       lane_syndrome[i] = '0;
       for (int b = 0; b < 8; b++) begin
-        lane_syndrome[i] = lane_syndrome[i] | term[b];
+        lane_syndrome[i] = lane_syndrome[i] | (read_data[b] & {17{select[b]}});
       end
     end
   end
 
   // FLIGHT
   // Stage 0 is the read cycle, stage 1 the decoder input and the last stage
-  // the decoder output.
+  // the decoder output. Each issue cycle carries the row and slot of lane 0,
+  // and the slot of a group that starts inside it, each slot with the
+  // generations of its two blocks, g - 1 in bit 1 and g in bit 0, as they were
+  // at issue. Lane i decodes row + i.
+  logic [FLIGHT_STAGES-1:0][1:0] flight_generation;
+  logic [FLIGHT_STAGES-1:0][1:0] flight_start_generation;
+  logic [FLIGHT_STAGES-1:0][3:0] flight_row;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       flight_valid <= '0;
+      flight_start_valid <= '0;
     end else begin
       flight_valid <= {flight_valid[FLIGHT_STAGES-2:0], lane_issue != '0};
+      flight_start_valid <= {flight_start_valid[FLIGHT_STAGES-2:0], start_inside};
     end
   end
 
-  // Each codeword also carries the generations of its two blocks, g - 1 in
-  // bit 1 and g in bit 0, as they were at issue.
-  logic [FLIGHT_STAGES-1:0][1:0] flight_generation;
-
   always_ff @(posedge core_clk) begin
-    flight_slot <= {flight_slot[FLIGHT_STAGES-2:0], sweep_slot};
+    flight_row <= {flight_row[FLIGHT_STAGES-2:0], row_base};
+    flight_slot <= {flight_slot[FLIGHT_STAGES-2:0], cycle_slot};
     flight_generation <= {flight_generation[FLIGHT_STAGES-2:0],
-                          slot_generation[sweep_slot - 4'd1], slot_generation[sweep_slot]};
+                          slot_generation[cycle_slot - 4'd1], slot_generation[cycle_slot]};
+    flight_start_slot <= {flight_start_slot[FLIGHT_STAGES-2:0], next_slot};
+    flight_start_generation <= {flight_start_generation[FLIGHT_STAGES-2:0],
+                                slot_generation[next_slot - 4'd1], slot_generation[next_slot]};
   end
 
+  assign decoded_row = flight_row[FLIGHT_STAGES-1];
   assign decoded_slot = flight_slot[FLIGHT_STAGES-1];
   assign decoded_generation = flight_generation[FLIGHT_STAGES-1];
+  assign decoded_start_slot = flight_start_slot[FLIGHT_STAGES-1];
+  assign decoded_start_generation = flight_start_generation[FLIGHT_STAGES-1];
 
   // CHECK RESULT
   logic       check_requested;

@@ -2,17 +2,16 @@
 module fec_syndrome_gen (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        word_valid,
   input  logic [63:0] word_data,
   input  logic [4:0]  word_index,
   input  logic [3:0]  word_slot,
   input  logic        word_linked,
-  output logic        write_valid,
-  output logic [2:0]  write_bank,
-  output logic [4:0]  write_address,
-  output logic [16:0] write_syndrome,
-  output logic        write_valid_next,
-  output logic [2:0]  write_bank_next,
+  output logic             write_valid,
+  output logic [4:0]       write_address,
+  output logic [7:0][16:0] write_syndrome,
+  output logic             write_valid_next,
   output logic        group_written,
   output logic [3:0]  group_written_slot
 );
@@ -77,38 +76,64 @@ module fec_syndrome_gen (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (word_valid) begin
-      row_sums <= last_word ? diagonal_next : row_next;
-      diagonal_sums <= diagonal_next;
+  // The sums load through clock gates rather than enable muxes, two entries
+  // of A and B or four of F to a gate, which saves about 800 muxes.
+  for (genvar q = 0; q < 8; q++) begin : g_sum_gate
+    logic sum_clk;
+
+    fec_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (word_valid),
+      .test_enable (scan_en),
+      .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      for (int i = 2 * q; i < 2 * q + 2; i++) begin
+        row_sums[i] <= last_word ? diagonal_next[i] : row_next[i];
+        diagonal_sums[i] <= diagonal_next[i];
+      end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (capture) begin
-      finished_sums <= row_next;
+  for (genvar q = 0; q < 4; q++) begin : g_finished_gate
+    logic finished_clk;
+
+    fec_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (capture),
+      .test_enable (scan_en),
+      .gated_clk   (finished_clk)
+    );
+
+    always_ff @(posedge finished_clk) begin
+      for (int i = 4 * q; i < 4 * q + 4; i++) begin
+        finished_sums[i] <= row_next[i];
+      end
     end
   end
 
   // WRITE SEQUENCE
+  // Rows 0 to 7 go out in the first cycle and rows 8 to 15 in the second, one
+  // entry in each bank, so the group is ready 14 cycles sooner than row by row.
   logic       writing;
-  logic [3:0] write_row;
+  logic       write_half;
   logic [3:0] write_slot;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       writing <= 1'b0;
-      write_row <= 4'd0;
+      write_half <= 1'b0;
       group_written <= 1'b0;
     end else begin
       if (capture) begin
         writing <= 1'b1;
-        write_row <= 4'd0;
+        write_half <= 1'b0;
       end else if (writing) begin
-        writing <= write_row != 4'd15;
-        write_row <= write_row + 4'd1;
+        writing <= !write_half;
+        write_half <= 1'b1;
       end
-      group_written <= writing && write_row == 4'd15;
+      group_written <= writing && write_half;
     end
   end
 
@@ -118,12 +143,15 @@ module fec_syndrome_gen (
     end
   end
 
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      write_syndrome[b] = write_half ? finished_sums[b + 8] : finished_sums[b];
+    end
+  end
+
   assign write_valid = writing;
-  assign write_bank = write_row[2:0];
-  assign write_address = {write_slot, write_row[3]};
-  assign write_syndrome = finished_sums[write_row];
-  assign write_valid_next = capture || (writing && write_row != 4'd15);
-  assign write_bank_next = capture ? 3'd0 : write_row[2:0] + 3'd1;
+  assign write_address = {write_slot, write_half};
+  assign write_valid_next = capture || (writing && !write_half);
   assign group_written_slot = write_slot;
 
   // CHECKS
