@@ -140,6 +140,24 @@ build/fec_engine/routed_views/fec_engine_slow.lib build/fec_engine/routed_views/
 	$(call level_views,routed,fec_engine)
 fec_engine-routed-views: build/fec_engine/routed_views/fec_engine_slow.lib
 
+# HAND-OFF FILES
+# The final stage writes what the ECO revision hands off: the DEF, the
+# netlist, a SPEF for each corner (final.spef too, which the routed views
+# read) and the constraints of each mode, written from the routed database
+# one session a mode. $(1) is the level.
+FINAL_CORNERS := slow fast typical
+FINAL_MODES := func shift
+final_files = build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef \
+  $(foreach corner,$(FINAL_CORNERS),build/$(1)/final_$(corner).spef) \
+  $(foreach mode,$(FINAL_MODES),build/$(1)/routed_views/$(1)_$(mode).sdc)
+define final_modes
+	@for mode in $(FINAL_MODES); do \
+	  SDC_MODE=$$mode FINAL_DATABASE=$(ROUTED_DATABASE_$(1)) LEVEL=$(1) BUILD=build/$(1) MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" \
+	  $(PLACE_ROUTE) -log build/$(1)/sdc_$$mode.log flow/modes.tcl > /dev/null 2>&1 \
+	    || { tail -30 build/$(1)/sdc_$$mode.log; exit 1; }; \
+	done
+endef
+
 # ENGINE CLOCK TREE AND ROUTING
 # From the tree on, each session loads the slow and the fast corner, so that
 # repair meets setup and hold together. Every stage keeps its database.
@@ -166,10 +184,11 @@ build/fec_engine/fill.sum: build/fec_engine/11_route.odb flow/fill.tcl $(fec_eng
 build/fec_engine/12_fill.odb: build/fec_engine/fill.sum
 	$(call place_route,fec_engine,fill)
 
-build/fec_engine/final.sum: build/fec_engine/12_fill.odb flow/final.tcl $(fec_engine_SETTINGS) FORCE
+build/fec_engine/final.sum: build/fec_engine/12_fill.odb flow/final.tcl flow/modes.tcl $(fec_engine_SETTINGS) FORCE
 	$(content_sum)
-build/fec_engine/final.def build/fec_engine/final.v build/fec_engine/final.spef &: build/fec_engine/final.sum
+$(call final_files,fec_engine) &: build/fec_engine/final.sum
 	FINAL_DATABASE=$(ROUTED_DATABASE_fec_engine) $(call place_route,fec_engine,final,$(ROUTE_CORNERS))
+	$(call final_modes,fec_engine)
 
 # The stream technology names its LEF files relative to the DEF's folder.
 build/fec_engine/klayout.lyt: flow/kit.mk
@@ -219,10 +238,11 @@ build/fec_top/13_eco.odb: build/fec_top/eco.sum
 	$(call place_route,fec_top,fec_top/eco_sizes,$(ROUTE_CORNERS))
 	$(call place_route,fec_top,fec_top/eco,$(ROUTE_CORNERS))
 
-build/fec_top/final.sum: build/fec_top/13_eco.odb flow/final.tcl $(fec_top_SETTINGS) FORCE
+build/fec_top/final.sum: build/fec_top/13_eco.odb flow/final.tcl flow/modes.tcl $(fec_top_SETTINGS) FORCE
 	$(content_sum)
-build/fec_top/final.def build/fec_top/final.v build/fec_top/final.spef &: build/fec_top/final.sum
+$(call final_files,fec_top) &: build/fec_top/final.sum
 	FINAL_DATABASE=$(ROUTED_DATABASE_fec_top) $(call place_route,fec_top,final,$(ROUTE_CORNERS))
+	$(call final_modes,fec_top)
 
 # The engines' layout comes from the engine's own stream.
 build/fec_top/klayout.lyt: flow/kit.mk build/fec_engine/routed_views/fec_engine.lef

@@ -15,16 +15,24 @@ Deliverables
 ``make fec_top-final`` rebuilds both levels from the repository and leaves the
 hand-off files in ``build/``.
 
-=====================  ==========================================  ==========================================
-View                   Top                                         Engine
-=====================  ==========================================  ==========================================
-GDS                    ``build/fec_top/final.gds``                 ``build/fec_engine/final.gds``
-Netlist                ``build/fec_top/final.v``                   ``build/fec_engine/final.v``
-Parasitics             ``build/fec_top/final.spef``                ``build/fec_engine/final.spef``
-Abstract               ``build/fec_top/routed_views/fec_top.lef``  ``build/fec_engine/routed_views/fec_engine.lef``
-Timing (per corner)    ``build/fec_top/routed_views/*.lib``        ``build/fec_engine/routed_views/*.lib``
-Constraints            ``constraints/fec_top.sdc``                 ``constraints/fec_engine.sdc``
-=====================  ==========================================  ==========================================
+======================  ================================================  ================================================
+View                    Top                                               Engine
+======================  ================================================  ================================================
+GDS                     ``build/fec_top/final.gds``                       ``build/fec_engine/final.gds``
+Netlist                 ``build/fec_top/final.v``                         ``build/fec_engine/final.v``
+Parasitics              ``build/fec_top/final_CORNER.spef``               ``build/fec_engine/final_CORNER.spef``
+Abstract                ``build/fec_top/routed_views/fec_top.lef``        ``build/fec_engine/routed_views/fec_engine.lef``
+Timing (per corner)     ``build/fec_top/routed_views/fec_top_CORNER.lib`` ``build/fec_engine/routed_views/fec_engine_CORNER.lib``
+Constraints (per mode)  ``build/fec_top/routed_views/fec_top_MODE.sdc``   ``build/fec_engine/routed_views/fec_engine_MODE.sdc``
+======================  ================================================  ================================================
+
+CORNER is slow, fast or typical, and MODE func or shift, in both revisions.
+The final stage writes the DEF, the netlist, the SPEF of each corner and the
+constraints of each mode (``flow/final.tcl``, and ``flow/modes.tcl`` one
+session a mode, from ``constraints/LEVEL.sdc`` with ``SDC_MODE`` set); the
+routed views follow. The kit's extraction rules have one corner, so the three
+SPEF files hold the same wires under their corner's name. Both revisions also
+keep the extraction as ``final.spef``, which the base's routed views read.
 
 The timing views are written one corner to a session (slow, fast, typical),
 from the constraints' ``view`` mode, which leaves out the input drivers so
@@ -41,22 +49,21 @@ pins, macro placement, power grid and clock tree unchanged. ``make
 fec_engine-eco`` and ``make fec_top-eco`` build it from whatever base make
 builds, the engine first, since the top's rounds read the engine's ECO views.
 
-=====================  ==============================================  ==============================================
-View                   Top                                             Engine
-=====================  ==============================================  ==============================================
-GDS                    ``build/fec_top/eco/final.gds``                 ``build/fec_engine/eco/final.gds``
-Netlist                ``build/fec_top/eco/final.v``                   ``build/fec_engine/eco/final.v``
-Parasitics             ``build/fec_top/eco/final_CORNER.spef``         ``build/fec_engine/eco/final_CORNER.spef``
-Abstract               ``build/fec_top/eco/views/fec_top.lef``         ``build/fec_engine/eco/views/fec_engine.lef``
-Timing (per corner)    ``build/fec_top/eco/views/fec_top_CORNER.lib``  ``build/fec_engine/eco/views/fec_engine_CORNER.lib``
-Constraints (per mode) ``build/fec_top/eco/views/fec_top_MODE.sdc``    ``build/fec_engine/eco/views/fec_engine_MODE.sdc``
-=====================  ==============================================  ==============================================
+======================  ==================================================  ==================================================
+View                    Top                                                 Engine
+======================  ==================================================  ==================================================
+GDS                     ``build/fec_top/eco/final.gds``                     ``build/fec_engine/eco/final.gds``
+Netlist                 ``build/fec_top/eco/final.v``                       ``build/fec_engine/eco/final.v``
+Parasitics              ``build/fec_top/eco/final_CORNER.spef``             ``build/fec_engine/eco/final_CORNER.spef``
+Abstract                ``build/fec_top/eco/views/fec_top.lef``             ``build/fec_engine/eco/views/fec_engine.lef``
+Timing (per corner)     ``build/fec_top/eco/views/fec_top_CORNER.lib``      ``build/fec_engine/eco/views/fec_engine_CORNER.lib``
+Constraints (per mode)  ``build/fec_top/eco/views/fec_top_MODE.sdc``        ``build/fec_engine/eco/views/fec_engine_MODE.sdc``
+======================  ==================================================  ==================================================
 
-CORNER is slow, fast or typical, and MODE func or shift. The constraints are
-written from ``eco/fec_top.sdc`` and ``eco/fec_engine.sdc``, which differ
-from the base's in the core period and the crossing bounds that follow it.
-The line, deframer and AHB delays are the base's. The base has no written
-SDC per mode: ``constraints/LEVEL.sdc`` takes the mode from ``SDC_MODE``.
+The set is the base's, under ``eco/`` with ``views`` for ``routed_views``.
+The constraints are written from ``eco/fec_top.sdc`` and ``eco/fec_engine.sdc``,
+which differ from the base's in the core period and the crossing bounds that
+follow it. The line, deframer and AHB delays are the base's.
 
 Placement
 =========

@@ -10,11 +10,16 @@ check_placement
 
 # OUTPUTS
 # The DEF and the netlist are written ahead of extraction, which drops the
-# router's patches.
+# router's patches. As in the ECO revision, the kit's extraction rules have
+# one corner, so every corner's SPEF holds the same wires under its own name.
+# final.spef stays, since the routed views read it.
 write_def $build/final.def
 write_verilog $build/final.v
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $build/final.spef
+foreach corner_name {slow fast typical} {
+  file copy -force $build/final.spef $build/final_$corner_name.spef
+}
 read_spef $build/final.spef
 
 # REPORT
