@@ -37,8 +37,12 @@ ECO_BASE_SIGNOFF_fec_engine := $(ECO_SIGNOFF)/eco_base_fec_engine
 ECO_BASE_SIGNOFF_fec_top := $(ECO_SIGNOFF)/eco_base_fec_top
 ECO_BASE_INPUTS_fec_engine := build/fec_engine/final.def
 ECO_BASE_INPUTS_fec_top := build/fec_top/final.def build/fec_engine/routed_views/fec_engine_slow.lib
+# The ECO sign-off runs of both levels, which the flat timing and IR split
+# targets read.
+ECO_ENGINE_SIGNOFF_OUT ?= $(ECO_SIGNOFF)/fec_engine_eco
+ECO_TOP_SIGNOFF_OUT ?= $(ECO_SIGNOFF)/fec_top_eco
 
-.PHONY: eco eco-changes eco-slvt eco-bad eco-flat-timing eco-designs
+.PHONY: eco eco-changes eco-slvt eco-bad eco-flat-timing eco-designs eco-ir
 .PHONY: $(foreach level,$(ECO_LEVELS),$(level)-eco $(level)-eco-parasitics $(level)-eco-rounds $(level)-eco-equiv $(level)-eco-final)
 
 eco: fec_engine-eco fec_top-eco
@@ -151,6 +155,7 @@ eco-slvt:
 #   SLVT share   the top's ECO database named as the engine's
 #   equivalence  the engine's round netlist with its first AND2x2 made an OR2x2
 #   designs      the top's ECO description with its last bench run left out
+#   IR split     the ECO engine's VDD log without its report
 ECO_BAD := $(ECO_MEASURE)/bad
 
 $(ECO_BAD)/equiv/equivalent: $(ECO_BAD)/fec_engine_swapped.v
@@ -166,11 +171,15 @@ eco-bad:
 	  > $(ECO_BAD)/fec_engine_swapped.v
 	@python3 -c "import json, sys; d = json.load(open('eco/fec_top.json')); d['bench']['plusargs'].pop(); \
 	  json.dump(d, open(sys.argv[1], 'w'), indent=2)" $(ECO_BAD)/fec_top_short_bench.json
+	@mkdir -p $(ECO_BAD)/engine_cut/ir
+	@sed '/IR report/,/^#*$$/d' $(ECO_ENGINE_SIGNOFF_OUT)/ir/VDD.log > $(ECO_BAD)/engine_cut/ir/VDD.log
+	@cp $(ECO_ENGINE_SIGNOFF_OUT)/ir/VSS.log $(ECO_BAD)/engine_cut/ir/VSS.log
 	@status=0; \
 	$(call expect_failure,designs,python3 eco/same_design.py design.json $(ECO_BAD)/fec_top_short_bench.json); \
 	$(call expect_failure,changes,python3 eco/changes.py fec_engine build/fec_engine/final.def $(ECO_BAD)/fec_engine_moved.def $(ECO_LEFS)); \
 	$(call expect_failure,slvt_share,LEVEL=fec_engine DATABASE=$(fec_top_ECO_LAST) $(PLACE_ROUTE) scripts/slvt_share.tcl); \
 	$(call expect_failure,equivalence,$(MAKE) -s $(ECO_BAD)/equiv/equivalent); \
+	$(call expect_failure,ir_split,python3 scripts/ir_split.py $(ECO_BAD)/engine_cut $(ECO_TOP_SIGNOFF_OUT)); \
 	sed -n 's/^.*\(Verdict: .*\)/  \1/p' $(ECO_BAD)/equivalence.log; \
 	if [ $$status = 0 ]; then echo "eco-bad: every check refused its bad input"; fi; \
 	exit $$status
@@ -178,9 +187,6 @@ eco-bad:
 # FLAT TIMING
 # The flat script at the ECO period, on the ECO sign-off runs of both
 # levels, in each mode at SS and FF.
-ECO_ENGINE_SIGNOFF_OUT ?= $(ECO_SIGNOFF)/fec_engine_eco
-ECO_TOP_SIGNOFF_OUT ?= $(ECO_SIGNOFF)/fec_top_eco
-
 eco-flat-timing:
 	@mkdir -p $(ECO_MEASURE); status=0; \
 	for mode in func shift; do \
@@ -190,4 +196,12 @@ eco-flat-timing:
 	      TOP_SDC=eco/fec_top.sdc SDC_MODE=$$mode CORNER=$$corner REPORT=$$session.rpt $(PLACE_ROUTE) scripts/flat_timing.tcl); \
 	  done; \
 	done; \
+	exit $$status
+
+# IR SPLIT
+# The static drop of each rail at each level and their sum, as measure-ir
+# gives it for the base, on the ECO sign-off runs of both levels.
+eco-ir:
+	@mkdir -p $(ECO_MEASURE); status=0; \
+	$(call measure_run,$(ECO_MEASURE)/ir.log,python3 scripts/ir_split.py $(ECO_ENGINE_SIGNOFF_OUT) $(ECO_TOP_SIGNOFF_OUT)); \
 	exit $$status

@@ -116,6 +116,6 @@ step scan_shift_eco make scan-shift-eco
 step four_state make xcheck
 finish top_signoff top_eco_signoff
 step targets make -k measure
-step eco_targets make -k eco-designs eco-changes eco-slvt eco-bad eco-flat-timing
+step eco_targets make -k eco-designs eco-changes eco-slvt eco-bad eco-flat-timing eco-ir
 
 summary
