@@ -15,7 +15,8 @@ fi
 # (a full disk, a killed shell) fails the run.
 STEPS=(engine_layout engine_signoff engine_eco_layout engine_eco_signoff
        top_layout top_bumps top_signoff top_eco_layout top_eco_bumps
-       top_eco_signoff scan_shift scan_shift_eco four_state targets eco_targets)
+       top_eco_signoff scan_shift scan_shift_eco four_state decode_count
+       targets eco_targets)
 
 # The count at the end of a run; 'scripts/signoff.sh --summary' judges the
 # status files of an earlier run again.
@@ -38,6 +39,29 @@ summary() {
 if [ "${1:-}" = --summary ]; then
   summary
   exit
+fi
+
+# PLAN
+# The build folder takes about 16 GB. At most two top sign-offs run at once
+# (the base's and the ECO's, about 12 GB each), beside a layout or the
+# engine sign-offs (about 5 GB each) and the project scripts. Too little disk
+# stops the run before it starts, since a full disk ends the sign-offs on a
+# write error; too little memory is only reported, since other work on the
+# machine may end before the tops start.
+MIN_DISK_GB=${SIGNOFF_MIN_DISK_GB:-16}
+PEAK_MEMORY_GB=24
+mkdir -p build
+disk_gb=$(df -Pk build/. | awk 'NR == 2 { printf "%d", $4 / 1048576 }')
+memory_gb=$(awk '/^MemAvailable:/ { printf "%d", $2 / 1048576 }' /proc/meminfo)
+echo "plan: ${#STEPS[@]} steps (${STEPS[*]})"
+echo "plan: at most two top sign-offs at once, about 12 GB each, so about $PEAK_MEMORY_GB GB at the peak"
+echo "plan: build/ needs about $MIN_DISK_GB GB of disk; free: $disk_gb GB of disk under build/, $memory_gb GB of memory"
+if [ -z "$disk_gb" ] || [ "$disk_gb" -lt "$MIN_DISK_GB" ]; then
+  echo "refused: ${disk_gb:-unknown} GB free under build/ ($(realpath build)), less than the $MIN_DISK_GB GB a run needs" >&2
+  exit 1
+fi
+if [ -z "$memory_gb" ] || [ "$memory_gb" -lt "$PEAK_MEMORY_GB" ]; then
+  echo "warning: ${memory_gb:-unknown} GB of memory free, less than the $PEAK_MEMORY_GB GB of two top sign-offs at once" >&2
 fi
 
 mkdir -p build/usage
@@ -114,6 +138,9 @@ background top_eco_signoff signoff run signoff/fec_top_eco.toml -j "$JOBS" --rec
 step scan_shift make scan-shift
 step scan_shift_eco make scan-shift-eco
 step four_state make xcheck
+# Decodes per codeword from the engine probe, which fails under the
+# specification's minimum unless signoff/pending lists the miss.
+step decode_count make engine-probe
 finish top_signoff top_eco_signoff
 step targets make -k measure
 step eco_targets make -k eco-designs eco-changes eco-slvt eco-bad eco-flat-timing eco-ir
