@@ -119,31 +119,191 @@ foreach {x column_net} $column_nets {
 }
 # HOLD REGISTERS' CLOCK GATE
 # Where the register file's hold-register gate stands sets the depth of the
-# tree below it, and so the arrival of its 577 registers against the rest.
-# Placed at the north edge (254.3, 239.8 um) it gave 577.0 ps of insertion
-# and 98.6 ps of skew at SS; in the spine at the place below, with two gate
-# stages, 518.6 ps and 48.9 ps. The script puts it there whatever the placer
-# chose, in the row's orientation, before its stages are placed.
+# tree below it, and so the arrival of its registers against the rest. At
+# the north edge (254.3, 239.8 um) it gave 577.0 ps of insertion and 98.6 ps
+# of skew at SS; in the spine at (319.68, 124.47 um), where one placement put
+# it, 518.6 ps and 48.9 ps. The place is derived here from the design, by
+# the rule hold_gate_rule of the settings:
+#   sinks   the median of the clock pins that its gated clock drives (through
+#           buffers, should placement have put any there)
+#   centre  beside the centre split buffer, whose net feeds its stages
+#   tap     beside the last tap buffer of the column that clocks most of the
+#           gate's module's registers on the free clock
+# and legalized onto the nearest free sites of a row, in that row's
+# orientation, before its stages are placed (runs/top_clock.rst).
 set hold_gate [$block findInst $hold_gate_name]
 if {$hold_gate eq "NULL"} {
   error "no instance $hold_gate_name"
 }
-lassign [lmap value $hold_gate_location { expr {round($value * 1000)} }] gate_x gate_y
-set gate_row ""
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] == $gate_y && [$box xMin] <= $gate_x && $gate_x < [$box xMax]} {
-    set gate_row $row
+
+# The clock pins of registers and macros that a net reaches, through buffers
+# and inverters.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[clock_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+proc median {values} {
+  set values [lsort -real $values]
+  set count [llength $values]
+  set half [expr {$count / 2}]
+  if {$count % 2} {
+    return [lindex $values $half]
+  }
+  return [expr {([lindex $values [expr {$half - 1}]] + [lindex $values $half]) / 2.0}]
+}
+
+# The nearest free place for a cell's lower left corner to a point (dbu), on
+# a row's sites, clear of every placed cell, block and placement blockage.
+proc legal_place {block inst target_x target_y} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set reach 40000
+  set boxes {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![$other isPlaced]} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMax] < $target_x - $reach || [$box xMin] > $target_x + $reach ||
+        [$box yMax] < $target_y - $reach || [$box yMin] > $target_y + $reach} {
+      continue
+    }
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set dy [expr {abs([$box yMin] - $target_y)}]
+    if {$dy > $reach || [$box yMax] - [$box yMin] < $height} {
+      continue
+    }
+    set step [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set first [expr {round(double($target_x - $origin_x) / $step)}]
+    for {set offset 0} {$offset * $step <= $reach} {incr offset} {
+      foreach site [lsort -unique [list [expr {$first - $offset}] [expr {$first + $offset}]]] {
+        set x [expr {$origin_x + $site * $step}]
+        set cost [expr {abs($x - $target_x) + $dy}]
+        if {$best ne "" && $cost >= [lindex $best 0]} {
+          continue
+        }
+        if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+          continue
+        }
+        set free 1
+        foreach other $boxes {
+          lassign $other x0 y0 x1 y1
+          if {$x < $x1 && $x + $width > $x0 && [$box yMin] < $y1 && [$box yMin] + $height > $y0} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set best [list $cost $x [$box yMin] [$row getOrient]]
+        }
+      }
+      if {$best ne "" && $offset * $step + $dy >= [lindex $best 0]} {
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free site within [expr {$reach / 1000.0}] um of ([expr {$target_x / 1000.0}], [expr {$target_y / 1000.0}]) for [$inst getName]"
+  }
+  return [lrange $best 1 end]
+}
+
+set gated_net [[$hold_gate findITerm GCLK] getNet]
+set gate_sinks [clock_sinks $gated_net]
+if {[llength $gate_sinks] == 0} {
+  error "$hold_gate_name drives no clock pin"
+}
+set sink_xs {}
+set sink_ys {}
+foreach iterm $gate_sinks {
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend sink_xs $x
+  lappend sink_ys $y
+}
+set gate_master [$hold_gate getMaster]
+switch -- $hold_gate_rule {
+  sinks {
+    set target_x [median $sink_xs]
+    set target_y [median $sink_ys]
+  }
+  centre {
+    set centre_box [[$block findInst clk_split] getBBox]
+    set target_x [expr {([$centre_box xMin] + [$centre_box xMax]) / 2.0}]
+    set target_y [expr {([$centre_box yMin] + [$centre_box yMax]) / 2.0}]
+  }
+  tap {
+    # The column whose taps will clock most of the gate's module's own
+    # registers on the free clock, by the nearest-column rule below.
+    set module [join [lrange [split $hold_gate_name .] 0 end-2] .]
+    set votes [dict create]
+    foreach iterm [$clock_net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match $module.* [$inst getName]] || $inst eq $hold_gate} {
+        continue
+      }
+      set x [lindex [$inst getLocation] 0]
+      set nearest ""
+      set column 0
+      foreach {column_x tap_net} $tap_nets {
+        if {$nearest eq "" || abs($x - $column_x) < $distance} {
+          set nearest $column
+          set distance [expr {abs($x - $column_x)}]
+        }
+        incr column
+      }
+      dict incr votes $nearest
+    }
+    set tap_column [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    puts "REPORT $module registers on the free clock by nearest column: $votes; gate beside column $tap_column's last tap"
+    set tap_box [[$block findInst clk_tap_${tap_column}_[expr {$tap_stages - 1}]] getBBox]
+    set target_x [expr {([$tap_box xMin] + [$tap_box xMax]) / 2.0}]
+    set target_y [expr {([$tap_box yMin] + [$tap_box yMax]) / 2.0}]
+  }
+  default {
+    error "unknown hold_gate_rule $hold_gate_rule"
   }
 }
-if {$gate_row eq ""} {
-  error "no row holds $hold_gate_location for $hold_gate_name"
-}
-if {[$hold_gate getOrient] ne [$gate_row getOrient]} {
-  $hold_gate setOrient [$gate_row getOrient]
-}
+puts [format "REPORT %s: %d clock pins, median (%.2f, %.2f) um, mean (%.2f, %.2f) um, spread x %.2f to %.2f, y %.2f to %.2f um" \
+  $hold_gate_name [llength $gate_sinks] [expr {[median $sink_xs] / 1000.0}] [expr {[median $sink_ys] / 1000.0}] \
+  [expr {[tcl::mathop::+ {*}$sink_xs] / 1000.0 / [llength $sink_xs]}] [expr {[tcl::mathop::+ {*}$sink_ys] / 1000.0 / [llength $sink_ys]}] \
+  [expr {[tcl::mathfunc::min {*}$sink_xs] / 1000.0}] [expr {[tcl::mathfunc::max {*}$sink_xs] / 1000.0}] \
+  [expr {[tcl::mathfunc::min {*}$sink_ys] / 1000.0}] [expr {[tcl::mathfunc::max {*}$sink_ys] / 1000.0}]]
+# The cell is centred on the target point.
+lassign [legal_place $block $hold_gate [expr {round($target_x - [$gate_master getWidth] / 2.0)}] \
+  [expr {round($target_y - [$gate_master getHeight] / 2.0)}]] gate_x gate_y gate_orient
+$hold_gate setOrient $gate_orient
 $hold_gate setLocation $gate_x $gate_y
-puts "REPORT $hold_gate_name at [$hold_gate getLocation] [$hold_gate getOrient]"
+$hold_gate setPlacementStatus PLACED
+puts [format "REPORT %s by rule %s: target (%.2f, %.2f) um, placed at (%.3f, %.3f) um %s" $hold_gate_name $hold_gate_rule \
+  [expr {$target_x / 1000.0}] [expr {$target_y / 1000.0}] [expr {$gate_x / 1000.0}] [expr {$gate_y / 1000.0}] [$hold_gate getOrient]]
 
 set moved 0
 set gates 0

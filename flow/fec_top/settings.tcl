@@ -66,11 +66,16 @@ set column_buffer BUFx12f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
 set tap_stages 3
 set gate_stages 2
-# The hold registers' clock gate stands in the spine, east of the middle
-# channel, where the placer put it in the layout of commit f9f7b93 (lower
-# left corner, um). See cts.tcl.
+# The hold registers' clock gate is placed by the clock script at a place
+# derived from the design (cts.tcl): sinks (the median of the clock pins it
+# drives), centre (beside the centre split buffer that feeds its stages) or
+# tap (beside the last tap buffer of the column that clocks most of the
+# register file's other registers). At the median or the centre its
+# registers came about 40 ps ahead of the rest after the tree, and the
+# median's layout left two router shorts; beside column 1's tap they fall
+# within the rest (runs/top_clock.rst).
 set hold_gate_name u_regfile_core.u_hold_gate.u_cell
-set hold_gate_location {319.68 124.47}
+set hold_gate_rule tap
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 40
