@@ -48,6 +48,8 @@ utilization is standard cells and macros over the core after placement.
    "clock-3", "d97947e", "fec_top", "clock tree, equal to clean-2's byte for byte; stopped in detailed route", "+33.8 (router, after the tree)", "0", "+25.0 (router)", "not run", "not run", "12,205", "engines as macros"
    "clean-3", "d97947e", "fec_engine", "SIGNOFF PASS at 0.980 and 0.943 ns, release runs SIGNOFF PASS on both, layouts equal to clean-2's", "+65.1", "0", "+12.6", "0", "0", "25,661", "53.2%"
    "clean-3", "d97947e", "fec_top", "both revisions: layouts equal to clean-2's; sign-offs stopped by a full disk; release runs SIGNOFF PASS on both (the second, after the emptied record file was restored)", "+91.0", "0", "+20.0", "0", "0", "12,205", "engines as macros"
+   "gate-1", "d31fa7b (rule sinks)", "fec_top", "detailed route: FAIL, 2 router shorts on M6 at the east edge, extraction refused; gate at the median of its registers, 107 ps spread of the top's flops at global route", "+79.4 (router, global route)", "0", "+25.0 (router)", "539 tracks on 346 edges", "2", "12,213", "engines as macros"
+   "gate-2", "d31fa7b (rule tap)", "fec_top", "to GDS and views; flat (flow extraction) 509.5 ps, 50.5 ps at SS, 329.6 ps, 39.6 ps at FF", "+70.6 (router, final)", "0", "+18.1 (router)", "495 tracks on 316 edges", "0", "12,213", "engines as macros"
 
 Records
 -------

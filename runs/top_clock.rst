@@ -180,7 +180,80 @@ keep the margin is therefore not known; a change to the register file's
 RTL or to the top's floorplan should lay the top out again and read the
 flat script's figures.
 
+The gate's place derived by query
+---------------------------------
+
+Since commit d31fa7b the top's clock script no longer holds a coordinate. It
+finds the gate's place from the design by ``hold_gate_rule`` in the top's
+settings, legalizes it onto the nearest free sites of a row (clear of placed
+cells, blocks and blockages), in that row's orientation, and prints a REPORT
+line with the place. Three rules are in the script:
+
+* ``sinks``: the median of the clock pins that the gate's gated clock drives
+  (576 pins, x 153.3 to 330.2 um, y 2.3 to 240.2 um; median (241.03,
+  119.75) um, mean (243.47, 123.28) um). Placed at (240.570, 119.340) um, R0.
+* ``centre``: beside the centre split buffer, whose net feeds the gate's
+  stages. Placed at (240.570, 120.960) um, R0, 1.6 um from the median's
+  place, so it was only compared at the tree.
+* ``tap``: beside the last tap buffer of the column that will clock most of
+  ``u_regfile_core``'s registers on the free clock, by the nearest-column rule
+  that moves them (403 to column 1, 314 to column 2, 1 to column 3). Placed
+  at (182.466, 120.690) um, MX, beside column 1's tap. The settings take this
+  rule.
+
+The first rule tried was ``sinks``. The gate then stands at the split
+centre, so its two stages and its tree carry less wire than from the old
+place, 77 um east, and its registers come early: at the tree (router,
+placement estimate, SS) they arrived at 424.7 to 436.4 ps against 468.3 to
+507.1 ps for the rest of the top's flops; at the old place 480.4 to 492.1 ps,
+beside column 1's tap 466.8 to 478.4 ps. At global route the top's own flops
+spread over 107 ps with the median place (gated 488.8 to 503.5 ps, others
+529.3 to 596.2), against 49 ps at the old place and 55 ps beside the tap
+(the global-route estimate reads about 60 ps later than routed). The margin
+of 70 ps therefore cannot hold at the median, whatever the engines add.
+Its layout (run gate-1) also stopped in detailed route with two shorts on M6
+at the east edge (x 471 um, by the deframer pins), and extraction refused it
+(RCX-0577), so it has no routed figures. The gate stages (2) were set for the
+old place; a place at the centre would need the gate's branch held back by
+about 40 ps, which no stage count was tried for.
+
+``tap`` was laid out to GDS and views (run gate-2, ``make fec_top-final
+THREADS=4`` from the tree on, on a copy of the worktree with the rule set in
+its clock script). The figures below are from ``scripts/flat_timing.tcl`` in
+functional mode on the flow's own extraction of both levels
+(``build/LEVEL/final.v`` and ``final.spef`` linked in place of sign-off's
+``layout/final.v`` and ``parasitics/SS.spef``, ``FF.spef``), since a top
+sign-off was not run. The flow's extraction reads about 10 ps less insertion
+than sign-off's (see Results above), so the old place was measured the same
+way, on release 1.0's build (clean-3, equal to clean-2), beside its sign-off
+figures.
+
+.. csv-table::
+   :header: "Figure", "Old fixed place, sign-off parasitics (clean-2)", "Old fixed place, flow extraction (clean-3 build)", "Rule tap, flow extraction (gate-2)"
+
+   "gate place (um)", "(319.68, 124.47) MX", "(319.68, 124.47) MX", "(182.466, 120.690) MX"
+   "flat insertion at SS (plan margin 565, limit 595)", "518.6 ps", "511.0 ps", "509.5 ps"
+   "flat skew at SS (plan margin 70, limit 100)", "48.9 ps", "51.2 ps", "50.5 ps"
+   "flat insertion, skew at FF", "336.0 ps, 36.3 ps", "327.7 ps, 36.2 ps", "329.6 ps, 39.6 ps"
+   "top flops, engine flops at SS", "", "467.0 to 511.0, 459.8 to 489.7 ps", "461.7 to 509.5, 459.0 to 489.0 ps"
+   "gated registers at SS (router, top only, final SPEF)", "", "489.9 to 511.0 ps", "483.0 to 495.2 ps"
+   "flat setup at SS, hold at FF", "+30.57 ps, +10.06 ps", "+33.92 ps, +12.74 ps", "+42.27 ps, +8.36 ps"
+   "router after final stage: setup, hold", "", "", "+70.6 ps, +18.1 ps, 0 router markers"
+
+With the gate beside column 1's tap, insertion and skew hold the plan's
+margin at SS with about the old place's room (55 ps and 19.5 ps), and the
+gated registers are no longer the latest. At FF the skew is 3.4 ps wider,
+and the flat hold at FF 4.4 ps narrower; both stay within their limits here,
+but neither was read with sign-off's parasitics, and the top's sign-off
+(port skew, hold at FF) was not run on this layout. The rule reads the
+register file's own registers, so a change to the register file or to the
+floorplan moves the gate with them; a tie between two columns, or a register
+file that spreads evenly over both middle columns, would make the choice
+fragile.
+
 Open
 ----
 
-Nothing of the clock margin. The ECO revision keeps this tree.
+The margin with the gate beside the tap stands on the flow's extraction;
+sign-off's flat figures and the top's sign-off on that layout are still to
+be read. The ECO revision keeps this tree.
