@@ -50,6 +50,7 @@ utilization is standard cells and macros over the core after placement.
    "clean-3", "d97947e", "fec_top", "both revisions: layouts equal to clean-2's; sign-offs stopped by a full disk; release runs SIGNOFF PASS on both (the second, after the emptied record file was restored)", "+91.0", "0", "+20.0", "0", "0", "12,205", "engines as macros"
    "gate-1", "d31fa7b (rule sinks)", "fec_top", "detailed route: FAIL, 2 router shorts on M6 at the east edge, extraction refused; gate at the median of its registers, 107 ps spread of the top's flops at global route", "+79.4 (router, global route)", "0", "+25.0 (router)", "539 tracks on 346 edges", "2", "12,213", "engines as macros"
    "gate-2", "d31fa7b (rule tap)", "fec_top", "to GDS and views; flat (flow extraction) 509.5 ps, 50.5 ps at SS, 329.6 ps, 39.6 ps at FF", "+70.6 (router, final)", "0", "+18.1 (router)", "495 tracks on 316 edges", "0", "12,213", "engines as macros"
+   "gate-3", "9de1a76", "fec_top", "to GDS and views in the worktree with make fec_top-stitch THREADS=8, make fec_top-final THREADS=4; DEF and netlist equal to gate-2's byte for byte; hand-off set per corner and mode written", "+70.6 (router, final)", "0", "+18.1 (router)", "495 tracks on 316 edges", "0", "12,213", "engines as macros"
 
 Records
 -------

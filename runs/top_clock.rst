@@ -219,7 +219,9 @@ about 40 ps, which no stage count was tried for.
 
 ``tap`` was laid out to GDS and views (run gate-2, ``make fec_top-final
 THREADS=4`` from the tree on, on a copy of the worktree with the rule set in
-its clock script). The figures below are from ``scripts/flat_timing.tcl`` in
+its clock script). Run gate-3 rebuilt the top in the worktree from the
+committed scripts (9de1a76) at the same thread counts, and its DEF and
+netlist equal gate-2's byte for byte. The figures below are from ``scripts/flat_timing.tcl`` in
 functional mode on the flow's own extraction of both levels
 (``build/LEVEL/final.v`` and ``final.spef`` linked in place of sign-off's
 ``layout/final.v`` and ``parasitics/SS.spef``, ``FF.spef``), since a top
