@@ -47,7 +47,7 @@ Cases from the second review
    :header: "Case", "Failing case", "Specification now", "Covered by"
    :widths: 5, 27, 38, 30
 
-   "1", "Two crossing codewords issued in one cycle flip their shared bit twice.", "Cannot happen. Only one group issues in a cycle, and the busy rule keeps adjacent groups out of the correction path together.", "Engine run ``+case=shared_error``, one error on a bit shared by two codewords that are ready together."
+   "1", "Two crossing codewords issued in one cycle flip their shared bit twice.", "Cannot happen. Two adjacent groups never issue in the same cycle, and the busy rule keeps them out of the correction path together.", "Engine run ``+case=shared_error``, one error on a bit shared by two codewords that are ready together."
    "2", "A misplaced line_sob destroys complete blocks still in the window.", "The new block overwrites the cut block's slot and syndrome entries, the cut words are discarded, and earlier blocks leave when due.", "Engine run ``+case=long_pause,misplaced_sob``, with cuts after 10, 1 and 31 words, stray words, and a cut after a long pause."
    "3", "After a long pause words are due before they arrive.", "Each word leaves at the later of its due cycle and its arrival plus MIN_LATENCY.", "Engine runs ``+case=long_pause,misplaced_sob`` (540-cycle pauses before words 1, 16 and 31) and ``+case=newest_half +enable=0 +pause=600`` (a 600-cycle pause at every word position)."
    "4", "The uncorrectable count can count failed attempts.", "A codeword is counted once, at its final check, if its syndrome is nonzero. Failed decodes are never counted, and late flips are counted on their own.", "Every engine run compares the totals with the model. Run ``+case=rescue`` holds three-error codewords whose decodes fail until a crossing codeword removes an error."
@@ -69,5 +69,23 @@ rule). We worked the change through the same way.
    "Groups h and h+2 both correct entries of group h+1.", "Allowed. Deltas are XORs applied in queue order, and group h+1 cannot start while either is busy.", "Workload run against the model."
    "The check waits for busy neighbours past the rewrite of its slot.", "The check has about 46 cycles of slack and takes at most 17 read cycles with three decoders, but it waited while a neighbour was busy. With 12 errors per block and lane on every bank, 2 idle cycles between blocks, and CTRL.enable off for 12 blocks and on for 3, the RTL assertion fired in engine 1. A check still waiting at CLOSE_AGE now closes its slot and both neighbours, whose undispatched results are discarded, so the wait is bounded (*Massasauga-FEC specification*, section Closing a group).", "Top run ``+test=dense_burst`` in the bench list, which holds the assertion in every engine."
    "A late flip into a slot that the next block already occupies.", "Once the read pointer left a slot, a late flip was caught only by slot_unread, which the next block keeps set at full rate, so it could flip a bit of the new block. Each flip now carries its block's generation, and a flip for an older block lands only while the output still reads that block (section Correction path). The closing of overdue checks bounds the flips into linked blocks, so only group g+1's flips into an unlinked block g can still come that late.", "Engine run ``+case=late_flip``: cuts before blocks with dense errors in one data bank, decoding switched off and on, and 24 idle cycles after each unlinked block. Its 32 cuts fall twice into every slot. In 15 slots, 76 flips for block g arrived after the output had left the block while block g+16 held the slot, 32 of them for words 0 to 7 that block g+16 had already written (counted with a temporary monitor on the RTL). The landing check ``late_flip_undropped`` catches the changed words on a data bank copy that lets every flip land."
-   "Fewer decodes per codeword (about 5 with three decoders, against twice the decoder count, 6).", "Accepted and listed as a shortfall. The live window is shorter than the plan assumed (*Massasauga-FEC specification*, section Decodes per codeword).", "``make engine-probe`` counts the decodes of each codeword on the RTL in the engine run ``+case=workload``: 5.74 on average and at least 5."
+   "Fewer decodes per codeword (about 5 with three decoders, against twice the decoder count, 6).", "Accepted for release 1.0 and listed as a shortfall, then removed at its causes by the lane-packed issue of release 1.1 (below).", "``make engine-probe``: 5.74 on average and at least 5 with the release 1.0 RTL, 6.16 and 6 with release 1.1."
    "Mutants in the new check-closure, generation and sweep logic survive the benches.", "The closing of overdue checks, the slot generations and the sweep's next-slot jump are reached only under overload, late flips and idle slots. The engine's late_flip run catches the generation mutant. The top's dense_burst run starts with the same blocks and errors in every lane, requires equal counts and equal lanes in every dfr word from all eight engines, and bursts on each syndrome bank in turn; this catches an engine that loses the closing and one that reads a bank in every issue cycle. Engine 27 of 30 and top 26 of 30 (bar 26), runs clean-2. Survivors: the busy mark of one delta queue entry (engines 3 and 5), which no run shows at a port though dropping all four entries' marks is caught; engine 6's slot_unread never cleared, which needs a flip for a slot's newest block after its read-out that no top run makes; and a lost reset of read_valid, which ends within the reset.", "Met at both levels. Survivors and their reasons are listed in the README."
+
+Review of the lane-packed issue
+===============================
+
+Release 1.1 changes the decoder issue so that every codeword is decoded 2D
+times (*Massasauga-FEC specification*, sections Issue order, Correction path
+and Decodes per codeword). The change was reviewed before the RTL was
+written, on the capacity argument and on a cycle model of the scheduler.
+
+.. csv-table::
+   :header: "Severity", "Failing case", "Fix", "Covered by"
+   :widths: 7, 35, 30, 28
+
+   "high", "A class split alone misses the minimum. In a cycle model with drain times of 25, 12 and 7 cycles after a group's first, second and later passes, no lane was idle, but 15 of 350 groups stopped at 5 passes and 14 reached 7. Busy neighbours passed one group over several times, and when every group below 2D was blocked a group at 6 took the lanes.", "The next group is the one furthest behind an even share, by the key 2 x passes - age in blocks, with groups at 2D last and the visiting order on ties (section Issue order).", "``model/fec_schedule_model.py`` for three drain profiles (section Decodes per codeword), and ``make engine-probe`` on the workloads of two seeds: 6.16 and 6.26 on average, 6 at least."
+   "medium", "A slot tag on every lane adds about 204 flops (about 74 um2 plus slot decoders), against about 95 um2 left under the utilization band's 54% at the routed 53.2% of release 1.0.", "Two tag sets per issue cycle, the second only for a group that starts inside it, and the lane rows carried once per cycle. The change still grew the engine's logic, so the generator's 816 sum registers now load through clock gates instead of enable muxes, and the result FIFO holds 10 entries instead of 11.", "First synthesis of the change, 27,015 cells and 55.02% routed, then 26,072 cells and 53.98% routed with the savings (utilization script, runs/decode_count.rst)."
+   "medium", "The next-slot search on the issue path. Filling the freed lanes in the same cycle puts the search in front of the live and busy mux and into the syndrome read addresses. The flat path ended there with +30.65 ps at 0.943 ns.", "The pick is registered a cycle ahead, and only the fresh live and busy test of the picked slot is on the issue path. The busy flags are registered ahead too, which takes their decode off the pick's path.", "Placed and routed timing of the engine at 0.98 ns (the pick's path has +26.9 ps at the router's final report), the engine's ECO round at 0.943 ns and the flat timing of both revisions in run clean-4."
+   "low", "Live time. By the release 1.0 RTL a group goes live three registered steps after the generator's last write and stops at age 465, so 363 cycles with the two-cycle write.", "The generator writes rows 0 to 7 and 8 to 15 in two cycles, one entry per bank each (section Syndrome generator).", "The specification's derivation, and the probe's live-cycle figure: 363 cycles for every group of both workloads."
+

@@ -549,44 +549,74 @@ were applied and its codewords may check clean while the data left wrong.
 Decodes per codeword
 --------------------
 
-At full rate a group becomes ready when block g+1 is complete and written,
-about age 112 of block g-1, and stops at age 464. It is live for about 350
-cycles, and about 11 of the 16 slots are live at any time. With D = 3 a sweep
-costs 6 issue cycles for each live slot that starts, about 66 cycles, so each
-codeword is decoded about 350 / 66 = 5.3 times. Slots that are not live cost
-nothing (see Issue order). The check costs no issue cycles, since it reads
-only banks that the issue leaves free.
+Half a codeword enters an engine each cycle (16 codewords a block of 32
+words) and D are decoded, so at full rate the mean over the stream is exactly
+2D = 6 when every decoder lane issues in every cycle. There is no slack. Every
+idle lane-cycle takes one decode from some codeword, and every codeword
+reaches 2D only if the lanes never idle and the passes are shared evenly.
 
-The reviewed plan expected about 2D, which is 6 with D = 3. Two losses remain:
+A group becomes ready three registered steps after the generator's second
+write, which follows word 31 of block g+1, and it stops at age 464 of block
+g-1. It is therefore live for 363 cycles at full rate, in which it needs 6
+passes of 16/3 issue cycles. About 11 of the 16 slots are live at any time.
+The check costs no issue cycles, since it reads only banks that the issue
+leaves free.
 
-* the 16 / 3 rounding, since a group's last issue cycle carries row 15 alone
-  and leaves 2 of its 18 lane slots idle (11% of the decoders)
-* the live time, since the plan counted about 450 live cycles, but a group now
-  waits about 80 cycles for the next group's sums (finding R1 in
-  *Massasauga-FEC design review*) and stops 48 cycles before its oldest block
-  leaves (the guard)
+Three things are needed for 2D, and the design has each:
 
-Dense corrections lose further visits to the busy rule. Filling the idle lanes
-of a group's last issue cycle with the first rows of the next group would
-remove the rounding loss, but it needs a slot tag per lane through the
-decoders, the result FIFO and the dispatcher, and it is not done.
+* no rounding loss, since lane-packed issue starts the next group in the
+  lanes that a pass leaves free (see Issue order)
+* no idle cycle between groups, since the next group is picked a cycle ahead
+* even shares, since the deadline key gives the lanes to the group furthest
+  behind, and a group at 2D passes only takes them when no group below may
+  start
 
-We counted the codewords issued for each group between the time it became
-ready and the reuse of its slot, with a temporary count in the scheduler that
-is not part of the RTL, on the engine testbench's ``+case=workload`` run (31
-groups, seed 1). Every group was live for 349 cycles. The first 11 groups of
-the stream share the sweep with fewer live slots and get more decodes, so the
-table also gives the other 20 groups alone:
+The busy rule still blocks a group for some cycles after its own pass and
+its neighbours' passes, so no order can guarantee the minimum at zero slack,
+and the minimum is a measured figure. We chose the order on a cycle model of
+the scheduler (``model/fec_schedule_model.py``). It issues at full rate with
+lane packing and the registered pick, and keeps a group busy for a fixed
+drain time after the last issue cycle of its first, second and later passes.
+The model counts the passes of groups 16 to 333 of a stream of 350:
 
-=============================================  ====  =======  ====================
-Scheduler                                      Mean  Minimum  Mean of groups 12-31
-=============================================  ====  =======  ====================
-one cycle for each slot passed over            5.42  5.00     5.00
-next slot that could start, found in one step  5.74  5.00     5.35
-=============================================  ====  =======  ====================
+==============  ===============================  ================  ================  ================
+Order           Rule                             Drain 25, 12, 7   Drain 20, 10, 5   Drain 30, 15, 8
+==============  ===============================  ================  ================  ================
+sweep           step 7 through all live groups   6.00 mean, 3 min  6.00, 4           5.99, 3
+class           below 2D first, then step 7      5.98, 3           6.01, 4           5.88, 3
+oldest          below 2D first, oldest first     6.01, 4           6.03, 5           5.99, 3
+urgency         least live time per missing      6.01, 6           6.00, 6           6.01, 5
+                pass (needs a divider)
+deadline        2 x passes - age in blocks,      6.00, 5           6.01, 6           5.96, 5
+                the RTL
+==============  ===============================  ================  ================  ================
 
-The minimum stays at 5, under the 6 of the specification, because of the two
-losses above.
+With busy neighbours a class split alone, or oldest first, leaves some groups
+under 2D while others reach 7. The deadline key comes close to the exact
+urgency at the cost of a 5-bit sum for each slot. It still leaves 4 of 318
+groups at 5 passes with drains of 25, 12 and 7 cycles, and 24 with the
+longest drains, so the margin is thin. The engine's drain times follow the
+corrections of each pass, and on both workloads below every group reaches 6.
+
+The engine testbench's probe counts, on the full-rate workload with errors at
+4e-3, the decodes of every codeword of a complete, linked group from the
+decoders' issue (``make engine-probe``):
+
+==========================  ====  =======
+Run                         Mean  Minimum
+==========================  ====  =======
+``+case=workload``          6.16  6
+``+case=workload_2``        6.26  6
+==========================  ====  =======
+
+The mean lies above 6 because the first and last groups of a stream share
+the decoders with fewer live groups. Under overload the minimum is lower and
+is not a target. The figures for the overload runs are given in
+``runs/decode_count.rst``.
+
+Release 1.0 decoded each codeword 5.74 times on average and 5 times at least,
+with a step-7 sweep that left two lanes idle in the last issue cycle of every
+pass and a 16-cycle generator write.
 
 We chose D on the first synthesis count of the engine against the plan's
 24,000 cells:

@@ -14,7 +14,11 @@ ECO_ROUNDS_fec_top := round1
 
 # Setup is repaired on paths under the margin (ps) with the moves named, and
 # hold at the fast corner to the hold margin.
-ECO_SETUP_MARGIN_fec_engine := 45
+# The engine's margin was 45 ps until release 1.1. Its base has less slack
+# since its pick path, and at 45 ps the round resized 2,253 cells (8.6%,
+# over the 3% limit). At 25 ps it resizes 95 and reads +19 ps on its own
+# extraction, which reads 8 to 10 ps worse than sign-off's.
+ECO_SETUP_MARGIN_fec_engine := 25
 ECO_HOLD_MARGIN_fec_engine := 8
 ECO_MOVES_fec_engine := vt_swap,size,buffer
 ECO_SETUP_MARGIN_fec_top := 40

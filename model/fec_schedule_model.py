@@ -122,8 +122,8 @@ def run(order, groups=350, drain=PROFILES[0]):
             idle += LANES - lanes
 
         # NEXT PICK
-        # The RTL registers the flags, then the pick, so a pick for cycle t + 1
-        # rests on the flags of cycle t - 1.
+        # The pick for cycle t + 1 rests on the busy flags at the start of
+        # cycle t, which the RTL registers a cycle ahead.
         pick = choose([g for g in could_start if g is not current and g.live(t + 1)], t + 1)
         flags = busy(slots, t + 1, current)
         could_start = [g for g in slots.values() if g is not current and may_start(g, flags)]
