@@ -535,15 +535,21 @@ module fec_engine_tb;
   // A block that follows a cut is unlinked, so its own group is never decoded
   // or checked and only group g+1 corrects it, through its diagonal half. No
   // check of a linked group bounds those flips, so they can be late by more
-  // than the whole block. Decoding is switched off from the start of every
-  // unlinked block until block age 326 in the first 16 cuts and 306 in the
-  // next 16, which leaves several groups with a full set of corrections when
-  // it is switched on again. A cut every 17 blocks puts each round of 16 cuts
-  // once into every slot, so that slot-bound faults meet a late flip too. Every error
-  // lies in one data bank, so the flips leave at the pace of a single bank and
-  // group g+1's last results wait behind the others. Idle cycles after the
-  // unlinked block hold back group g+1's own check, which would otherwise
-  // discard those results before the output has left block g.
+  // than the whole block. A cut every 17 blocks puts each round of 16 cuts
+  // once into every slot, so that slot-bound faults meet a late flip too.
+  //
+  // The scheduler issues the group whose oldest block is nearest its stop
+  // first, so group g+1 leads as soon as decoding is on, and the groups before
+  // the cut, which could queue ahead of it, have stopped by age 360. Its flips
+  // can therefore only wait behind its own pass. Decoding is switched off from
+  // the start of every unlinked block until block age 460 in the first 16 cuts
+  // and 456 in the next 16, just before group g+1 stops at 464, and its single
+  // pass then holds 16 results of two flips each. Every error lies in one data
+  // bank, which takes a flip every second cycle, so the flips into the lowest
+  // words come about 70 cycles after the issue. From age 462 on group g+1
+  // stops before it issues and no flip is late. Only 2 idle cycles follow the
+  // unlinked block, so that block g+16 has taken the slot when those flips
+  // arrive.
   //
   // A block carries two errors in one word of each row of its own row parity,
   // at row bits j and j + 16 of one half. Both lie on the row's own codeword
@@ -552,12 +558,12 @@ module fec_engine_tb;
   // error corrected and one missed shows a late flip. In a linked block the
   // pair adds exactly one to stat_uncorrectable for each error that left the
   // engine uncorrected. The block before a cut carries one error a row, since
-  // its crossing codewords are never checked. The unlinked block carries pairs
-  // in its first four rows only, whose own codewords are never checked, so a
-  // pair that was never decoded counts once for its two errors, and a pair
-  // lost to two late flips counts twice. The count may therefore fall short of
-  // the errors left by at most one for each lost pair, and each pair counted
-  // twice shows two late flips.
+  // its crossing codewords are never checked. The own codewords of the
+  // unlinked block are never checked either, so a pair of it that was never
+  // decoded counts once for its two errors, and a pair lost to two late flips
+  // counts twice. The count may therefore fall short of the errors left by at
+  // most one for each lost pair, and each pair counted twice shows two late
+  // flips.
   localparam int LATE_BLOCKS    = 568;
   localparam int LATE_LAST      = LATE_BLOCKS - 4;   // the last block with errors
   localparam int LATE_PERIOD    = 17;                // blocks from one cut to the next
@@ -630,15 +636,13 @@ module fec_engine_tb;
       target[position] = swap;
     end
 
-    // The unlinked block's first four rows cross into the rows that group
-    // g+1 issues last, so that its latest flips go to the lowest words.
+    // The unlinked block's rows cross into group g+1's rows in reverse order,
+    // so that its latest flips go to the lowest words.
     if (cut_before(block))
       for (int i = 0; i < 8; i++)
         target[i] = 15 - next_parity - 2 * i;
 
     for (int i = 0; i < 8; i++) begin
-      if (cut_before(block) && i >= 4)
-        break;
       row    = 2 * i + row_parity;
       offset = (target[i] - row) & 15;
       first  = late_random(4);
@@ -672,10 +676,10 @@ module fec_engine_tb;
     longint lost_pairs;
     longint both_late;
     int     cut_count;
-    late_gap       = 24;
+    late_gap       = 2;
     late_cut_words = 8;
-    late_on_first  = 326;
-    late_on_step   = -20;
+    late_on_first  = 460;
+    late_on_step   = -4;
     late_state     = 32'd1;
     void'($value$plusargs("gap=%d", late_gap));
     void'($value$plusargs("cut_words=%d", late_cut_words));
