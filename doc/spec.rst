@@ -194,7 +194,7 @@ therefore carries the generation of its block (see Correction path), and a
 flip for a block that is no longer the newest in its slot lands only while
 the output still reads that block. Such flips come only for a block that
 follows a cut or an unaligned period, whose own group is never checked. The
-engine testbench's ``late_flip`` run produces them in 15 of the 16 slots.
+engine testbench's ``late_flip`` run produces them in all 16 slots.
 
 Slot reuse
 ----------
