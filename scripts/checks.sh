@@ -49,6 +49,7 @@ check scan_shift_broken make scan-shift-broken
 
 # ENGINE PROBE
 check decode_count make engine-probe
+check decode_count_bad make engine-probe-bad
 check late_flip_count make engine-probe PROBE_RUN=+case=late_flip
 check late_flip_undropped make late-flip-undropped
 check engine_probe_failed_run bash -c '! make engine-probe PROBE_RUN=+case=missing'
