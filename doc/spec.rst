@@ -372,7 +372,10 @@ Throttle
 
 The scheduler issues only while the result FIFO has room for every result that
 may still leave the decoders, so its free entries must be at least
-DECODER_STAGES + 1.
+DECODER_STAGES + 3 (the read and the decoder input stages included). The FIFO
+holds DECODER_STAGES + 6 = 10 entries, so three let issue run ahead of the
+dispatcher. With 11 entries both full-rate workloads gave the same decode
+counts, and with 8 the first one's minimum fell to 5.
 
 Correction path
 ---------------

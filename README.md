@@ -97,12 +97,20 @@ report, a review or a failing test.
 
 ## Open weaknesses
 
+- Decodes per codeword meet 2D = 6 with no slack. The cycle model leaves
+  4 of 318 groups at 5 passes with drains of 25, 12 and 7 cycles, and the
+  engine's dense `diagonal` run leaves 2 of 23 groups at 5. Both workloads
+  at the specification's error rate give 6 (`runs/decode_count.rst`).
+- The engine's routed utilization is 53.98% against the band's 54%, so any
+  growth of the engine needs a saving of its own.
+- The engine's ECO round now repairs to a 25 ps margin instead of 45 ps,
+  since the pick path left less slack in the base (`eco/eco.mk`).
 - The engine's `late_flip` run reaches flips that land after the next block
-  has taken the slot in 15 of the 16 slots, with stimulus timing that was
-  searched for on the current RTL and may miss after a scheduling change.
-  Its stat_uncorrectable check allows one count less for each pair of an
-  unlinked block that left both errors, since the pins don't show whether
-  that pair was ever decoded.
+  has taken the slot in all 16 slots, with stimulus timing that was searched
+  again for the release 1.1 scheduler (decoding returns at age 460) and may
+  miss after another scheduling change. Its stat_uncorrectable check allows
+  one count less for each pair of an unlinked block that left both errors,
+  since the pins don't show whether that pair was ever decoded.
 - Top mutants, 26 of 30 against a bar of 26 (85%). The mirrored phases of
   `dense_burst` now compare every dfr word across the eight lanes and burst
   on each syndrome bank in turn, which catches engine 7 reading bank 7 in
@@ -120,19 +128,26 @@ report, a review or a failing test.
   crossing, and mirrored pauses of 3 to 1,500 cycles inside blocks gave
   none. A lost reset of engine 6's read_valid ends within the reset, since
   the read pointer's own reset stops every read after one cycle.
-- Engine mutants, 27 of 30 (control 18 of 20). A lost full flag of syndrome
-  bank 6 overwrites a delta only when the queue is full and the bank's port
-  is taken for two cycles in a row, which no run produced. A closed slot's
-  result written into the result FIFO is dropped on the next cycle, because
-  the slot stays closed until its check starts and that check waits for
-  this result. A pass counter that saturates at 13 lifts a limit of 14 or
-  15 passes, which no run shows at the pins, since a group that fails on
-  every pass keeps its neighbours out until its own stop. The sweep's jump
-  to another slot and a generator write claimed one cycle too long change
-  only the issue order and the timing of a delta.
-- The clock gate's place was taken from one layout. Which places keep the
-  clock margin was not explored, so a change to the register file or to the
-  top's floorplan needs the top laid out again and the flat script read.
+- Engine mutants, 27 of 30 (control 18 of 20), as in release 1.0, with a
+  new draw on the changed RTL. A lost full flag of syndrome bank 6
+  overwrites a delta only when the queue is full and the bank's port is
+  taken for two cycles in a row, which no run produced. A slot generation
+  that turns over on cuts instead of between complete blocks shows at no
+  pin in any run; the late flips of `late_flip` are dropped by the read
+  rule either way, and we have not found a run where the generation alone
+  decides. A pass counter that saturates at 13 lifts a limit of 14
+  or 15 passes, which no run shows at the pins. A FIFO entry that drops the
+  lanes of its started group one cycle after it is written loses only a
+  result whose lane is not the first of its entry, and the codeword is
+  decoded again in the group's next pass. A group_written held at 1 makes a
+  group ready up to two cycles before its sums are written, which is before
+  its first issue can read them, and keeps clearing the pass counter of the
+  generator's last group, which no run's pass limit shows.
+- The register file's hold-register clock gate is placed beside the last
+  tap of the clock column that clocks most of the register file's other
+  registers, a rule that a vote between two columns (403 against 314)
+  decides. A change to the register file could flip it
+  (`runs/top_clock.rst`).
 
 ## Using it
 
@@ -146,7 +161,10 @@ report, a review or a failing test.
 | `make eco-designs` | checks that the ECO design descriptions repeat the base's, bench lists included, but for the clock periods and constraint files |
 | `make eco-bad` | the change count, SLVT share, equivalence proof and design comparison each fed a bad input they must refuse |
 | `make measure`, `make scan-shift`, `make scan-shift-eco`, `make xcheck` | the project's own scripts alone (scan shift on the base's or the ECO's netlists) |
-| `make engine-probe` | the engine bench on the RTL with a probe that counts decodes per codeword and late flips |
+| `make engine-probe` | the engine bench on the RTL of both full-rate workloads with a probe that counts decodes per codeword, idle lanes, live cycles and late flips; fails when the minimum is under 2D and `signoff/pending` has no `decodes_per_codeword` row |
+| `make engine-probe-bad`, `make engine-probe-overload` | the decode bar fed a log without its minimum and one under 2D, which it must refuse; the probe on the overload runs (`late_flip`, `burst`, `diagonal`), whose figures are not a target |
+| `make engine-bench-list` | every run of the engine bench's list on the RTL, four at a time |
+| `python3 model/fec_schedule_model.py` | the cycle model of the decoder issue, five issue orders against three drain profiles |
 | `make late-flip-undropped` | the engine's `late_flip` run on a data bank copy that lets every flip land, which it must catch |
 | `python3 model/gen_cases.py` | rewrites the bench vectors in `tests/cases/` |
 
