@@ -69,6 +69,29 @@ proc stronger_master {master} {
 # Detours in the routed collector leave a few drivers over the slew limit
 # that global route did not see. Each such driver goes up one drive strength
 # at a time, with the extracted wires, until none is over.
+# A faster threshold of the same cell keeps its footprint and pins, so the
+# routed wires stay as they are. Only a driver with no faster threshold left
+# is upsized, which moves pins and needs a reroute.
+proc faster_flavour {master} {
+  if {![regexp {^(.+_ASAP7_75t_)([A-Z]+)$} $master -> stem flavour]} {
+    return ""
+  }
+  set faster [dict create R L L SL]
+  if {![dict exists $faster $flavour]} {
+    return ""
+  }
+  set name $stem[dict get $faster $flavour]
+  foreach pattern $::env(PLACE_DONT_USE) {
+    if {[string match $pattern $name]} {
+      return ""
+    }
+  }
+  if {[[ord::get_db] findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return $name
+}
+
 extract_parasitics -ext_model_file $rules
 write_spef $build/eco.spef
 read_spef $build/eco.spef
@@ -82,7 +105,10 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach name $drivers {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
-    set stronger [stronger_master $master]
+    set stronger [faster_flavour $master]
+    if {$stronger eq ""} {
+      set stronger [stronger_master $master]
+    }
     if {$stronger eq ""} {
       error "no stronger cell than $master for $name"
     }
