@@ -62,7 +62,7 @@
       "+test=min_reset +verilator+rand+reset+2 +seed=5",
       "+test=transfer_reset +fabric_phase_ns=0.6180",
       "+test=release,idle +seed=3",
-      "+test=dense_burst"
+      "+test=dense_burst,overload"
     ],
     "timescale": "1ns/1ps"
   },

@@ -187,6 +187,10 @@ module fec_top_tb;
   int  shared_bank_errors = 0;              // errors per block and lane on codeword pairs of one bank
   int  shared_bank [8] = '{default: -1};    // the one syndrome bank of a lane's shared bank errors
   int  block_gap = 0;                       // idle cycles after every block
+  int  pair_errors = 0;                     // errors per heavy block and lane, two to a word on one codeword
+  int  edge_errors = 0;                     // errors per light block and lane, on rows 14, 15, 0 and 1
+  int  overload_rounds = 6;
+  int  overload_slot = 14;                  // slot of the block during which decoding is switched on
   bit  engines_correct = 1;                 // the engines' configuration corrects
   bit  mirror_lanes = 0;                    // every lane repeats lane 0's blocks and errors
 
@@ -280,6 +284,46 @@ module fec_top_tb;
     end
   endfunction
 
+  // Rows 14, 15, 0 and 1 are issued in the cycles where one group's pass ends and
+  // the next group starts, so a correction placed there reaches the result FIFO
+  // in an entry that holds two groups. Both codewords of every bit lie on those rows.
+  function automatic void place_edge_rows(int lane);
+    int placed = 0;
+    for (int attempt = 0; attempt < 64 * edge_errors && placed < edge_errors; attempt++) begin
+      int row = (14 + random_below(4)) % 16;
+      int crossing = (14 + random_below(4)) % 16;
+      int j = ((crossing - row + 16) % 16) + 16 * random_below(8);
+      int word = 2 * row + (j >> 6);
+      if (codeword_errors[lane][block_serial % 4][row] >= 2) continue;
+      if (codeword_errors[lane][(block_serial + 1) % 4][crossing] >= 2) continue;
+      if (sent_block[lane][word][j & 63] !== clean_block[lane][word][j & 63]) continue;
+      flip_sent(lane, row, j, 0);
+      codeword_errors[lane][block_serial % 4][row]++;
+      codeword_errors[lane][(block_serial + 1) % 4][crossing]++;
+      injected_corrected[lane]++;
+      placed++;
+    end
+  endfunction
+
+  // Both errors of a codeword in one word, so its two flips take one data bank and
+  // its own and crossing deltas one syndrome bank: every result then holds the
+  // dispatcher for its longest time.
+  function automatic void place_word_pairs(int lane);
+    int placed = 0;
+    for (int attempt = 0; attempt < 64 * pair_errors && placed < pair_errors; attempt++) begin
+      int row = random_below(16);
+      int j = 16 * random_below(4);
+      if (codeword_errors[lane][block_serial % 4][row] >= 2) continue;
+      if (codeword_errors[lane][(block_serial + 1) % 4][row] >= 2) continue;
+      if (sent_block[lane][2 * row][j] !== clean_block[lane][2 * row][j]) continue;
+      flip_sent(lane, row, j, 0);
+      codeword_errors[lane][block_serial % 4][row]++;
+      codeword_errors[lane][(block_serial + 1) % 4][row]++;
+      injected_corrected[lane]++;
+      placed++;
+    end
+  endfunction
+
   function automatic void copy_lane_zero();
     for (int lane = 1; lane < 8; lane++) begin
       previous_block[lane] = previous_block[0];
@@ -316,6 +360,11 @@ module fec_top_tb;
     if (!errors_on) return;
     if (shared_bank_errors > 0) begin
       for (int lane = 0; lane < 8; lane++) place_shared_bank(lane);
+      return;
+    end
+    if (pair_errors > 0) begin
+      if (random_below(2) == 0) for (int lane = 0; lane < 8; lane++) place_edge_rows(lane);
+      else for (int lane = 0; lane < 8; lane++) place_word_pairs(lane);
       return;
     end
 
@@ -2051,6 +2100,51 @@ module fec_top_tb;
     allow_left = 0;
   endtask
 
+  // Heavy blocks, whose results each hold the dispatcher for four cycles, mixed
+  // with light blocks corrected only on the rows where passes meet. Decoding is
+  // switched on again at the same slot in every round, so that the checks that
+  // fall due in the flood are those of the same slots each time (mostly slot 0
+  // when it is switched on in slot 14). Their neighbours still have results
+  // queued, so the checks become overdue and close their slots, and the results
+  // of a closed slot must be discarded in every engine alike.
+  task automatic test_overload();
+    int first_block;
+    // The random stream restarts here, so that the blocks are the same whichever
+    // tests ran before in the same run.
+    bench_support::state = 64'h9E37_79B9_7F4A_7C15;
+    start_up();
+    write_register(ADDR_CORR_THRESHOLD, 32'hFFFF_FFFF);
+    corr_threshold = 32'hFFFF_FFFF;
+    write_register(ADDR_UNCORR_THRESHOLD, 32'hFFFF_FFFF);
+    uncorr_threshold = 32'hFFFF_FFFF;
+    wait_status(32'h4, 32'h0, 100, "the configuration sent");
+    allow_left = 1;
+    mirror_lanes = 1;
+    pair_errors = 32;
+    edge_errors = 8;
+    clear_totals();
+    first_block = block_serial + 1;
+    source_mode = SOURCE_STREAM;
+    wait_blocks(1);
+    errors_on = 1;
+    for (int round = 0; round < overload_rounds; round++) begin
+      configure(0, 4'd0);
+      wait_blocks(11);
+      while ((block_serial - first_block) % 16 != overload_slot) @(posedge core_clk);
+      configure(1, 4'd0);
+      wait_blocks(3);
+    end
+    stop_stream();
+    drain();
+    take_snapshot();
+    check_accounting("light blocks between heavy ones in every lane");
+    check_engines_agree("light blocks between heavy ones in every lane");
+    edge_errors = 0;
+    pair_errors = 0;
+    mirror_lanes = 0;
+    allow_left = 0;
+  endtask
+
 
   // MAIN
   initial begin
@@ -2063,6 +2157,8 @@ module fec_top_tb;
     if ($value$plusargs("fabric_phase_ns=%f", number)) fabric_phase = number;
     if ($value$plusargs("seed=%d", value)) bench_support::state ^= 64'(value) << 20;
     if ($value$plusargs("timeout_us=%d", value)) timeout_us = value;
+    if ($value$plusargs("overload_rounds=%d", value)) overload_rounds = value;
+    if ($value$plusargs("overload_slot=%d", value)) overload_slot = value;
     verbose = $test$plusargs("verbose");
     build_code();
     fork
@@ -2112,6 +2208,7 @@ module fec_top_tb;
         "release":       test_release();
         "idle":          test_idle();
         "dense_burst":   test_dense_burst();
+        "overload":      test_overload();
         default:         fail({"unknown test ", test_name});
       endcase
     end
