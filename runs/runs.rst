@@ -51,6 +51,11 @@ utilization is standard cells and macros over the core after placement.
    "gate-1", "d31fa7b (rule sinks)", "fec_top", "detailed route: FAIL, 2 router shorts on M6 at the east edge, extraction refused; gate at the median of its registers, 107 ps spread of the top's flops at global route", "+79.4 (router, global route)", "0", "+25.0 (router)", "539 tracks on 346 edges", "2", "12,213", "engines as macros"
    "gate-2", "d31fa7b (rule tap)", "fec_top", "to GDS and views; flat (flow extraction) 509.5 ps, 50.5 ps at SS, 329.6 ps, 39.6 ps at FF", "+70.6 (router, final)", "0", "+18.1 (router)", "495 tracks on 316 edges", "0", "12,213", "engines as macros"
    "gate-3", "9de1a76", "fec_top", "to GDS and views in the worktree with make fec_top-stitch THREADS=8, make fec_top-final THREADS=4; DEF and netlist equal to gate-2's byte for byte; hand-off set per corner and mode written", "+70.6 (router, final)", "0", "+18.1 (router)", "495 tracks on 316 edges", "0", "12,213", "engines as macros"
+   "lane-1", "f44d8f3", "fec_engine", "to GDS: utilization script FAIL (55.02%) on the first version of the lane-packed issue; 54.60% with the sums through clock gates", "+31.9 (router, final)", "0", "+12.6 (router)", "0", "0", "27,015", "55.0%"
+   "lane-2", "f44d8f3", "fec_engine", "to GDS and the ECO round: 53.98%; ECO at a 45 ps margin resized 2,253 cells, at 25 ps 95", "+26.9 (router, final)", "0", "+13.5 (router)", "0", "0", "26,072", "53.98%"
+   "clean-4", "68dbdb5", "fec_engine", "make signoff: SIGNOFF PASS at 0.980 ns (+35.7 ps) and at 0.943 ns (+26.3 ps)", "+35.7", "0", "+10.5", "0", "0", "26,060", "53.98%"
+   "clean-4", "68dbdb5", "fec_top", "make signoff: top layout FAIL, extraction refused 4 faults left by the post-route ECO's reroute at the deframer pins (RCX-0577); every later top step failed on the missing layout", "+71.1 (router, route)", "0", "+21.2 (router)", "0", "2 shorts, 2 end-of-line", "12,205", "engines as macros"
+   "top-eco-1", "3abb325", "fec_top", "to GDS: the post-route ECO swaps the two slew drivers to LVT in place, no reroute, extraction clean", "+71.1 (router, final)", "0", "+21.2 (router)", "0", "0", "12,205", "engines as macros"
 
 Records
 -------
@@ -65,6 +70,8 @@ Records
 * `Scheduler fixes and the base laid out again <closure.rst>`_
 * `Bench fixes and sign-off of both revisions from one build <release.rst>`_
 * `Release 1.0: the clock gate's place and run clean-3 <release_1_0.rst>`_
+* `Decodes per codeword in release 1.1 <decode_count.rst>`_
+* `Release 1.1: runs clean-4 and clean-5 <release_1_1.rst>`_
 
 Slack of the route runs is sign-off's, extracted, at SS for setup and FF for
 hold. Trial runs are the router's own figures after placement. The eco runs
