@@ -614,8 +614,21 @@ Run                         Mean  Minimum
 
 The mean lies above 6 because the first and last groups of a stream share
 the decoders with fewer live groups. Under overload the minimum is lower and
-is not a target. The figures for the overload runs are given in
-``runs/decode_count.rst``.
+is not a target. The probe measures it on the engine testbench's dense and
+backlog runs (``make engine-probe-overload``):
+
+==========================  ====  =======  ==============================================
+Run                         Mean  Minimum  Load
+==========================  ====  =======  ==============================================
+``+case=burst``             6.26  6        dense errors in adjacent groups
+``+case=diagonal``          5.91  5        dense errors on diagonals; 2 of 23 groups at 5
+``+case=late_flip``         0.46  0        decoding off until age 460 after every cut
+==========================  ====  =======  ==============================================
+
+In ``late_flip`` decoding is switched off for most of each block on purpose,
+so most groups get no pass at all. The top's ``dense_burst`` and
+``overload`` runs are not counted, since the probe binds into the engine
+testbench only.
 
 Release 1.0 decoded each codeword 5.74 times on average and 5 times at least,
 with a step-7 sweep that left two lanes idle in the last issue cycle of every

@@ -1,0 +1,59 @@
+==========================================
+Release 1.1: runs clean-4 and clean-5
+==========================================
+
+Release 1.1 is the lane-packed decoder issue (``decode_count.rst``), built
+and signed off again in both revisions. This record covers the two
+clean-checkout runs of ``make signoff THREADS=8`` and the release runs.
+
+Plan
+----
+
+Before each run the old build folders were removed, leaving 86 GB of disk
+(the script asks for 16 GB) and 44 GB of memory. ``scripts/signoff.sh`` now
+prints its plan, refuses to start with too little disk, and runs at most
+the two top sign-offs side by side (about 12 GB each). Release runs were
+started only beside steps that leave room for them.
+
+Run clean-4
+-----------
+
+Commit 68dbdb5, started 20:32. Both engine sign-offs passed:
+
+::
+
+  SIGNOFF PASS fec_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS fec_engine_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The top's layout failed at extraction after 64 minutes:
+
+::
+
+  [WARNING RCX-0572] Net _02907_ touches metal of another net.
+  ...
+  [ERROR RCX-0577] 4 faults of the layout; no parasitics are kept.
+
+The top's post-route ECO had upsized two collector flops
+(``u_collector.dfr_data[142]`` and ``[199]``, SDFHx1 to SDFHx2) for slew at
+the deframer pins, and the reroute on the crowded east edge left two shorts
+on M6 and M2 and two end-of-line markers, which the stage passed on. Every
+later top step failed on the missing layout, so the run counted 6 passed and
+10 failed. Destroying and rerouting the marked nets, three times, moved the
+markers without clearing them. A faster threshold of the same cell keeps its
+footprint and wires, so the ECO now swaps the slew drivers to LVT in place
+and places and routes only cells that change size, and it fails on any
+marker left (commit 3abb325). The top then extracted clean, with +71.1 ps
+setup and +21.2 ps hold on the router's timer (run top-eco-1).
+
+The top's mutant check, run ahead on the same RTL, caught 23 of 30 against
+a bar of 26. A new top run, ``overload``, catches the lost closing of slot
+0 (survivor 24). The busy marks of a group started inside an issue cycle
+(survivors 20 and 21) survived it, dense_burst and every stimulus searched
+for them. Our reading is that the started group is also marked busy while it issues, so
+the marks decide only for about one cycle after its pass. The miss stands
+in ``signoff/pending`` with 24 of 30.
+
+Run clean-5
+-----------
+
+Commit 861a173, started 22:09.
