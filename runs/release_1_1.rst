@@ -56,4 +56,43 @@ in ``signoff/pending`` with 24 of 30.
 Run clean-5
 -----------
 
-Commit 861a173, started 22:09.
+Commit 861a173, started 22:09, from a clean clone with ``make signoff
+THREADS=8``. Its layouts equal those built from 3abb325 in the checkout,
+byte for byte in both DEFs. The steps, with wall time and peak memory:
+
+::
+
+  (the table follows when the run ends)
+
+Both engine sign-offs passed (setup at SS, hold at FF):
+
+====================  ================  ==========  ==========  ========
+Configuration         Verdict           Setup       Hold        IR drop
+====================  ================  ==========  ==========  ========
+fec_engine            SIGNOFF PASS, 27  +35.7 ps    +10.5 ps    0.461%
+fec_engine_eco        SIGNOFF PASS, 28  +26.3 ps    +10.5 ps    0.476%
+====================  ================  ==========  ==========  ========
+
+The engine's ECO round resized 95 cells at the 25 ps margin, the top's none
+(it started at +42.7 ps against its 40 ps margin).
+
+The two top sign-offs were still running at this commit.
+
+Release runs
+------------
+
+``signoff run --release`` on clean-5's build, in its clone, started once the
+engine sign-offs had recorded their figures:
+
+::
+
+  SIGNOFF PASS fec_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_engine_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The release runs of the two tops were not started. A release run allows
+nothing open, and the top's mutant row stands in ``signoff/pending``, so
+they could only fail, and beside clean-5's two top sign-offs they would have
+put four top runs of about 12 GB in 47 GB of memory.
+
+``.ci/run`` from a fresh clone of 861a173 with an empty HOME passed 17 of
+17 in 45 min, beside clean-5 and niced.
