@@ -62,7 +62,24 @@ byte for byte in both DEFs. The steps, with wall time and peak memory:
 
 ::
 
-  (the table follows when the run ends)
+  PASS  engine_layout        2:23.09    1.0 GB  ended 22:11:47
+  PASS  engine_eco_layout    4:04.84    1.3 GB  ended 22:15:52
+  PASS  engine_signoff      21:07.81    4.0 GB  ended 22:32:55
+  PASS  engine_eco_signoff  22:28.54    5.3 GB  ended 22:38:20
+  PASS  top_layout          48:59.31    2.2 GB  ended 23:04:51
+  PASS  top_bumps            0:01.74    0.0 GB  ended 23:04:53
+  PASS  top_eco_layout       5:36.70    1.7 GB  ended 23:10:30
+  PASS  top_eco_bumps        0:01.86    0.0 GB  ended 23:10:31
+  PASS  scan_shift          11:44.57    2.7 GB  ended 23:22:16
+  PASS  scan_shift_eco       9:49.65    2.7 GB  ended 23:32:06
+  PASS  four_state           0:01.48    0.2 GB  ended 23:32:07
+  PASS  decode_count         0:01.71    0.2 GB  ended 23:32:09
+  PASS  top_signoff          1:56:53   10.5 GB  ended 01:01:46
+  PASS  top_eco_signoff      1:52:39   12.1 GB  ended 01:03:11
+  PASS  targets              1:47.24    1.5 GB  ended 01:04:59
+  PASS  eco_targets          1:35.71    1.5 GB  ended 01:06:34
+
+  16 passed, 0 failed
 
 Both engine sign-offs passed (setup at SS, hold at FF):
 
@@ -76,7 +93,36 @@ fec_engine_eco        SIGNOFF PASS, 28  +26.3 ps    +10.5 ps    0.476%
 The engine's ECO round resized 95 cells at the 25 ps margin, the top's none
 (it started at +42.7 ps against its 40 ps margin).
 
-The two top sign-offs were still running at this commit.
+Both top sign-offs came out open on mutants alone:
+
+::
+
+  SIGNOFF OPEN fec_top (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  SIGNOFF OPEN fec_top_eco (not signed off): 28 passed; open: mutants; not applicable: lock, antenna, rebuilt, faults, record
+
+The mutant draw on the top caught 24 of 30 (survivors 6, 8, 20, 21, 23 and
+27) and 14 of 20 control mutants (15 in the ECO revision's run). Top slack
+at its own level was +113.7 ps setup and +16.9 ps hold at 0.980 ns, and
++76.7 ps and +16.9 ps at 0.943 ns.
+
+The project's scripts on clean-5's sign-off runs:
+
+=====================================  ======================  ======================
+Figure                                 Base, 0.980 ns          ECO, 0.943 ns
+=====================================  ======================  ======================
+Flat setup SS, hold FF (func)          +35.02 ps, +12.04 ps    +26.03 ps, +12.04 ps
+Flat setup SS, hold FF (shift)         +287.43 ps, +12.04 ps   +250.43 ps, +12.04 ps
+Insertion SS, skew SS and FF           531.3 ps, 55.6, 43.5    same tree
+Static IR drop, both levels            VDD 2.019%, VSS 2.276%  VDD 2.090%, VSS 2.347%
+Engine utilization                     53.98%                  53.98%
+ECO changes                                                    engine 95 (0.31%), top 0
+SLVT share                             0% at both levels       engine 0.19%, top 0%
+=====================================  ======================  ======================
+
+The register file's clock gate, placed by the tap rule, gives 531.3 ps of
+insertion and 55.6 ps of skew at SS against the plan's 565 ps and 70 ps
+(518.6 ps and 48.9 ps at the old fixed place in release 1.0, with the old
+engine).
 
 Release runs
 ------------

@@ -21,15 +21,30 @@ the workload, and 6.26 and 6 on a second seed (`runs/decode_count.rst`). The
 RTL, constraints and layout scripts are those of commit 861a173; later
 commits change only records and documents.
 
-Run clean-5 is `make signoff THREADS=8` from a clean clone of 861a173. At this commit its layouts, both engine sign-offs (SIGNOFF PASS at 0.980 and 0.943 ns), scan shift on both revisions, the four-state check and the decode count have passed, and its two top sign-offs are still running; every check of theirs that has finished passed.
+Run clean-5 is `make signoff THREADS=8` from a clean clone of 861a173,
+uninterrupted: **16 steps passed, 0 failed**, in 2 h 57 min with at most
+12.1 GB for one step. Both engine configurations give **SIGNOFF PASS**, at
+0.980 ns (+35.7 ps setup, +10.5 ps hold) and at 0.943 ns (+26.3 ps,
++10.5 ps). Both top configurations give **SIGNOFF OPEN**: every check passed
+but mutants, which stands in `signoff/pending`. Scan shift, the four-state
+check, the decode count, flat timing, the targets and the ECO scripts all
+passed (`runs/release_1_1.rst`). The run before it, clean-4 at 68dbdb5,
+stopped at the top's extraction on router shorts left by the post-route
+ECO, fixed in commit 3abb325.
 
-`signoff run --release` gave SIGNOFF PASS on `fec_engine` (28 checks) and `fec_engine_eco` (29). The tops' release runs were not started, since a release run allows nothing open. `.ci/run` passed from a fresh clone of 861a173 with an empty HOME: 17 passed, 0 failed, in 45 min beside clean-5. `signoff lock` passes in this checkout.
+`signoff run --release` on clean-5's build gave **SIGNOFF PASS on
+`fec_engine` (28 checks) and `fec_engine_eco` (29)**. The tops' release runs
+were not started, since a release run allows nothing open. `.ci/run` passed
+from a fresh clone of 861a173 with an empty HOME: 17 passed, 0 failed, in
+45 min beside clean-5. `signoff lock` passes in this checkout. The 1.0
+columns below are run clean-2's figures, which clean-3 reproduced; release
+1.0 still builds from commit d97947e.
 
 **The top is not signed off in release 1.1.** Its mutant check catches 24 of
 30 mutants against the bar of 26 (85%), which stands in `signoff/pending`.
 Two of the survivors are the busy marks of a group started inside an issue
 cycle, new logic that no stimulus tried made visible at the pins. Everything
-else in the top's sign-off that has finished in clean-5 passed.
+else in the top's sign-off passed in clean-5.
 
 ## Release 1.0
 
@@ -74,31 +89,31 @@ the commit named.
 |---|---|---|---|---|---|---|
 | Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | clean-5 (861a173) |
 | Engine setup at SS, hold at FF | >= 0 | +35.7 ps, +10.5 ps | +26.3 ps, +10.5 ps | +65.1 ps, +12.6 ps | +46.1 ps, +12.6 ps | clean-5 |
-| Top sign-off | SIGNOFF PASS | running | running | **SIGNOFF PASS** | **SIGNOFF PASS** | running |
-| Top setup at SS, hold at FF (own level, engine views) | >= 0 | running | running | +91.0 ps, +20.0 ps | +71.8 ps, +20.0 ps | running |
-| Flat setup at SS, hold at FF, both levels (func) | >= 0 | running | running | +30.57 ps, +10.06 ps | +21.09 ps, +10.00 ps | running |
-| Flat setup and hold, shift mode | >= 0 | running | running | +330.78 ps, +10.06 ps | +293.78 ps, +10.00 ps | running |
-| Insertion delay, any flop, flat (SS) | <= 595 ps (plan margin 565) | running | running | 518.6 ps | 518.6 ps (tree unchanged) | running |
-| Clock skew, flat (SS, FF) | <= 100 ps (plan margin 70) | running | running | 48.9 ps, 36.3 ps | 48.9 ps, 36.3 ps | running |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (mutants) | **SIGNOFF OPEN** (mutants) | **SIGNOFF PASS** | **SIGNOFF PASS** | clean-5 (861a173) |
+| Top setup at SS, hold at FF (own level, engine views) | >= 0 | +113.7 ps, +16.9 ps | +76.7 ps, +16.9 ps | +91.0 ps, +20.0 ps | +71.8 ps, +20.0 ps | clean-5 |
+| Flat setup at SS, hold at FF, both levels (func) | >= 0 | +35.02 ps, +12.04 ps | +26.03 ps, +12.04 ps | +30.57 ps, +10.06 ps | +21.09 ps, +10.00 ps | flat timing script on the sign-off runs of clean-5 |
+| Flat setup and hold, shift mode | >= 0 | +287.43 ps, +12.04 ps | +250.43 ps, +12.04 ps | +330.78 ps, +10.06 ps | +293.78 ps, +10.00 ps | same |
+| Insertion delay, any flop, flat (SS) | <= 595 ps (plan margin 565) | 531.3 ps | 531.3 ps (tree unchanged) | 518.6 ps | 518.6 ps (tree unchanged) | flat timing script, clean-5 |
+| Clock skew, flat (SS, FF) | <= 100 ps (plan margin 70) | 55.6 ps, 43.5 ps | 55.6 ps, 43.5 ps | 48.9 ps, 36.3 ps | 48.9 ps, 36.3 ps | flat timing script, clean-5 |
 | Engine throughput | >= 65.28, 67.84 Gb/s | 65.31 Gb/s | 67.87 Gb/s | 65.31 Gb/s | 67.87 Gb/s | clean-5 benches |
-| Top throughput | >= 522.2, 542.7 Gb/s | running | running | 522.4 Gb/s | 542.9 Gb/s | running |
-| Latency line to deframer | <= 540 cycles | running | running | 518 cycles | 518 cycles | running |
+| Top throughput | >= 522.2, 542.7 Gb/s | 522.4 Gb/s | 542.9 Gb/s | 522.4 Gb/s | 542.9 Gb/s | clean-5 |
+| Latency line to deframer | <= 540 cycles | 518 cycles | 518 cycles | 518 cycles | 518 cycles | latency script and bench, clean-5 |
 | Engine cells (limit 48,000) | <= 48,000 | 26,060 | 26,060 | 25,661 | 25,661 | clean-5 |
-| Top own cells (limit 24,000) | <= 24,000 | running | running | 12,205 | 12,205 | running |
-| Outline (at RTL freeze) | die-area goals | running | running | engine 110.16 x 110.16 um, top 481.68 x 240.84 um | same | running |
+| Top own cells (limit 24,000) | <= 24,000 | 12,215 | 12,215 | 12,205 | 12,205 | clean-5 |
+| Outline (at RTL freeze) | die-area goals | engine 110.16 x 110.16 um, top 481.68 x 240.84 um | same | engine 110.16 x 110.16 um, top 481.68 x 240.84 um | same | goals of clean-5 |
 | Engine utilization | 50 to 54% | 53.98% (routed) | 53.98% (sign-off) | 53.20% (routed) | same cells and places | utilization script, clean-5 |
-| Engine static IR drop | <= 0.5% | running | running | 0.461% | 0.476% | running |
-| Top static IR drop | <= 2.5% | running | running | VDD 1.570%, VSS 1.826% | VDD 1.621%, VSS 1.885% | running |
-| Static IR drop, both levels | <= 3% | running | running | VDD 2.033%, VSS 2.290% | not run | running |
-| SLVT share per level | <= 25% | running | running | 0% at both levels | 0.03% engine, 0% top | running |
-| ECO instances added, resized or moved | <= 3% per level | running | running |  | 0.08% engine (24 threshold swaps), 0.01% top (3) | running |
-| ECO rounds proved equivalent to the base | every round | running | running |  | engine and top round 1 | running |
-| Die aspect, channels | 1.98 to 2.02, <= 12 um | running | running | 2.00, 6.048 um between columns, 11.88 um spine | same | running |
-| Scan shift, every chain | flushes | running | running | all 36 chains pass | all 36 chains pass | running |
-| Four-state control outputs after reset | never unknown | running | running | none unknown | same RTL | running |
+| Engine static IR drop | <= 0.5% | 0.461% | 0.476% | 0.461% | 0.476% | clean-5 |
+| Top static IR drop | <= 2.5% | VDD 1.557%, VSS 1.814% | VDD 1.614%, VSS 1.871% | VDD 1.570%, VSS 1.826% | VDD 1.621%, VSS 1.885% | clean-5 |
+| Static IR drop, both levels | <= 3% | VDD 2.019%, VSS 2.276% | VDD 2.090%, VSS 2.347% | VDD 2.033%, VSS 2.290% | not run | IR split script, clean-5 (`make eco-ir` for the ECO) |
+| SLVT share per level | <= 25% | 0% at both levels | 0.19% engine, 0% top | 0% at both levels | 0.03% engine, 0% top | SLVT script, clean-5 |
+| ECO instances added, resized or moved | <= 3% per level |  | 0.31% engine (95 resized), 0% top |  | 0.08% engine (24 threshold swaps), 0.01% top (3) | change script, clean-5 |
+| ECO rounds proved equivalent to the base | every round |  | engine and top round 1 |  | engine and top round 1 | equivalence checker in clean-5 |
+| Die aspect, channels | 1.98 to 2.02, <= 12 um | 2.00, 6.048 um between columns, 11.88 um spine | same | 2.00, 6.048 um between columns, 11.88 um spine | same | channel script, clean-5 |
+| Scan shift, every chain | flushes | all 36 chains pass | all 36 chains pass | all 36 chains pass | all 36 chains pass | scan shift on the routed netlists, clean-5 |
+| Four-state control outputs after reset | never unknown | none unknown | same RTL | none unknown | same RTL | four-state check, clean-5 |
 | Engine mutants (all, control) | >= 85%, >= 70% | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | clean-5 |
-| Top mutants (all, control) | >= 85%, >= 70% | running | running | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | running |
-| Coverage, engine and top (lines, branches) | >= 90% | running | running | 91.6%, 98.0% and 93.4%, 97.9% | same RTL and bench | running |
+| Top mutants (all, control) | >= 85%, >= 70% | **24 of 30** (miss), 14 of 20 | **24 of 30** (miss), 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | clean-5 |
+| Coverage, engine and top (lines, branches) | >= 90% | 91.6%, 97.8% and 93.6%, 97.9% | same RTL and bench | 91.6%, 98.0% and 93.4%, 97.9% | same RTL and bench | clean-5 |
 | Decodes per codeword | 6 | **6.16 mean, 6 minimum** (6.26 and 6 on a second seed) | same RTL | **5.74 mean, 5 minimum** (miss) | same | `make engine-probe`, both workloads |
 
 The drop figures count each register file at its placeholder Liberty power
