@@ -148,23 +148,16 @@ report, a review or a failing test.
   miss after another scheduling change. Its stat_uncorrectable check allows
   one count less for each pair of an unlinked block that left both errors,
   since the pins don't show whether that pair was ever decoded.
-- Top mutants, 26 of 30 against a bar of 26 (85%). The mirrored phases of
-  `dense_burst` now compare every dfr word across the eight lanes and burst
-  on each syndrome bank in turn, which catches engine 7 reading bank 7 in
-  every issue cycle. Four survive. Two drop the busy mark of one of the
-  four delta queue entries in one syndrome bank (engine 3 bank 0, engine 5
-  bank 1). Copies of the RTL that drop the marks of all four entries of
-  those banks are caught by the bank phases, where a lane corrects from a
-  stale syndrome, but no run queues a delta in that one entry just as its
-  group is read. Engine 6's slot_unread never cleared needs a flip for a
-  slot's newest block after that block was read out and before the next
-  block enters the slot. All 108 late flips of the engine's `late_flip` run
-  meet a slot that the next block already holds; a copy of that run with
-  100 idle cycles before the slot's next block gave five such flips, but
-  the top cannot time CTRL.enable to the cycle through the register
-  crossing, and mirrored pauses of 3 to 1,500 cycles inside blocks gave
-  none. A lost reset of engine 6's read_valid ends within the reset, since
-  the read pointer's own reset stops every read after one cycle.
+- Top mutants, 24 of 30 against a bar of 26 (85%), in `signoff/pending`.
+  Survivors 6 and 27 drop the busy mark of one of the four delta queue
+  entries in one syndrome bank, 8 never clears engine 6's slot_unread and
+  23 loses a reset that the next block start repeats, as in release 1.0.
+  Survivors 20 and 21 drop the busy mark of a group started inside an issue
+  cycle, in flight (engine 4, slot 2) and in the result FIFO (engine 3,
+  slot 12). That group is marked busy by its own issue as well, so our
+  reading is that these marks decide only in about one cycle after its
+  pass; no run tried made it visible. The `overload` run added in 1.1
+  catches a lost closing of slot 0 (survivor 24).
 - Engine mutants, 27 of 30 (control 18 of 20), as in release 1.0, with a
   new draw on the changed RTL. A lost full flag of syndrome bank 6
   overwrites a delta only when the queue is full and the bank's port is
