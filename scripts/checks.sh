@@ -54,6 +54,10 @@ check late_flip_count make engine-probe PROBE_RUN=+case=late_flip
 check late_flip_undropped make late-flip-undropped
 check engine_probe_failed_run bash -c '! make engine-probe PROBE_RUN=+case=missing'
 
+# TOP BUSY PROBE
+check top_busy_probe make top-busy-probe
+check top_busy_probe_bad make top-busy-probe-bad
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

@@ -1,6 +1,6 @@
 include tools/verify.mk
 
-.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-eco scan-shift-eco-engine scan-shift-eco-top scan-shift-broken xcheck xcheck-unreset engine-probe engine-probe-overload engine-probe-bad probe-check-log engine-bench-list late-flip-undropped
+.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-eco scan-shift-eco-engine scan-shift-eco-top scan-shift-broken xcheck xcheck-unreset engine-probe engine-probe-overload engine-probe-bad probe-check-log engine-bench-list late-flip-undropped top-busy-probe top-busy-probe-bad
 
 # SCAN SHIFT
 # The routed netlists are only read here. They are named in recipes and sums,
@@ -294,3 +294,40 @@ late-flip-undropped:
 	  else \
 	    echo "late-flip-undropped: the flips into reused slots were not caught"; exit 1; \
 	  fi
+
+# TOP BUSY PROBE
+# Every run of the top bench's list in design.json on the RTL, with
+# tb/fec_top_busy_probe.sv bound into the eight engines, four at a time, each to
+# its own log. The summary fails on a run that fails, on a probe line it can't
+# read and on an engine that lacks one, and gives how long each busy mark that
+# the top's surviving mutants remove stands alone.
+BUSY_PROBE = build/busy_probe
+
+$(BUSY_PROBE)/top.f:
+	@mkdir -p $(BUSY_PROBE)
+	@printf '%s\n' $(XCHECK_CELLS) $(XCHECK_FILES) $(SCAN_MODELS) tb/fec_top_tb.sv tb/fec_top_busy_probe.sv > $@
+
+.PHONY: $(BUSY_PROBE)/top.f
+top-busy-probe: $(BUSY_PROBE)/top.f
+	@python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	  > $(BUSY_PROBE)/runs
+	@rm -f $(BUSY_PROBE)/run*.log
+	@nl -ba $(BUSY_PROBE)/runs | xargs -P $(BENCH_LIST_JOBS) -L 1 sh -c \
+	  'log=$(BUSY_PROBE)/run$$0.log; \
+	   $(SIMULATE) -f $(BUSY_PROBE)/top.f --top fec_top_tb --seed $(PROBE_SEED) "$$@" +period_ns=0.98 > $$log 2>&1; \
+	   echo "bench: simulator exit $$?" >> $$log'
+	@python3 scripts/busy_probe_summary.py $(BUSY_PROBE)/runs $(BUSY_PROBE)
+
+# The summary on a copy of the first run's log without its last probe line
+# must fail for that line alone.
+top-busy-probe-bad:
+	@[ -f $(BUSY_PROBE)/run1.log ] || { echo "top-busy-probe-bad: run make top-busy-probe first"; exit 1; }
+	@mkdir -p $(BUSY_PROBE)/bad
+	@head -1 $(BUSY_PROBE)/runs > $(BUSY_PROBE)/bad/runs
+	@last=$$(grep -n "^PROBE" $(BUSY_PROBE)/run1.log | tail -1 | cut -d: -f1); \
+	  sed "$${last}d" $(BUSY_PROBE)/run1.log > $(BUSY_PROBE)/bad/run1.log
+	@python3 scripts/busy_probe_summary.py $(BUSY_PROBE)/bad/runs $(BUSY_PROBE)/bad > $(BUSY_PROBE)/bad/summary.out 2>&1; \
+	  status=$$?; grep -E "^FAIL|^    |FAILED" $(BUSY_PROBE)/bad/summary.out; \
+	  if [ $$status -ne 0 ] && grep -q "engine 7 lacks 1 probe lines" $(BUSY_PROBE)/bad/summary.out; then \
+	    echo "top-busy-probe-bad: the missing probe line was caught"; \
+	  else echo "top-busy-probe-bad: the missing probe line was not caught"; exit 1; fi

@@ -183,7 +183,7 @@ report, a review or a failing test.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks that CI runs (model self-tests, sign-off of function with mutants and coverage at both levels, the engine flow through placement with its floorplan check and equivalence proof, early sign-off at both levels, the four-state and engine scan checks with their broken copies, and the engine probe runs with the late flip check's broken copy); ends with `N passed, N failed` |
+| `make test` | the landing checks that CI runs (model self-tests, sign-off of function with mutants and coverage at both levels, the engine flow through placement with its floorplan check and equivalence proof, early sign-off at both levels, the four-state and engine scan checks with their broken copies, the engine probe runs with the late flip check's broken copy, and the top busy probe over the top bench with its bad-log check); ends with `N passed, N failed` |
 | `make fec_engine-final`, `make fec_top-final` | a level to GDS, netlist, SPEF and per-corner views |
 | `make signoff` | both levels of both revisions from a clean build, the whole sign-off on all four configurations (each beside the next layouts), then the scan shift on both revisions' netlists, the four-state, flat timing, target and ECO scripts, with each step's time and memory in `build/usage`; a step without a PASS status fails the run, and `scripts/signoff.sh --summary` counts an earlier run's steps again. It needs about 16 GB of disk for the build folder |
 | `make fec_engine-eco`, `make fec_top-eco` | the ECO revision of a level at 0.943 ns from the base's routed database: rounds with their equivalence proofs, GDS, DEF, netlist, SPEF per corner, views per corner and SDC per mode in `build/LEVEL/eco` |
