@@ -142,3 +142,77 @@ put four top runs of about 12 GB in 47 GB of memory.
 
 ``.ci/run`` from a fresh clone of 861a173 with an empty HOME passed 17 of
 17 in 45 min, beside clean-5 and niced.
+
+The top's surviving mutants
+---------------------------
+
+The places below were read from the draw's mutated netlist of clean-5's top
+sign-off, where each mutant is one cell behind its select bit:
+
+* 6 and 27: delta queue entry 3 of syndrome bank 0 in engine 3 (6) and of
+  bank 1 in engine 5 (27) adds no busy mark for its group.
+* 21: in engine 3, result FIFO entry 0 clears the busy mark of slot 12,
+  from both its parts, whenever its started group's part is kept.
+* 20: in engine 4, the flight marks of slot 2 from stages 0 and 1 are lost.
+* 8: engine 6 never clears slot_unread after a block has been read.
+* 23: engine 4 keeps group_checked through a reset.
+
+``make top-busy-probe`` (commit 0846153) runs the top bench's twelve runs on
+the RTL with ``tb/fec_top_busy_probe.sv`` bound into every engine, and
+counts the cycles in which each of these marks is the only busy mark of its
+group. All twelve runs passed with every probe line:
+
+::
+
+  delta queue entry 3: 650 cycles, longest 5, 114 runs           (all banks and engines)
+  result FIFO part 0: 483 cycles, longest 1, 0 runs              (all entries and engines)
+  result FIFO part 1: 0 cycles
+  flight stages 0 and 1: 249 cycles, longest 2, 107 runs
+  flips dropped by slot_unread alone: 0
+  checks due before a block since reset: 0
+
+  mutant 6: engine 3, syndrome bank 0, delta queue entry 3: 26 cycles alone, longest 5, 4 runs of two or more
+  mutant 27: engine 5, syndrome bank 1, delta queue entry 3: 6 cycles alone, longest 2, 1 runs of two or more
+  mutant 21: engine 3, result FIFO entry 0, part 1: 0 cycles alone
+  mutant 20: engine 4, flight stages 0 and 1: 25 cycles alone, longest 2, 10 runs of two or more
+  mutant 8: engine 6, flips dropped by slot_unread alone: 0
+  mutant 23: engine 4, checks due before a block since reset: 0
+
+A "run" is a stretch of two cycles or more. The next group is picked a cycle
+ahead and its busy test is repeated where it starts, so a lost mark can move
+a start only in such a stretch, and a wrong result then also needs the
+started group to read the row of the waiting delta before the delta is
+written. ``make top-busy-probe-bad`` feeds the summary a log without one
+probe line, and it fails for that line alone. Both are in the landing checks.
+
+So in these runs the marks of 21 stand alone for one cycle at most (the
+started part never), the decisions of 8 and 23 never arise, and 6, 27 and 20 open windows of two to five cycles. The
+same probe bound into the engine bench's twelve runs, by hand, also counted
+no flip dropped by slot_unread alone and no check due before a block,
+``late_flip`` included.
+
+Stimulus searched
+-----------------
+
+These runs were exploratory, in a scratch copy of the bench built with
+Verilator, with each survivor written as an RTL copy of its module in the
+one engine the draw names. They are not committed.
+
+* ``overload`` with 50 random streams, the switch-on slot at each of the 16
+  slots and 8 rounds: 3,200 runs over 6, 27, 20 and 21, none caught.
+* ``counters`` (its bursts put lane 3's deltas on bank 0 and lane 5's on
+  bank 1) with 300 seeds each for 6 and 27; and the burst phase alone with
+  4 to 16 errors a block, 0 to 5 idle cycles between blocks and 20 rounds,
+  800 runs, with the RTL assertions on. None was caught, and the syndrome
+  bank's assertion that no read meets an outstanding delta never fired, so
+  no stale syndrome was read.
+* For 8, blocks followed by 560 idle cycles, each with row codewords of
+  three errors that only the next block's crossing codewords can correct,
+  17 blocks in all. Every engine counted 136 uncorrectable codewords (the
+  34 rows of three errors and the 102 crossing codewords, never decoded)
+  and made no flip: the scheduler does not decode a group whose older
+  block has stopped, so no flip reaches a block that has left the window.
+
+A stronger mutant that clears the mark of queue entry 3 in every bank of
+engine 3, not only bank 0, was caught by ``counters``. The draw's mutant
+only leaves the mark out.

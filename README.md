@@ -42,9 +42,14 @@ columns below are run clean-2's figures, which clean-3 reproduced; release
 
 **The top is not signed off in release 1.1.** Its mutant check catches 24 of
 30 mutants against the bar of 26 (85%), which stands in `signoff/pending`.
-Two of the survivors are the busy marks of a group started inside an issue
-cycle, new logic that no stimulus tried made visible at the pins. Everything
-else in the top's sign-off passed in clean-5.
+A probe of the busy marks (`make top-busy-probe`, in the landing checks)
+shows that over the top bench's runs the marks that survivor 21 removes
+stand alone for one cycle at most and the decisions of survivors 8 and 23
+never arise, while the marks of 6, 27 and 20 stand alone for two to five
+cycles at a time; about 4,600
+further exploratory runs found no stimulus that turns them into a wrong
+result (`runs/release_1_1.rst`). Everything else in the top's sign-off
+passed in clean-5.
 
 ## Release 1.0
 
@@ -152,12 +157,18 @@ report, a review or a failing test.
   Survivors 6 and 27 drop the busy mark of one of the four delta queue
   entries in one syndrome bank, 8 never clears engine 6's slot_unread and
   23 loses a reset that the next block start repeats, as in release 1.0.
-  Survivors 20 and 21 drop the busy mark of a group started inside an issue
-  cycle, in flight (engine 4, slot 2) and in the result FIFO (engine 3,
-  slot 12). That group is marked busy by its own issue as well, so our
-  reading is that these marks decide only in about one cycle after its
-  pass; no run tried made it visible. The `overload` run added in 1.1
-  catches a lost closing of slot 0 (survivor 24).
+  Survivor 20 drops the flight marks of slot 2 in stages 0 and 1 (engine
+  4), and 21 the marks of slot 12 in result FIFO entry 0 when that entry
+  holds a started group (engine 3). `make top-busy-probe` counts, over the
+  twelve top runs, how long each of these marks is the only busy mark of
+  its group: never for a FIFO entry's started part and at most 1 cycle for
+  its other part (21), at most 2 cycles for the first flight stages,
+  at most 5 for a queue entry; no flip is dropped by slot_unread alone and
+  no check falls due before a block since reset. A lost mark can move a
+  start only in a stretch of two cycles or more, and a wrong result also
+  needs the started group to read the waiting delta's row first; no run of
+  the exploratory searches in `runs/release_1_1.rst` did. The `overload`
+  run added in 1.1 catches a lost closing of slot 0 (survivor 24).
 - Engine mutants, 27 of 30 (control 18 of 20), as in release 1.0, with a
   new draw on the changed RTL. A lost full flag of syndrome bank 6
   overwrites a delta only when the queue is full and the bank's port is
