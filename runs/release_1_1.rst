@@ -216,3 +216,8 @@ one engine the draw names. They are not committed.
 A stronger mutant that clears the mark of queue entry 3 in every bank of
 engine 3, not only bank 0, was caught by ``counters``. The draw's mutant
 only leaves the mark out.
+
+The mutant check alone (``--only mutants``) on a scratch copy of the top's
+configuration with ``patience = 4`` gave the same 24 of 30 in 689 s: the
+equivalence proofs of the survivors kept their limits of 20 s and 80 s of
+CPU time, so more patience does not settle them.
