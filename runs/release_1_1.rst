@@ -221,3 +221,6 @@ The mutant check alone (``--only mutants``) on a scratch copy of the top's
 configuration with ``patience = 4`` gave the same 24 of 30 in 689 s: the
 equivalence proofs of the survivors kept their limits of 20 s and 80 s of
 CPU time, so more patience does not settle them.
+
+``.ci/run`` from a fresh clone of 001d770 with an empty HOME passed 19 of 19
+in 33 min, the top busy probe and its bad-log check among them.
