@@ -2046,11 +2046,18 @@ module fec_top_tb;
     wait_status(32'h4, 32'h0, 100, "the configuration sent");
     allow_left = 1;
 
-    // every delta of a lane goes to one syndrome bank
-    shared_bank_errors = 4;
+    // Every delta of a lane goes to one syndrome bank, six errors a block and no
+    // gap between blocks, so that a bank's delta queue waits behind its reads
+    // while the groups next to the one that made a delta are ready to start.
+    // A group must not start while a delta of its own or of a neighbour waits
+    // in any queue entry, or it decodes from a stale syndrome and corrects a
+    // bit twice. The run's seed (design.json) was chosen by a search for a
+    // stream in which such a delta waits in the last entry of engine 3's
+    // bank 0 while the group it changes is picked.
+    shared_bank_errors = 6;
     shared_bank = '{2, 3, 4, 0, 5, 1, 6, 7};
-    block_gap = 2;
-    burst_phase("bursts on one syndrome bank per lane", 10);
+    block_gap = 0;
+    burst_phase("bursts on one syndrome bank per lane", 20);
 
     // Dense errors over all banks, with 16 idle cycles after every block so that a
     // block is read out completely before the next one enters its slot.
