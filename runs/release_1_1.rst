@@ -224,3 +224,65 @@ CPU time, so more patience does not settle them.
 
 ``.ci/run`` from a fresh clone of 001d770 with an empty HOME passed 19 of 19
 in 33 min, the top busy probe and its bad-log check among them.
+
+Survivor 6 caught
+-----------------
+
+A second, wider search ran the same scratch copies with the bench's RTL
+assertions on, so that a read of a syndrome with a delta still queued or in
+its write stage stops the run:
+
+* 5,196 runs over 6, 27 and 20 with random seeds, 2 to 16 errors a block
+  and 0 to 8 idle cycles between blocks in the bank-per-lane bursts of
+  ``counters``, and random ``overload`` streams. One run read a stale
+  syndrome: ``counters`` with seed 11664, six errors a block, no gap and 20
+  rounds. There a delta of group 2 for row 0 of group 3 waited four cycles
+  in entry 3 of engine 3's bank 0 behind the bank's reads, group 3 was
+  picked and started, and read that row in the delta's write cycle. Without
+  the assertions the bench failed on engine 3's corrected count (0x236
+  against 0x234): a bit corrected twice.
+* 1,398 and 6,000 runs of the same bursts restarted from other states of
+  the random generator (10 and 20 rounds), 2,500 runs with a further burst
+  phase after the counters run's last one for 27, and about 900 for 20: no
+  other stale read and no failure.
+
+The counters run's first burst phase (every delta of a lane on one bank,
+lane 3 on bank 0 and lane 5 on bank 1) now has six errors a block, no gap
+and 20 rounds in place of four errors, two idle cycles and 10 rounds, and
+the run has ``+seed=11664`` (commit 30fe2ed). The unchanged design passes
+it, in Verilator with sign-off's random starts and in the simulator.
+
+``signoff run signoff/fec_top.toml --only design,bench,mutants,coverage``
+on 30fe2ed (run mut-q1): design, bench (16 of 16) and coverage passed, and
+the draw caught 25 of 30 (83.3%, survivors 8, 20, 21, 23 and 27) and 14 of
+20 control mutants, with survivor 6 caught by ``test=counters,seed=11664``.
+Every mutant caught before is still caught.
+
+``make top-busy-probe`` on 30fe2ed, with the new bursts:
+
+::
+
+  delta queue entry 3: 849 cycles, longest 5, 157 runs           (all banks and engines)
+  result FIFO part 0: 491 cycles, longest 1, 0 runs
+  result FIFO part 1: 0 cycles
+  flight stages 0 and 1: 244 cycles, longest 2, 105 runs
+  flips dropped by slot_unread alone: 0
+  checks due before a block since reset: 0
+
+  mutant 6: engine 3, syndrome bank 0, delta queue entry 3: 63 cycles alone, longest 5, 10 runs of two or more
+  mutant 27: engine 5, syndrome bank 1, delta queue entry 3: 5 cycles alone, longest 2, 1 runs of two or more
+  mutant 20: engine 4, flight stages 0 and 1: 23 cycles alone, longest 2, 10 runs of two or more
+
+The changed bench on the netlists: ``signoff run --only gatesim`` on
+30fe2ed, with clean-5's layouts of both revisions copied into a fresh
+clone, passed 24 of 24 items for ``fec_top`` (run gs-top, 439 s) and 24 of
+24 for ``fec_top_eco`` (run gs-top-eco, 444 s).
+
+The ECO revision's description repeats the bench list and runs it at
+0.943 ns. ``signoff run signoff/fec_top_eco.toml --only
+design,bench,mutants,coverage`` on 30fe2ed (run mut-eco-q1, in the same
+clone): design, bench (16 of 16) and coverage passed, the draw caught 24 of
+30 and 15 of 20 control mutants, and survivor 6 survived. The bursts switch
+decoding off and on by register writes on the 2.5 ns fabric clock, so at
+0.943 ns the same stream falls on other core cycles; our reading is that
+the delta then no longer waits in the queue when its group is picked.

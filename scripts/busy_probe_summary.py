@@ -25,7 +25,8 @@ PART = re.compile(r"^fifo_entry (\d+) part (\d+) alone (\d+) longest (\d+) runs_
 FLIGHT = re.compile(r"^flight_first alone (\d+) longest (\d+) runs_of_two (\d+)$")
 COUNT = re.compile(r"^(unread_drops|checks_before_block) (\d+)$")
 
-# The places that the draw's survivors change, read from its netlist.
+# The places that the survivors of the draw in run clean-5 change, read from
+# its netlist. Mutant 6 is caught since the counters run's bursts changed.
 SURVIVORS = [
     ("6", "engine 3, syndrome bank 0, delta queue entry 3", ("queue", 3, 0, 3)),
     ("27", "engine 5, syndrome bank 1, delta queue entry 3", ("queue", 5, 1, 3)),
@@ -134,7 +135,7 @@ def main():
     print(f"  flips dropped by slot_unread alone: {over_engines(('unread_drops',))[0]}")
     print(f"  checks due before a block since reset: {over_engines(('checks_before_block',))[0]}")
     print("")
-    print("Places of the survivors, counted for any slot:")
+    print("Places of the mutants that survived the release 1.1 draw in run clean-5, counted for any slot:")
     for number, place, key in SURVIVORS:
         kind = key[0]
         if kind == "queue":

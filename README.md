@@ -41,16 +41,23 @@ probe and its bad-log check added: 19 passed, 0 failed, in 33 min. `signoff lock
 columns below are run clean-2's figures, which clean-3 reproduced; release
 1.0 still builds from commit d97947e.
 
-**The top is not signed off in release 1.1.** Its mutant check catches 24 of
-30 mutants against the bar of 26 (85%), which stands in `signoff/pending`.
-A probe of the busy marks (`make top-busy-probe`, in the landing checks)
-shows that over the top bench's runs the marks that survivor 21 removes
-stand alone for one cycle at most and the decisions of survivors 8 and 23
-never arise, while the marks of 6, 27 and 20 stand alone for two to five
-cycles at a time; about 4,600
-further exploratory runs found no stimulus that turns them into a wrong
-result (`runs/release_1_1.rst`). Everything else in the top's sign-off
-passed in clean-5.
+**The top is not signed off in release 1.1.** Its mutant check caught 24 of
+30 mutants in clean-5 against the bar of 26 (85%). A later bench change
+(commit 30fe2ed: the counters run's bank-per-lane bursts with six errors a
+block, no gap and 20 rounds, on a searched seed) catches survivor 6 as
+well in the base: **25 of 30** in run mut-q1 (`--only
+design,bench,mutants,coverage` on 30fe2ed). The ECO revision runs the same
+bench list at 0.943 ns, where the stimulus falls differently, and stays at
+24 of 30 (run mut-eco-q1). Both stand in `signoff/pending`. A probe of the busy marks
+(`make top-busy-probe`, in the landing checks) shows that over the top
+bench's runs the marks that survivor 21 removes stand alone for one cycle
+at most and the decisions of survivors 8 and 23 never arise, while those
+of 27 and 20 stand alone for two cycles at most; about 20,000 exploratory
+runs found one stimulus that turns a lost mark into a wrong result, the one
+now in the bench (`runs/release_1_1.rst`). Everything else in the top's
+sign-off passed in clean-5. The full top sign-offs and a clean `make
+signoff` were not run again with the changed bench; its gate-level runs
+were (see `runs/release_1_1.rst`).
 
 ## Release 1.0
 
@@ -118,7 +125,7 @@ the commit named.
 | Scan shift, every chain | flushes | all 36 chains pass | all 36 chains pass | all 36 chains pass | all 36 chains pass | scan shift on the routed netlists, clean-5 |
 | Four-state control outputs after reset | never unknown | none unknown | same RTL | none unknown | same RTL | four-state check, clean-5 |
 | Engine mutants (all, control) | >= 85%, >= 70% | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | clean-5 |
-| Top mutants (all, control) | >= 85%, >= 70% | **24 of 30** (miss), 14 of 20 | **24 of 30** (miss), 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | clean-5 |
+| Top mutants (all, control) | >= 85%, >= 70% | **25 of 30** (miss), 14 of 20 | **24 of 30** (miss), 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | mut-q1 and mut-eco-q1 on 30fe2ed (24 of 30 in both revisions in clean-5) |
 | Coverage, engine and top (lines, branches) | >= 90% | 91.6%, 97.8% and 93.6%, 97.9% | same RTL and bench | 91.6%, 98.0% and 93.4%, 97.9% | same RTL and bench | clean-5 |
 | Decodes per codeword | 6 | **6.16 mean, 6 minimum** (6.26 and 6 on a second seed) | same RTL | **5.74 mean, 5 minimum** (miss) | same | `make engine-probe`, both workloads |
 
@@ -154,21 +161,26 @@ report, a review or a failing test.
   miss after another scheduling change. Its stat_uncorrectable check allows
   one count less for each pair of an unlinked block that left both errors,
   since the pins don't show whether that pair was ever decoded.
-- Top mutants, 24 of 30 against a bar of 26 (85%), in `signoff/pending`.
-  Survivors 6 and 27 drop the busy mark of one of the four delta queue
-  entries in one syndrome bank, 8 never clears engine 6's slot_unread and
-  23 loses a reset that the next block start repeats, as in release 1.0.
+- Top mutants, 25 of 30 in the base and 24 of 30 in the ECO revision
+  against a bar of 26 (85%), in `signoff/pending` (24 of 30 in both in
+  clean-5). The counters run's new bursts catch survivor 6 at 0.980 ns
+  only: they switch decoding by register writes on the fabric clock, so at
+  0.943 ns the stream falls on other core cycles.
+  Survivor 27 drops the busy mark of delta queue entry 3 in engine 5's
+  syndrome bank 1, 8 never clears engine 6's slot_unread and 23 loses a
+  reset that the next block start repeats, as in release 1.0.
   Survivor 20 drops the flight marks of slot 2 in stages 0 and 1 (engine
   4), and 21 the marks of slot 12 in result FIFO entry 0 when that entry
   holds a started group (engine 3). `make top-busy-probe` counts, over the
   twelve top runs, how long each of these marks is the only busy mark of
   its group: never for a FIFO entry's started part and at most 1 cycle for
   its other part (21), at most 2 cycles for the first flight stages,
-  at most 5 for a queue entry; no flip is dropped by slot_unread alone and
-  no check falls due before a block since reset. A lost mark can move a
-  start only in a stretch of two cycles or more, and a wrong result also
-  needs the started group to read the waiting delta's row first; no run of
-  the exploratory searches in `runs/release_1_1.rst` did. The `overload`
+  at most 2 for 27's queue entry (5 for engine 3's, whose mutant is now
+  caught); no flip is dropped by slot_unread alone and no check falls due
+  before a block since reset. A lost mark can move a start only in a
+  stretch of two cycles or more, and a wrong result also needs the started
+  group to read the waiting delta's row first; of about 20,000 exploratory
+  runs only the one now in the bench did (`runs/release_1_1.rst`). The `overload`
   run added in 1.1 catches a lost closing of slot 0 (survivor 24).
 - Engine mutants, 27 of 30 (control 18 of 20), as in release 1.0, with a
   new draw on the changed RTL. A lost full flag of syndrome bank 6
