@@ -288,5 +288,5 @@ decoding off and on by register writes on the 2.5 ns fabric clock, so at
 the delta then no longer waits in the queue when its group is picked.
 A search for a further burst phase after the counters run's last one that
 catches survivor 6 at 0.943 ns, about 2,000 runs of restarted streams, found
-none; and about 2,000 more runs of that kind for 27 and 20 at 0.980 ns found
+none; and about 1,100 more runs of that kind for 27 and 20 at 0.980 ns found
 none either.
