@@ -52,7 +52,7 @@ bench list at 0.943 ns, where the stimulus falls differently, and stays at
 (`make top-busy-probe`, in the landing checks) shows that over the top
 bench's runs the marks that survivor 21 removes stand alone for one cycle
 at most and the decisions of survivors 8 and 23 never arise, while those
-of 27 and 20 stand alone for two cycles at most; about 20,000 exploratory
+of 27 and 20 stand alone for two cycles at most; over 20,000 exploratory
 runs found one stimulus that turns a lost mark into a wrong result, the one
 now in the bench (`runs/release_1_1.rst`). Everything else in the top's
 sign-off passed in clean-5. The full top sign-offs and a clean `make
@@ -179,7 +179,7 @@ report, a review or a failing test.
   caught); no flip is dropped by slot_unread alone and no check falls due
   before a block since reset. A lost mark can move a start only in a
   stretch of two cycles or more, and a wrong result also needs the started
-  group to read the waiting delta's row first; of about 20,000 exploratory
+  group to read the waiting delta's row first; of over 20,000 exploratory
   runs only the one now in the bench did (`runs/release_1_1.rst`). The `overload`
   run added in 1.1 catches a lost closing of slot 0 (survivor 24).
 - Engine mutants, 27 of 30 (control 18 of 20), as in release 1.0, with a
