@@ -19,7 +19,8 @@ a deadline key, and the generator writes a finished group in two cycles
 codeword). The engine probe counts 6.16 decodes on average and 6 at least on
 the workload, and 6.26 and 6 on a second seed (`runs/decode_count.rst`). The
 RTL, constraints and layout scripts are those of commit 861a173; later
-commits change only records and documents.
+commits change records and documents, add the top busy probe (0846153) and
+change the top bench's counters run (30fe2ed).
 
 Run clean-5 is `make signoff THREADS=8` from a clean clone of 861a173,
 uninterrupted: **16 steps passed, 0 failed**, in 2 h 57 min with at most
