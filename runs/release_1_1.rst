@@ -290,3 +290,6 @@ A search for a further burst phase after the counters run's last one that
 catches survivor 6 at 0.943 ns, about 2,000 runs of restarted streams, found
 none; and about 1,100 more runs of that kind for 27 and 20 at 0.980 ns found
 none either.
+
+``.ci/run`` from a fresh clone of 68a830e (the changed counters run
+included) with an empty HOME passed 19 of 19 in 27 min.

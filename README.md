@@ -38,7 +38,9 @@ ECO, fixed in commit 3abb325.
 were not started, since a release run allows nothing open. `.ci/run` passed
 from a fresh clone of 861a173 with an empty HOME: 17 passed, 0 failed, in
 45 min beside clean-5; and from a fresh clone of 001d770, with the top busy
-probe and its bad-log check added: 19 passed, 0 failed, in 33 min. `signoff lock` passes in this checkout. The 1.0
+probe and its bad-log check added: 19 passed, 0 failed, in 33 min; and
+from a fresh clone of 68a830e, with the changed counters run: 19 passed,
+0 failed, in 27 min. `signoff lock` passes in this checkout. The 1.0
 columns below are run clean-2's figures, which clean-3 reproduced; release
 1.0 still builds from commit d97947e.
 
