@@ -55,7 +55,7 @@
       "+test=workload +case=lanes",
       "+test=workload +case=single_pass",
       "+test=registers",
-      "+test=counters +seed=11664",
+      "+test=counters +fabric_locked +seed=36",
       "+test=core_reset",
       "+test=slow_bus +fabric_ns=200",
       "+test=fabric_reset +fabric_phase_ns=1.7071",

@@ -35,6 +35,7 @@ module fec_top_tb;
   real   fabric_period = 2.5;
   real   core_high;      // first half of the core period, in whole picoseconds
   real   fabric_phase = 0.3183;             // keeps fabric edges off core edges
+  bit    fabric_locked = 0;                 // fabric clock drawn from the core clock, see MAIN
   int    timeout_us = 400;
   bit    verbose = 0;
 
@@ -2012,21 +2013,27 @@ module fec_top_tb;
   // TEST: CORRECTION BURSTS AFTER DECODING WAS OFF
   // Ready groups pile up while CTRL.enable is 0, so switching it back on floods
   // the correction path with queued deltas and late flips.
-  task automatic enable_bursts(int rounds);
+  // With switch_anywhere set, each round's switch-on waits a random 0 to 31
+  // core cycles after a block starts, so the floods start at any point of a
+  // block and not only where the fabric clock's phase puts them.
+  bit switch_anywhere = 0;
+
+  task automatic enable_bursts(int rounds, int off_blocks);
     for (int round = 0; round < rounds; round++) begin
       configure(0, 4'd0);
-      wait_blocks(12);
+      wait_blocks(off_blocks);
+      if (switch_anywhere) core_wait(random_below(32));
       configure(1, 4'd0);
       wait_blocks(3);
     end
   endtask
 
-  task automatic burst_phase(string what, int rounds);
+  task automatic burst_phase(string what, int rounds, int off_blocks = 12);
     clear_totals();
     source_mode = SOURCE_STREAM;
     wait_blocks(1);
     errors_on = 1;
-    enable_bursts(rounds);
+    enable_bursts(rounds, off_blocks);
     stop_stream();
     drain();
     take_snapshot();
@@ -2051,13 +2058,23 @@ module fec_top_tb;
     // while the groups next to the one that made a delta are ready to start.
     // A group must not start while a delta of its own or of a neighbour waits
     // in any queue entry, or it decodes from a stale syndrome and corrects a
-    // bit twice. The run's seed (design.json) was chosen by a search for a
-    // stream in which such a delta waits in the last entry of engine 3's
-    // bank 0 while the group it changes is picked.
+    // bit twice. Decoding comes on again at a random point of a block in each
+    // round. The run draws its fabric clock from the core clock
+    // (+fabric_locked), so it is the same in core cycles at either
+    // revision's period, and its seed (design.json) was chosen by a search
+    // for a stream in which such a delta waits in the last queue entry of
+    // engine 3's bank 0, and of engine 5's bank 1, while the group it
+    // changes is picked.
     shared_bank_errors = 6;
     shared_bank = '{2, 3, 4, 0, 5, 1, 6, 7};
     block_gap = 0;
+    switch_anywhere = 1;
     burst_phase("bursts on one syndrome bank per lane", 20);
+    // The same with decoding off for two blocks only, so that few groups wait
+    // when it comes on again and the one next to a group that has just made
+    // its last delta is often the one picked.
+    burst_phase("short bursts on one syndrome bank per lane", 40, 2);
+    switch_anywhere = 0;
 
     // Dense errors over all banks, with 16 idle cycles after every block so that a
     // block is read out completely before the next one enters its slot.
@@ -2162,6 +2179,8 @@ module fec_top_tb;
     if ($value$plusargs("period_ns=%f", number)) core_period = number;
     if ($value$plusargs("fabric_ns=%f", number)) fabric_period = number;
     if ($value$plusargs("fabric_phase_ns=%f", number)) fabric_phase = number;
+    fabric_locked = $test$plusargs("fabric_locked");
+    if (fabric_locked) fabric_period = core_period * 8.0 / 3.0;
     if ($value$plusargs("seed=%d", value)) bench_support::state ^= 64'(value) << 20;
     if ($value$plusargs("timeout_us=%d", value)) timeout_us = value;
     if ($value$plusargs("overload_rounds=%d", value)) overload_rounds = value;
@@ -2177,8 +2196,25 @@ module fec_top_tb;
         end
       end
       begin
-        #(fabric_phase);
-        forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
+        if (fabric_locked) begin
+          // Three fabric cycles in every eight core cycles (2.515 ns at a core
+          // period of 0.943 ns, 2.613 ns at 0.980 ns), with every fabric edge a
+          // twelfth of a core period or more away from every core edge. The
+          // run is then the same, cycle for cycle on core_clk, at any core
+          // period, so both revisions see one stimulus.
+          forever begin
+            @(posedge core_clk);
+            #(core_period / 12.0) fabric_clk = ~fabric_clk;
+            @(posedge core_clk);
+            #(core_period * 5.0 / 12.0) fabric_clk = ~fabric_clk;
+            @(posedge core_clk);
+            #(core_period * 9.0 / 12.0) fabric_clk = ~fabric_clk;
+            @(posedge core_clk);
+          end
+        end else begin
+          #(fabric_phase);
+          forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
+        end
       end
       begin
         #(timeout_us * 1000.0);
