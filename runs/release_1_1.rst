@@ -293,3 +293,75 @@ none either.
 
 ``.ci/run`` from a fresh clone of 68a830e (the changed counters run
 included) with an empty HOME passed 19 of 19 in 27 min.
+
+Survivors 6 and 27 caught at both periods
+-----------------------------------------
+
+The counters run now draws its fabric clock from the core clock
+(``+fabric_locked``): three fabric cycles in every eight core cycles,
+2.515 ns at a core period of 0.943 ns and 2.613 ns at 0.980 ns, with every
+fabric edge a twelfth of a core period or more from every core edge. The
+run is then the same, cycle for cycle on the core clock, in both revisions:
+a scratch build ended the unchanged run on the same core cycle at both
+periods (35,014), and every scratch failure below fell on the same core
+cycle at both. The other eleven runs keep the free-running 2.5 ns fabric
+clock and its phases.
+
+These runs were exploratory, in a scratch Verilator copy of the bench and
+RTL with survivor 6 (the mark of queue entry 3 in engine 3's bank 0), 27
+(the same in engine 5's bank 1) or 20 (the first two flight stages' marks
+of slot 2 in engine 4) switched in by a plusarg, at 0.943 ns. They are not
+committed.
+
+====================================================  ============  ============  ==========
+Counters run variant                                  survivor 6    survivor 27   survivor 20
+====================================================  ============  ============  ==========
+locked fabric, bursts as in 30fe2ed, assertions on    0 of 400      0 of 400
+each round switched on 7 cycles later in a block      0 of 600      0 of 600
+each round switched on at a random point of a block   84 of 600     0 of 600      0 of 400
+the same, lane 3 on bank 1 and lane 5 on bank 0       0 of 120 (3)  18 of 120 (5)
+bank 1: 4 to 12 errors, 0 to 2 idle cycles            n/a           0 of 196
+bank 1: decoding off 2 or 4 blocks in a round         n/a           3 of 56
+bank 1: other pauses (8 to 24 blocks, or one round)   n/a           0 of 140
+both phases, as now in the bench                      53 of 190     8 of 190
+====================================================  ============  ============  ==========
+
+Seeds counted once per survivor; "(3)" and "(5)" mark the engine the
+mutant sat in when the lanes were swapped. The row with assertions on
+counts runs where the syndrome bank's outstanding-read assertion fired; the
+others count bench failures with the assertions off. What the rows show:
+with the fabric locked, every round switched decoding on at the same point
+of a block, and no group was picked next to a delta waiting in entry 3;
+switching on at a random point gives such picks. In the one caught run
+that was traced (seed 10, survivor 6), the issuing group's pass ended on
+row 15 at a cycle's end, a delta of group 5 for row 0 of group 4 had
+waited three cycles at the head of the queue behind the generator's write
+and two reads of the bank, and group 4 started in a fresh cycle and read
+row 0 in the delta's write cycle, then corrected a bit twice. Bank 1 gave
+such failures only with decoding off for two or four blocks; our reading
+is that a neighbour of the delta's group is then more often the one
+picked, since fewer groups wait.
+
+So the bench's counters run (commit 300e5c7) has, in its bank-per-lane
+bursts, a random switch-on point in each round, and a second phase with
+decoding off for two blocks, 40 rounds. Of the 190 seeds, four failed with
+both survivors (36, 68, 160, 175); the run has ``+seed=36``. Scratch runs
+of seeds 36, 68 and 160 failed with 6 and with 27 at both 0.943 and
+0.980 ns on the same core cycles, and passed unchanged; survivor 20
+survived them. The run takes 10.9 s against 8.0 s before.
+
+``signoff run --only design,bench,mutants,coverage`` on 300e5c7:
+
+=================  ======  =============  ==================  =======================================
+Configuration      Run     Bench          Mutants (control)   Survivors
+=================  ======  =============  ==================  =======================================
+fec_top            mq2     16 of 16       26 of 30 (14/20)    8, 20, 21, 23
+fec_top_eco        mq2e    16 of 16       26 of 30 (15/20)    8, 20, 21, 23
+=================  ======  =============  ==================  =======================================
+
+Both caught 6 and 27 by ``test=counters,fabric_locked,seed=36``, and the
+overload run still catches 24. Coverage passed in both. Both verdicts were
+SIGNOFF FAIL only because the pending row no longer failed (``nothing
+fails under the pending row ... remove the row``), and the row was removed
+(commit f26e118). The 86.7% meets the bar of 85%; the base's control set
+sits at the bar, 70%.
