@@ -70,7 +70,7 @@ rule). We worked the change through the same way.
    "The check waits for busy neighbours past the rewrite of its slot.", "The check has about 46 cycles of slack and takes at most 17 read cycles with three decoders, but it waited while a neighbour was busy. With 12 errors per block and lane on every bank, 2 idle cycles between blocks, and CTRL.enable off for 12 blocks and on for 3, the RTL assertion fired in engine 1. A check still waiting at CLOSE_AGE now closes its slot and both neighbours, whose undispatched results are discarded, so the wait is bounded (*Massasauga-FEC specification*, section Closing a group).", "Top run ``+test=dense_burst`` in the bench list, which holds the assertion in every engine."
    "A late flip into a slot that the next block already occupies.", "Once the read pointer left a slot, a late flip was caught only by slot_unread, which the next block keeps set at full rate, so it could flip a bit of the new block. Each flip now carries its block's generation, and a flip for an older block lands only while the output still reads that block (section Correction path). The closing of overdue checks bounds the flips into linked blocks, so only group g+1's flips into an unlinked block g can still come that late.", "Engine run ``+case=late_flip``: cuts before blocks with dense errors in one data bank, decoding switched off and on, and 24 idle cycles after each unlinked block. Its 32 cuts fall twice into every slot. In 15 slots, 76 flips for block g arrived after the output had left the block while block g+16 held the slot, 32 of them for words 0 to 7 that block g+16 had already written (counted with a temporary monitor on the RTL). The landing check ``late_flip_undropped`` catches the changed words on a data bank copy that lets every flip land."
    "Fewer decodes per codeword (about 5 with three decoders, against twice the decoder count, 6).", "Accepted for release 1.0 and listed as a shortfall, then removed at its causes by the lane-packed issue of release 1.1 (below).", "``make engine-probe``: 5.74 on average and at least 5 with the release 1.0 RTL, 6.16 and 6 with release 1.1."
-   "Mutants in the new check-closure, generation and sweep logic survive the benches.", "The closing of overdue checks, the slot generations and the sweep's next-slot jump are reached only under overload, late flips and idle slots. The engine's late_flip run catches the generation mutant. The top's dense_burst run starts with the same blocks and errors in every lane, requires equal counts and equal lanes in every dfr word from all eight engines, and bursts on each syndrome bank in turn; this catches an engine that loses the closing and one that reads a bank in every issue cycle. Engine 27 of 30 and top 26 of 30 (bar 26), runs clean-2. Survivors: the busy mark of one delta queue entry (engines 3 and 5), which no run shows at a port though dropping all four entries' marks is caught; engine 6's slot_unread never cleared, which needs a flip for a slot's newest block after its read-out that no top run makes; and a lost reset of read_valid, which ends within the reset.", "Met at both levels. Survivors and their reasons are listed in the README."
+   "Mutants in the new check-closure, generation and sweep logic survive the benches.", "The closing of overdue checks, the slot generations and the sweep's next-slot jump are reached only under overload, late flips and idle slots. The engine's late_flip run catches the generation mutant. The top's dense_burst run starts with the same blocks and errors in every lane, requires equal counts and equal lanes in every dfr word from all eight engines, and bursts on each syndrome bank in turn; this catches an engine that loses the closing and one that reads a bank in every issue cycle. Engine 27 of 30 and top 26 of 30 (bar 26), runs clean-2. Survivors: the busy mark of one delta queue entry (engines 3 and 5), which no run shows at a port though dropping all four entries' marks is caught; engine 6's slot_unread never cleared, which needs a flip for a slot's newest block after its read-out that no top run makes; and a lost reset of read_valid, which ends within the reset. Release 1.1, with a new draw: top 26 of 30 in both revisions (runs mq2 and mq2e on 300e5c7), where the counters run's bursts on a fabric clock drawn from the core clock catch the marks of queue entry 3 in engine 3's bank 0 and engine 5's bank 1; survivors 8, 20, 21 and 23.", "Met at both levels. Survivors and their reasons are listed in the README."
 
 Review of the lane-packed issue
 ===============================
