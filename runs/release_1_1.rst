@@ -365,3 +365,27 @@ SIGNOFF FAIL only because the pending row no longer failed (``nothing
 fails under the pending row ... remove the row``), and the row was removed
 (commit f26e118). The 86.7% meets the bar of 85%; the base's control set
 sits at the bar, 70%.
+
+``make top-busy-probe`` on db0aee3 (the RTL, with the changed counters
+run), all twelve runs passed with every probe line:
+
+::
+
+  delta queue entry 3: 1286 cycles, longest 6, 228 runs          (all banks and engines)
+  result FIFO part 0: 491 cycles, longest 1, 0 runs
+  result FIFO part 1: 0 cycles
+  flight stages 0 and 1: 219 cycles, longest 2, 92 runs
+  flips dropped by slot_unread alone: 0
+  checks due before a block since reset: 0
+
+  mutant 6: engine 3, syndrome bank 0, delta queue entry 3: 145 cycles alone, longest 6, 22 runs of two or more
+  mutant 27: engine 5, syndrome bank 1, delta queue entry 3: 127 cycles alone, longest 6, 25 runs of two or more
+  mutant 21: engine 3, result FIFO entry 0, part 1: 0 cycles alone
+  mutant 20: engine 4, flight stages 0 and 1: 35 cycles alone, longest 2, 16 runs of two or more
+  mutant 8: engine 6, flips dropped by slot_unread alone: 0
+  mutant 23: engine 4, checks due before a block since reset: 0
+
+The windows of 27 grew from 1 stretch of two cycles to 25 of up to six.
+The marks of 21 still stand alone for one cycle at most, those of 20 for
+two, and the decisions of 8 and 23 still never arise.
+

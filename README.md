@@ -171,7 +171,7 @@ report, a review or a failing test.
   Survivor 20 drops the flight marks of slot 2 in stages 0 and 1 (engine
   4), and 21 the marks of slot 12 in result FIFO entry 0 when that entry
   holds a started group (engine 3). `make top-busy-probe` counted, over the
-  twelve top runs of 30fe2ed, how long each of these marks is the only busy
+  twelve top runs of db0aee3, how long each of these marks is the only busy
   mark of its group: never for a FIFO entry's started part and at most
   1 cycle for its other part (21), at most 2 cycles for the first flight
   stages (20); no flip is dropped by slot_unread alone and no check falls
