@@ -389,3 +389,35 @@ The windows of 27 grew from 1 stretch of two cycles to 25 of up to six.
 The marks of 21 still stand alone for one cycle at most, those of 20 for
 two, and the decisions of 8 and 23 still never arise.
 
+
+Release runs on f26e118
+-----------------------
+
+A fresh clone of f26e118 (the met pending row removed) took clean-5's
+layouts of both levels and revisions, with its scan, measure and four-state
+folders; the RTL, constraints and layout scripts have not changed since
+861a173, which built them. ``signoff run signoff/NAME.toml --release``:
+
+==================  ===========  ==========  ==========  ============================================
+Configuration       Started      Wall time   Memory      Verdict
+==================  ===========  ==========  ==========  ============================================
+fec_engine          09:24        39:12       4.2 GB      SIGNOFF PASS, 28 passed
+fec_engine_eco      09:24        39:23       5.1 GB      SIGNOFF PASS, 29 passed
+fec_top             09:24        2:21        not kept    stopped after 25 checks passed, mutants too
+fec_top_eco         09:24        2:21        not kept    SIGNOFF FAIL: levels, record; 28 passed
+==================  ===========  ==========  ==========  ============================================
+
+The four runs were started together, so the tops' runs looked for the
+engine's judgement before the engine's runs had written it. The ECO top's
+power check counted the top's own cells only (20.27 mW, "the power of
+fec_engine is only what Liberty and power.macro_mw state"), so ``record``
+failed on ``power_mw`` (20.271 against 769.81), and ``levels`` failed with
+``fec_engine: no run of its own has judged this GDS``. Every other check
+passed, mutants 26 of 30 and DRC on all 245 windows among them. The base
+top's run, which would end the same way, was stopped once its mutants had
+passed. Sign-off's own guide and ``scripts/signoff.sh`` run a level's
+blocks first; both top release runs were started again at 11:46, after the
+engines' runs had passed.
+
+``.ci/run`` from a fresh clone of db0aee3 with an empty HOME, niced beside
+these four release runs: 19 passed, 0 failed, in 58 min.

@@ -54,9 +54,17 @@ for two blocks, on a searched seed. `signoff run --only
 design,bench,mutants,coverage` on 300e5c7 caught **26 of 30 in both
 revisions** (runs mq2 and mq2e; control 14 and 15 of 20), survivors 6 and
 27 among them, and the pending row was removed (`runs/release_1_1.rst`).
-Survivors 8, 20, 21 and 23 remain (Open weaknesses). The tops' release runs
-on f26e118, with clean-5's layouts (the RTL, constraints and layout scripts
-have not changed since 861a173), are recorded in `runs/release_1_1.rst`.
+Survivors 8, 20, 21 and 23 remain (Open weaknesses).
+
+`signoff run --release` on f26e118, with clean-5's layouts (the RTL,
+constraints and layout scripts have not changed since 861a173), gave
+**SIGNOFF PASS on `fec_engine` (28 checks) and `fec_engine_eco` (29)**. The
+tops' first release runs started beside them and so found no engine
+judgement: the ECO top failed `levels` and `record` (its power left the
+engines out) and passed the other 28 checks, mutants 26 of 30 and DRC
+included; both top release runs were started again once the engines' had
+passed (`runs/release_1_1.rst`). `.ci/run` from a fresh clone of db0aee3
+with an empty HOME passed 19 of 19 in 58 min, beside the release runs.
 
 ## Release 1.0
 
