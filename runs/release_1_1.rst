@@ -417,7 +417,28 @@ passed, mutants 26 of 30 and DRC on all 245 windows among them. The base
 top's run, which would end the same way, was stopped once its mutants had
 passed. Sign-off's own guide and ``scripts/signoff.sh`` run a level's
 blocks first; both top release runs were started again at 11:46, after the
-engines' runs had passed.
+engines' runs had passed, on the same build:
+
+::
+
+  SIGNOFF PASS fec_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS fec_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+==================  ===========  ==========  ==========  ============================================
+Configuration       Started      Wall time   Memory      Mutants (control), power, record
+==================  ===========  ==========  ==========  ============================================
+fec_top             11:46        1:26:16     11.6 GB     26 of 30 (14/20), 746.2 mW, 19 of 19
+fec_top_eco         11:46        1:24:47     12.2 GB     26 of 30 (15/20), 769.8 mW, 19 of 19
+==================  ===========  ==========  ==========  ============================================
+
+Each fec_engine now counts with its own run's power (90.76 mW and
+93.69 mW), ``levels`` passed, and the figures equal clean-5's rows in
+``runs/signoff.csv`` (setup +113.7 ps and +76.7 ps, hold +16.9 ps). DRC
+passed on all 245 windows. The clone has no lock folder beside it, so its
+lock check reads N/A; ``signoff lock`` in this checkout passed (LOCK PASS,
+0 of 2 locked files missing or changed). So release 1.1 is signed off in
+both revisions at both levels: the four release runs above, on f26e118,
+with clean-5's layouts.
 
 ``.ci/run`` from a fresh clone of db0aee3 with an empty HOME, niced beside
 these four release runs: 19 passed, 0 failed, in 58 min.

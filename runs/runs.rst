@@ -57,7 +57,7 @@ utilization is standard cells and macros over the core after placement.
    "clean-4", "68dbdb5", "fec_top", "make signoff: top layout FAIL, extraction refused 4 faults left by the post-route ECO's reroute at the deframer pins (RCX-0577); every later top step failed on the missing layout", "+71.1 (router, route)", "0", "+21.2 (router)", "0", "2 shorts, 2 end-of-line", "12,205", "engines as macros"
    "top-eco-1", "3abb325", "fec_top", "to GDS: the post-route ECO swaps the two slew drivers to LVT in place, no reroute, extraction clean", "+71.1 (router, final)", "0", "+21.2 (router)", "0", "0", "12,205", "engines as macros"
    "clean-5", "861a173", "fec_engine", "make signoff, 16 of 16 steps: SIGNOFF PASS at 0.980 ns and 0.943 ns (+26.3 ps); release runs SIGNOFF PASS on both", "+35.7", "0", "+10.5", "0", "0", "26,060", "53.98%"
-   "clean-5", "861a173", "fec_top", "make signoff: SIGNOFF OPEN on mutants alone in both revisions (24 of 30); release runs not started", "+113.7", "0", "+16.9", "0", "0", "12,215", "engines as macros"
+   "clean-5", "861a173", "fec_top", "make signoff: SIGNOFF OPEN on mutants alone in both revisions (24 of 30); with the bench of 300e5c7, release runs on f26e118 SIGNOFF PASS on both (26 of 30)", "+113.7", "0", "+16.9", "0", "0", "12,215", "engines as macros"
 
 Records
 -------

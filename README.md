@@ -58,12 +58,14 @@ Survivors 8, 20, 21 and 23 remain (Open weaknesses).
 
 `signoff run --release` on f26e118, with clean-5's layouts (the RTL,
 constraints and layout scripts have not changed since 861a173), gave
-**SIGNOFF PASS on `fec_engine` (28 checks) and `fec_engine_eco` (29)**. The
-tops' first release runs started beside them and so found no engine
-judgement: the ECO top failed `levels` and `record` (its power left the
-engines out) and passed the other 28 checks, mutants 26 of 30 and DRC
-included; both top release runs were started again once the engines' had
-passed (`runs/release_1_1.rst`). `.ci/run` from a fresh clone of db0aee3
+**SIGNOFF PASS on all four configurations**: `fec_engine` (28 checks),
+`fec_engine_eco` (29), `fec_top` (29) and `fec_top_eco` (30). The tops' first
+release runs had started beside the engines' and found no engine judgement
+(the ECO top failed `levels` and `record`, its power without the engines);
+run again after the engines' had passed, both passed, with figures equal to
+clean-5's (`runs/release_1_1.rst`). `signoff lock` passes in this checkout.
+One uninterrupted clean `make signoff` was not run again after the bench
+change. `.ci/run` from a fresh clone of db0aee3
 with an empty HOME passed 19 of 19 in 58 min, beside the release runs.
 
 ## Release 1.0
@@ -107,9 +109,9 @@ the commit named.
 
 | target | specification | 1.1 base, 0.980 ns | 1.1 ECO, 0.943 ns | 1.0 base | 1.0 ECO | 1.1 runs |
 |---|---|---|---|---|---|---|
-| Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | clean-5 (861a173) |
+| Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | clean-5 (861a173) and release runs on f26e118 |
 | Engine setup at SS, hold at FF | >= 0 | +35.7 ps, +10.5 ps | +26.3 ps, +10.5 ps | +65.1 ps, +12.6 ps | +46.1 ps, +12.6 ps | clean-5 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (mutants) | **SIGNOFF OPEN** (mutants) | **SIGNOFF PASS** | **SIGNOFF PASS** | clean-5 (861a173) |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | release runs on f26e118 with clean-5's layouts (clean-5 itself: OPEN on mutants) |
 | Top setup at SS, hold at FF (own level, engine views) | >= 0 | +113.7 ps, +16.9 ps | +76.7 ps, +16.9 ps | +91.0 ps, +20.0 ps | +71.8 ps, +20.0 ps | clean-5 |
 | Flat setup at SS, hold at FF, both levels (func) | >= 0 | +35.02 ps, +12.04 ps | +26.03 ps, +12.04 ps | +30.57 ps, +10.06 ps | +21.09 ps, +10.00 ps | flat timing script on the sign-off runs of clean-5 |
 | Flat setup and hold, shift mode | >= 0 | +287.43 ps, +12.04 ps | +250.43 ps, +12.04 ps | +330.78 ps, +10.06 ps | +293.78 ps, +10.00 ps | same |
@@ -132,7 +134,7 @@ the commit named.
 | Scan shift, every chain | flushes | all 36 chains pass | all 36 chains pass | all 36 chains pass | all 36 chains pass | scan shift on the routed netlists, clean-5 |
 | Four-state control outputs after reset | never unknown | none unknown | same RTL | none unknown | same RTL | four-state check, clean-5 |
 | Engine mutants (all, control) | >= 85%, >= 70% | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | clean-5 |
-| Top mutants (all, control) | >= 85%, >= 70% | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | mq2 and mq2e on 300e5c7 (24 of 30 in both revisions in clean-5) |
+| Top mutants (all, control) | >= 85%, >= 70% | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | mq2 and mq2e on 300e5c7, release runs on f26e118 (24 of 30 in both revisions in clean-5) |
 | Coverage, engine and top (lines, branches) | >= 90% | 91.6%, 97.8% and 93.6%, 97.9% | same RTL and bench | 91.6%, 98.0% and 93.4%, 97.9% | same RTL and bench | clean-5 |
 | Decodes per codeword | 6 | **6.16 mean, 6 minimum** (6.26 and 6 on a second seed) | same RTL | **5.74 mean, 5 minimum** (miss) | same | `make engine-probe`, both workloads |
 
