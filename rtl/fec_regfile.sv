@@ -241,7 +241,7 @@ module fec_regfile #(
   logic core_ready_q;
 
   assign cfg_start = cfg_pending & ~cfg_request & ~cfg_release & ~cfg_acknowledge_sync;
-  assign cfg_busy = cfg_pending | cfg_request | cfg_release;
+  assign cfg_busy = cfg_pending | cfg_request | cfg_release | (core_ready & ~core_ready_q);
 
   always_ff @(posedge fabric_clk) begin
     if (!ahb_hresetn) begin

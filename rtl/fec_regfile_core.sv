@@ -83,6 +83,11 @@ module fec_regfile_core #(
     snapshot_acknowledge <= snapshot_request_sync & (snapshot_flag | snapshot_acknowledge);
   end
 
+  // A copy that meets a core reset, or the 16 cycles after it, is dropped.
+  logic hold_copy;
+
+  assign hold_copy = snapshot_copy & rst_n & core_alive;
+
   // STATISTICS CAPTURE
   logic [ENGINES-1:0][3:0] stat_corrected_q;
   logic [ENGINES-1:0][2:0] stat_uncorrectable_q;
@@ -121,7 +126,7 @@ module fec_regfile_core #(
       if (!rst_n) begin
         corrected_count[k] <= 32'd0;
         uncorrectable_count[k] <= 32'd0;
-      end else if (snapshot_copy) begin
+      end else if (hold_copy) begin
         corrected_count[k] <= {28'd0, stat_corrected_q[k]};
         uncorrectable_count[k] <= {29'd0, stat_uncorrectable_q[k]};
       end else begin
@@ -131,18 +136,39 @@ module fec_regfile_core #(
     end
   end
 
+  // CORE ALIVE
+  // Rises 16 cycles after the reset ends.
+  logic [3:0] alive_count;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      alive_count <= 4'd0;
+      core_alive <= 1'b0;
+    end else if (!core_alive) begin
+      alive_count <= alive_count + 4'd1;
+      core_alive <= alive_count == 4'd15;
+    end
+  end
+
   // HOLD REGISTERS
+  // The fabric may capture these whenever no snapshot is busy, until it has
+  // seen core_alive fall. They therefore carry no reset and change only at a
+  // copy while the core is alive, and are cleared in the cycle core_alive
+  // rises, while the fabric still refuses counter reads.
   logic hold_clk;
+  logic hold_clear;
+
+  assign hold_clear = rst_n & ~core_alive & (alive_count == 4'd15);
 
   fec_clock_gate u_hold_gate (
     .clk         (core_clk),
-    .enable      (snapshot_copy | ~rst_n),
+    .enable      (hold_copy | hold_clear),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 
   always_ff @(posedge hold_clk) begin
-    if (!rst_n) begin
+    if (hold_clear) begin
       corrected_hold <= '0;
       uncorrectable_hold <= '0;
     end else begin
@@ -152,8 +178,7 @@ module fec_regfile_core #(
   end
 
   // The thresholds are held with the counts, so that a configuration transfer
-  // after the copy cycle does not reach this snapshot. They need no reset,
-  // since a cleared count is never greater.
+  // after the copy cycle does not reach this snapshot.
   logic [31:0] corr_threshold_hold;
   logic [31:0] uncorr_threshold_hold;
 
@@ -199,20 +224,6 @@ module fec_regfile_core #(
     if (snapshot_flag) begin
       snapshot_corr_over <= |corrected_over;
       snapshot_uncorr_over <= |uncorrectable_over;
-    end
-  end
-
-  // CORE ALIVE
-  // Rises 16 cycles after the reset ends.
-  logic [3:0] alive_count;
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      alive_count <= 4'd0;
-      core_alive <= 1'b0;
-    end else if (!core_alive) begin
-      alive_count <= alive_count + 4'd1;
-      core_alive <= alive_count == 4'd15;
     end
   end
 

@@ -82,7 +82,7 @@ set clock_max_skew 40
 
 # TIMING REPAIR
 # Sign-off read hold 9 ps worse than the router on a scan path into the
-# register file's gated counters, so hold keeps 15 ps.
+# register file's gated counters, so hold repair keeps 25 ps.
 set setup_margin 10
 set hold_margin 25
 
