@@ -128,8 +128,9 @@ Alignment, cut blocks and dfr_sob
 ---------------------------------
 
 After a core reset the distributor forwards nothing until the first
-``line_sob`` that arrives once every engine is out of reset, and from that
-word on forwards every word. Each engine then applies these rules to every
+``line_sob`` in or after the fifth core cycle after the one in which
+``core_rst_n`` rises (the sixth when the pin rises inside the synchronizer's
+setup window), and from that word on forwards every word. Each engine then applies these rules to every
 word with ``in_valid``:
 
 * A word without ``in_sob`` after a complete block, or while unaligned, is
@@ -139,7 +140,9 @@ word with ``in_valid``:
   new block.
 * A word with ``in_sob`` while a block holds 1 to 31 words cuts that block.
   The new block starts at once in the cut block's slot. Words of the cut block
-  that have not yet left are discarded. If the cut block was being output, the
+  due at the deframer more than 10 cycles after the cutting ``line_sob`` (at
+  the engine's pins, more than 4 cycles after the cutting ``in_sob``) are
+  discarded. If the cut block was being output, the
   output stops and resumes with word 0 of the new block when it is due.
   Earlier blocks leave when due.
 
@@ -173,13 +176,15 @@ Access rules
   which waits (``ahb_hreadyout`` low, ``ahb_hresp`` low) until the snapshot
   completes.
 * A write to SNAPSHOT and a read of a counter get ERROR while STATUS[0] is 0.
-  Every other register is a fabric register and answers OKAY to any
-  32-bit access.
+  A write to a counter register is ignored with OKAY. Every other register is
+  a fabric register and answers OKAY to any 32-bit access.
 * Unmapped addresses read 0 and ignore writes, with OKAY. Writes to read-only
   registers and to reserved bits are ignored, and reserved bits read 0.
 * A write takes effect at the end of its data phase, so a read in the next
   transfer returns the written value.
 * ``ahb_hrdata`` is 0 except in the last data phase cycle of an OKAY read.
+* Outside its own data phases the slave drives ``ahb_hreadyout`` 1 and
+  ``ahb_hresp`` 0.
 
 Register map
 ------------
@@ -225,7 +230,7 @@ Bit    Name            Access  Meaning
 Bits 8 and 9 reset to 0, are sticky and are cleared by writing 1. Bit 0
 follows the core through a two-flop synchronizer, which keeps sampling during
 a fabric reset, and bit 2 is 1 from the end of a fabric reset until its
-transfer completes. ``ahb_irq`` is the OR of STATUS[9:8] and IRQ_ENABLE[9:8],
+transfer completes. ``ahb_irq`` is the OR of STATUS[9:8] & IRQ_ENABLE[9:8],
 registered in fabric, so it follows a change of either one cycle later.
 
 Counters. Each engine has a corrected and an uncorrectable counter of 32 bits
@@ -254,7 +259,8 @@ four-phase handshake.
 
 No count is lost or counted twice, since the counts up to the copy cycle go
 to the hold registers and the copy cycle's own count starts the next
-interval. The hold registers do not change again until the next snapshot.
+interval. The hold registers change only at a snapshot's copy, and are
+cleared once after a core reset (section Core reset alone).
 
 Configuration
 -------------
@@ -315,24 +321,29 @@ own, so the engines enter and leave reset together, one cycle after the top's
 core logic. A core reset
 
 * empties every engine (window, syndromes, scheduler, correction path) and the
-  spine stages, so words in flight are lost and ``dfr_valid`` is 0
-* returns the core counters, hold registers and core configuration to their
-  reset values
+  spine and collector stages, so words in flight are lost
+* returns the core counters and core configuration to their reset values
 * makes STATUS[0] fall, then rise 16 core cycles after the reset ends plus the
   fabric synchronizer, and the rise starts a configuration transfer that sends
   the fabric registers' values
+* leaves the hold registers as the last snapshot left them until 16 core
+  cycles after the reset ends, when they are cleared, before STATUS[0] rises
 * leaves the fabric registers as they are
 
-A snapshot in progress completes after the core leaves reset, with the counts
-gathered since then. A counter read waiting for it when STATUS[0] falls ends
-with ERROR. An interrupted configuration transfer completes in the same way
-and is followed by the full transfer that STATUS[0] starts.
+Words due at the deframer up to 5 core cycles after the cycle in which
+``core_rst_n`` falls still leave, and ``dfr_valid`` is 0 from the sixth (the
+seventh when the pin falls inside the synchronizer's setup window).
 
-STATUS[0] falls within 4 fabric cycles after the core enters reset. A core
-register access in that interval is answered OKAY. A counter read then returns
-the hold register while it may be clearing, so any of its bits may read 0, and
-a SNAPSHOT write raises a request that the core answers after the reset.
-Software that needs defined values waits for STATUS[0] to fall.
+The core side of both handshakes (the request synchronizers, the acknowledges
+and the snapshot sequence) carries no reset, so the core answers a request in
+its own time, during the reset too. A snapshot whose copy cycle falls in the
+reset or in the 16 core cycles after it copies nothing and restarts no
+counter. It completes as usual, the hold registers keep their values (0 once
+cleared), and its flags come from those values. A counter read waiting for it
+ends when the snapshot completes, with ERROR if STATUS[0] is then 0 and
+otherwise with the hold registers' values. A configuration transfer that meets
+the reset completes too. A copy inside the reset is lost to it, and the
+transfer that STATUS[0] starts sends the fabric registers' values again.
 
 Fabric reset alone
 ------------------
@@ -352,8 +363,9 @@ it is accepted. A fabric reset
   end, which sends the reset values
 * leaves the core counters counting and the hold registers as they are
 
-While ``ahb_hresetn`` is low the slave drives ``ahb_hreadyout`` high,
-``ahb_hresp`` low and ``ahb_hrdata`` 0, and accepts nothing.
+From the first ``fabric_clk`` edge that samples ``ahb_hresetn`` low, the slave
+drives ``ahb_hreadyout`` high, ``ahb_hresp`` low and ``ahb_hrdata`` 0, and
+accepts nothing.
 
 Both resets
 -----------
@@ -371,9 +383,14 @@ distributor forwards nothing during a core reset and until the first
 ``line_sob`` after it, and each engine ignores ``in_valid`` while in reset.
 The AHB slave is fabric logic and accepts nothing during a fabric reset. It
 reaches core registers across the clock crossing and follows STATUS[0], so
-core registers answer ERROR while STATUS[0] is 0. That covers the first cycle
-after a core reset ends and the 16 core cycles after it plus the fabric
-synchronizer. Both clocks must run during either reset.
+counter reads and SNAPSHOT writes answer ERROR while STATUS[0] is 0. That
+covers the first cycle after a core reset ends and the 16 core cycles after it
+plus the fabric synchronizer. STATUS[0] falls within 4 fabric cycles after the
+core enters reset. Until then an OKAY counter read returns what the last
+snapshot left, since the hold registers carry no reset and change only while
+counter reads are refused, and a SNAPSHOT write is answered by the core as in
+section Core reset alone. Both clocks must run during either reset. Outside a
+reset ``fabric_clk`` may stop.
 
 Minimum lengths
 ---------------
@@ -385,24 +402,22 @@ fabric cycles, so the fabric always sees it and re-sends the configuration.
 With a slower bus clock a core reset must also last at least 4 fabric cycles,
 or the fabric can miss it and the core keeps the reset configuration.
 
-=======================================================================  ===========
-Need                                                                     Core cycles
-=======================================================================  ===========
-edge lost at the synchronizer when the pin falls near it                 1
-one edge of internal reset clears every core flop and the acknowledges   1
-request synchronizers (two flops, no reset) sample after the clear       2
-total                                                                    4
-=======================================================================  ===========
+=========================================================================  ===========
+Need                                                                       Core cycles
+=========================================================================  ===========
+edge lost at the synchronizer when the pin falls near it                   1
+engine's own reset stage, then its cleared output registers                2
+register file's statistics register ahead of the counters                1
+total                                                                      4
+=========================================================================  ===========
 
 A pulse of N cycles gives at least N - 1 cycles of internal reset, and
-RESET_STAGES carries it unchanged. The counters leave reset taking the
+RESET_STAGES carries it unchanged. The counters leave reset adding the
 statistics of the last reset cycle, which come from cleared engines only if
-the internal reset lasts at least 3 cycles, because of the engines' own stage.
-The 4-cycle minimum gives that. The core side of each handshake must leave
-reset acting on a request sampled after its acknowledge fell, not on one from
-before the reset. A request that the fabric withdraws later in the reset may
-still be answered once, which only repeats a copy of held data, and the full
-transfer after STATUS[0] rises starts well after the reset.
+the internal reset lasts at least 3 cycles, because of the engine's own stage
+and its output registers. The spine stages and the collector's middle stage
+carry no reset and are flushed within 2 cycles of internal reset, which the
+minimum also covers.
 
 ``ahb_hresetn`` must be low for at least 4 fabric cycles.
 
@@ -428,13 +443,13 @@ Values fixed by the RTL
 These values are set by the RTL. Cycle counts across the two clocks depend on
 their phase and were seen in simulation at 0.980 ns and 2.5 ns.
 
-=================================================  ===========================================
-Value                                              Entry
-=================================================  ===========================================
-MIN_LATENCY (engine, at most 16)                   6
-DECODER_STAGES                                     4
-RESET_STAGES                                       3 in the top, and 1 more inside each engine
-SNAPSHOT write to STATUS[1] low, fabric cycles     9 to 10
-configuration transfer, fabric cycles              6 to 8
-core reset end to STATUS[0] high                   at least 20 core cycles, then 2 to 3 fabric cycles
-=================================================  ===========================================
+========================================================  ===========================================
+Value                                                     Entry
+========================================================  ===========================================
+MIN_LATENCY (engine, at most 16)                          6
+DECODER_STAGES                                            4
+RESET_STAGES                                              3 in the top, and 1 more inside each engine
+SNAPSHOT write to STATUS[1] low, fabric cycles            9 to 10
+CTRL or threshold write to STATUS[2] low, fabric cycles   8 to 10
+core reset end to STATUS[0] high                          at least 20 core cycles, then 2 to 3 fabric cycles
+========================================================  ===========================================

@@ -32,7 +32,8 @@ core    ``core_clk``    0.980 ns (ECO 0.943 ns)       10 ns         30 ps / 8 ps
 fabric  ``fabric_clk``  2.5 ns, asynchronous to core  10 ns         75 ps / 8 ps
 ======  ==============  ============================  ============  ========================
 
-The modes are ``func`` and ``shift`` (``scan_en`` = 1). Everything seen at the
+``core_clk`` may be slower than its rated period, but not slower than
+``fabric_clk``. The modes are ``func`` and ``shift`` (``scan_en`` = 1). Everything seen at the
 ports and registers of both levels is specified in *Massasauga-FEC interface*.
 
 Code
@@ -688,7 +689,9 @@ block holds 1 to 31 words                with ``in_sob``     cut, new block in t
 =======================================  ==================  ===========================================================
 
 On a cut the new block takes the cut block's slot and its syndrome entries.
-The cut block's words that have not yet left are discarded and never output.
+The cut block's words due at the engine's output more than 4 cycles after the
+cutting ``in_sob`` (at the deframer, more than 10 cycles after the cutting
+``line_sob``) are discarded and never output.
 If the output is inside the cut slot, it restarts at word 0 of the new block.
 Earlier blocks leave when due. A block is linked if the previous slot holds a
 complete block received with no cut, unaligned period or reset in between.
@@ -716,7 +719,9 @@ stages, the same number to every engine and to the top's core logic. Each
 engine registers the reset once more at its pin, so all engines enter and
 leave reset in the same cycle, one cycle after the distributor, the collector
 and the core side of the register file. The distributor forwards nothing until
-the first ``line_sob`` that arrives once every engine is out of reset.
+the first ``line_sob`` in or after the fifth core cycle after the one in which
+``core_rst_n`` rises (the sixth when the pin rises inside the synchronizer's
+setup window).
 
 The register file keeps 32-bit counters of each engine's statistics in core
 and its settings in fabric. It is specified with both resets in

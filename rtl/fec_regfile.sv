@@ -25,7 +25,7 @@ module fec_regfile #(
   input  logic                     snapshot_acknowledge,  // core
   input  logic                     snapshot_corr_over,    // core, stable while acknowledged
   input  logic                     snapshot_uncorr_over,
-  input  logic [ENGINES-1:0][31:0] corrected_hold,        // core, stable outside a snapshot
+  input  logic [ENGINES-1:0][31:0] corrected_hold,        // core, stable while counter reads are taken
   input  logic [ENGINES-1:0][31:0] uncorrectable_hold,
   input  logic                     core_alive             // core
 );

@@ -235,7 +235,7 @@ reason = "configuration held by fabric while its request crosses"
 [[crossing]]
 scheme = "qualified"
 from = ["u_regfile_core.corrected_hold", "u_regfile_core.uncorrectable_hold", "u_regfile_core.snapshot_corr_over", "u_regfile_core.snapshot_uncorr_over"]
-reason = "counter snapshots held by core while the acknowledge crosses"
+reason = "counter snapshots, changed only by a snapshot's copy, which the fabric waits for, and by the clear after a core reset, while the fabric refuses counter reads"
 
 # ECO GOALS
 [[goal]]
