@@ -54,9 +54,9 @@
       "+test=workload +case=workload",
       "+test=workload +case=lanes",
       "+test=workload +case=single_pass",
-      "+test=registers",
+      "+test=registers,status_poll",
       "+test=counters +fabric_locked +seed=36",
-      "+test=core_reset",
+      "+test=core_reset,reset_reads",
       "+test=slow_bus +fabric_ns=200",
       "+test=fabric_reset +fabric_phase_ns=1.7071",
       "+test=min_reset +verilator+rand+reset+2 +seed=5",

@@ -848,13 +848,15 @@ module fec_top_tb;
     int          hold;
   } transfer_t;
 
-  transfer_t   run_list [8];
+  localparam int RUN_LENGTH = 64;
+
+  transfer_t   run_list [RUN_LENGTH];
   int          run_count = 0;
   bit          run_pending = 0;
   bit          run_started = 0;
-  logic [31:0] run_rdata [8];
-  bit          run_error [8];
-  int          run_waits [8];
+  logic [31:0] run_rdata [RUN_LENGTH];
+  bit          run_error [RUN_LENGTH];
+  int          run_waits [RUN_LENGTH];
   int          reset_left = 0;
   int          next_transfer = 0;
   int          address_index = -1;
@@ -951,7 +953,7 @@ module fec_top_tb;
   // Runs run_list[0 .. count-1], starting on the next fabric_clk edge.
   task automatic ahb_run(int count);
     run_count = count;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < count; i++) begin
       run_error[i] = 0;
       run_waits[i] = 0;
       run_rdata[i] = '0;
@@ -1014,6 +1016,17 @@ module fec_top_tb;
     core_rst_n = 1;
   endtask
 
+  // Drops core_rst_n at a random point of a core cycle, clear of its rising edges and
+  // unrelated to the fabric clock, and holds it low for whole core periods.
+  task automatic core_reset_anywhere(int length);
+    int span = int'(core_period * 1000.0);
+    @(posedge core_clk);
+    #(real'(10 + random_below(span - 20)) / 1000.0);
+    core_rst_n = 0;
+    #(length * core_period);
+    core_rst_n = 1;
+  endtask
+
   // ahb_hresetn is low for exactly length edges and rises on a fabric_clk edge, as the
   // bus system releases it. A transfer posted meanwhile starts on that edge.
   task automatic fabric_reset(int length);
@@ -1071,6 +1084,7 @@ module fec_top_tb;
     monitor_core = 1;
     @(posedge fabric_clk);
     wait_core_ready();
+    registers_at_reset();
   endtask
 
   // SNAPSHOTS AND COUNTERS
@@ -1083,6 +1097,14 @@ module fec_top_tb;
   logic [1:0]  irq_enable = 2'b00;
   logic [1:0]  expected_flags = 2'b00;
   int  snapshot_count = 0;
+
+  // The bench's copy after a fabric reset, also for a test that follows another in the run
+  function automatic void registers_at_reset();
+    corr_threshold = 32'hFFFF_FFFF;
+    uncorr_threshold = 32'h0;
+    irq_enable = 2'b00;
+    expected_flags = 2'b00;
+  endfunction
 
   task automatic take_snapshot(bit accumulate = 1);
     logic [31:0] status;
@@ -1930,6 +1952,226 @@ module fec_top_tb;
     check_totals("after the transfer sweeps");
   endtask
 
+  // TEST: STATUS POLLED ACROSS A CORE RESET
+  // The rise of STATUS[0] makes a configuration transfer due, so the first read that
+  // shows it must show STATUS[2] as well.
+  task automatic test_status_poll();
+    localparam int POLLS = 48;
+    logic [31:0] stay [4] = '{32'h1, 32'h0, 32'h5, 32'h1};  // ready, in reset, transfer due, sent
+    logic [31:0] step [3] = '{32'h0, 32'h5, 32'h1};
+    start_up();
+    for (int round = 0; round < 12; round++) begin
+      int lead = 2 + random_below(4);
+      int length = 4 + random_below(7);
+      int stage = 0;
+      bit failed = 0;
+      logic [31:0] flags = {22'b0, expected_flags, 8'h00};
+      logic [31:0] status;
+      string where;
+      wait_status(32'h7, 32'h1, 100, "a ready core with nothing busy");
+      fabric_idle(random_below(4));
+
+      // one read in every fabric cycle, core_rst_n falling after the first few
+      for (int i = 0; i < POLLS; i++) run_list[i] = transfer(0, ADDR_STATUS);
+      fork
+        ahb_run(POLLS);
+        begin
+          repeat (lead + 1) @(posedge fabric_clk);
+          core_reset_anywhere(length);
+        end
+      join
+
+      for (int i = 0; i < POLLS && !failed; i++) begin
+        where = $sformatf("round %0d (core_rst_n low %0d core cycles from %0d fabric cycles after the first read), read %0d",
+                          round, length, lead, i);
+        status = run_rdata[i];
+        bench_support::checks++;
+        if (run_error[i] || run_waits[i] != 0) begin
+          fail($sformatf("%s: STATUS answered %s after %0d wait states", where, run_error[i] ? "ERROR" : "OKAY", run_waits[i]));
+          failed = 1;
+        end else if (stage < 3 && status === (flags | step[stage])) begin
+          stage++;
+        end else if (status !== (flags | stay[stage])) begin
+          if (stage == 1 && status === (flags | 32'h1))
+            fail($sformatf("%s: STATUS %08h, STATUS[0] rose with STATUS[2] clear", where, status));
+          else if (stage == 3)
+            fail($sformatf("%s: STATUS %08h after the transfer was sent, expected %08h", where, status, flags | stay[3]));
+          else
+            fail($sformatf("%s: STATUS %08h, expected %08h or %08h", where, status, flags | stay[stage], flags | step[stage]));
+          failed = 1;
+        end
+      end
+      if (!failed && stage != 3)
+        fail($sformatf("round %0d: STATUS did not show the reset, the transfer due and the transfer sent in %0d reads (stage %0d)",
+                       round, POLLS, stage));
+    end
+  endtask
+
+  // TEST: COUNTER READS ACROSS A CORE RESET
+  // From the time STATUS[0] falls a counter read is refused with ERROR, and until then it
+  // returns what the last snapshot left, however far the core's reset has gone. STATUS[0]
+  // stays low for several back-to-back reads, so an OKAY read after an ERROR comes after
+  // STATUS[0] rose again and finds the hold register cleared.
+  int counter_reads_held = 0;
+  int counter_reads_refused = 0;
+  int counter_reads_cleared = 0;
+  int waiting_reads_okay = 0;
+  int waiting_reads_refused = 0;
+
+  function automatic logic [11:0] counter_address(int index);
+    return ADDR_CORRECTED + 12'(4 * (index % 16));
+  endfunction
+
+  function automatic string counter_name(int index);
+    string name = "CORRECTED";
+    if (index % 2) name = "UNCORRECTABLE";
+    return $sformatf("%s_%0d", name, (index % 16) / 2);
+  endfunction
+
+  function automatic void check_reset_reads(string what, int first, int count, int counter, logic [31:0] held [16],
+                                            bit first_waits);
+    int stage = 0;                          // before the reset is seen, refused, accepted again
+    int index;
+    int slot;
+    logic [31:0] expected;
+    string source;
+    for (int i = 0; i < count; i++) begin
+      index = (counter + i) % 16;
+      slot = first + i;
+      bench_support::checks++;
+      if (run_error[slot]) begin
+        if (stage == 2) begin
+          fail($sformatf("%s: read %0d of %s answered ERROR after counter reads were accepted again", what, i,
+                         counter_name(index)));
+          return;
+        end
+        stage = 1;
+        counter_reads_refused++;
+        continue;
+      end
+      if (stage == 1) stage = 2;
+      if (stage == 0) counter_reads_held++;
+      else counter_reads_cleared++;
+      expected = stage == 0 ? held[index] : 32'h0;
+      source = "the snapshot left";
+      if (stage != 0) source = "the cleared hold register is";
+      if (run_waits[slot] != 0 && !(first_waits && i == 0))
+        fail($sformatf("%s: read %0d of %s took %0d wait states", what, i, counter_name(index), run_waits[slot]));
+      if (run_rdata[slot] !== expected)
+        fail($sformatf("%s: read %0d of %s answered OKAY with %08h, %s %08h", what, i, counter_name(index),
+                       run_rdata[slot], source, expected));
+    end
+    if (stage == 0) fail($sformatf("%s: no counter read answered ERROR across the core reset", what));
+  endfunction
+
+  // Counter reads back to back over the fall of core_rst_n
+  task automatic reads_across_reset(int round);
+    logic [31:0] held [16];
+    int counter = random_below(16);
+    int lead = 2 + random_below(7);
+    int length = 4 + random_below(6);
+    int nonzero = 0;
+
+    // a stopping set in each lane in turn, so that both counters of every engine count
+    errors_on = 1;
+    for (int lane = 0; lane < 8; lane++) begin
+      grid_lane = lane;
+      wait_blocks(1);
+    end
+    wait_blocks(16);
+    take_snapshot(0);
+    errors_on = 0;
+    for (int k = 0; k < 8; k++) begin
+      held[2 * k] = snapshot_corrected[k];
+      held[2 * k + 1] = snapshot_uncorrectable[k];
+    end
+    foreach (held[n]) if (held[n] != 0) nonzero++;
+    bench_support::checks++;
+    if (nonzero < 12) fail($sformatf("bench: only %0d counters are nonzero before core reset round %0d", nonzero, round));
+    wait_blocks(2);
+
+    for (int i = 0; i < 28; i++) run_list[i] = transfer(0, counter_address(counter + i));
+    fork
+      ahb_run(28);
+      begin
+        repeat (lead + 1) @(posedge fabric_clk);
+        core_reset_anywhere(length);
+      end
+    join
+    check_reset_reads($sformatf("round %0d (core_rst_n low %0d core cycles from %0d fabric cycles after the first read)",
+                                round, length, lead), 0, 28, counter, held, 0);
+  endtask
+
+  // A counter read that waits on a snapshot while core_rst_n falls. The counters are
+  // still when the snapshot is asked for, so its values are known exactly: every count
+  // since the previous snapshot.
+  task automatic snapshot_across_reset(int round);
+    logic [31:0] expected [16];
+    int counter = random_below(16);
+    int lead = 2 + 3 * (round / 2 % 3) + random_below(2);   // spread over the wait, round by round
+    int length = 4 + random_below(6);
+    int nonzero = 0;
+
+    clear_totals();
+    errors_on = 1;
+    for (int lane = 0; lane < 8; lane++) begin
+      grid_lane = (lane + round) % 8;
+      wait_blocks(1);
+    end
+    take_snapshot();                        // in mid traffic, into the totals
+    wait_blocks(6);
+    errors_on = 0;
+    wait_blocks(2);
+    core_wait(DRAIN_CYCLES);
+    for (int k = 0; k < 8; k++) begin
+      expected[2 * k] = 32'(injected_corrected[k] - total_corrected[k]);
+      expected[2 * k + 1] = 32'(injected_uncorrectable[k] - total_uncorrectable[k]);
+    end
+    foreach (expected[n]) if (expected[n] != 0) nonzero++;
+    bench_support::checks++;
+    if (nonzero < 8) fail($sformatf("bench: only %0d counters would be nonzero in the snapshot of round %0d", nonzero, round));
+
+    run_list[0] = transfer(1, ADDR_SNAPSHOT, 32'h1);
+    for (int i = 1; i < 16; i++) run_list[i] = transfer(0, counter_address(counter + i - 1));
+    fork
+      ahb_run(16);
+      begin
+        repeat (lead + 1) @(posedge fabric_clk);
+        core_reset_anywhere(length);
+      end
+    join
+    bench_support::checks++;
+    if (run_error[0]) fail($sformatf("round %0d: SNAPSHOT write before the core reset answered ERROR", round));
+    if (run_waits[1] == 0) fail($sformatf("round %0d: counter read right after SNAPSHOT had no wait states", round));
+    if (run_error[1]) waiting_reads_refused++;
+    else waiting_reads_okay++;
+    check_reset_reads($sformatf("round %0d (SNAPSHOT, then core_rst_n low %0d core cycles from %0d fabric cycles after it)",
+                                round, length, lead), 1, 15, counter, expected, 1);
+  endtask
+
+  task automatic test_reset_reads();
+    start_up();
+    write_register(ADDR_UNCORR_THRESHOLD, 32'hFFFF_FFFF);
+    uncorr_threshold = 32'hFFFF_FFFF;
+    wait_status(32'h4, 32'h0, 100, "the configuration sent");
+    error_bits = '{1, 2, 3, 1, 2, 4, 1, 3};
+    engines_correct = 1;
+    source_mode = SOURCE_STREAM;
+    for (int round = 0; round < 6; round++) begin
+      wait_blocks(2);
+      if (round % 2 == 0) reads_across_reset(round);
+      else snapshot_across_reset(round);
+
+      // the core reset clears the hold registers
+      wait_status(32'h7, 32'h1, 200, "a ready core with nothing busy after the core reset");
+      for (int n = 0; n < 16; n++) check_register(counter_address(n), 32'h0);
+    end
+    stop_stream();
+    drain();
+    $display("counter reads across core resets: %0d OKAY with the snapshot, %0d ERROR, %0d OKAY after STATUS[0] rose; reads waiting on a snapshot: %0d OKAY, %0d ERROR",
+             counter_reads_held, counter_reads_refused, counter_reads_cleared, waiting_reads_okay, waiting_reads_refused);
+  endtask
+
   // TEST: CORE RESET RELEASED AT EVERY WORD POSITION
   task automatic test_release();
     int points = 0;
@@ -2248,6 +2490,8 @@ module fec_top_tb;
         "fabric_reset":  test_fabric_reset();
         "min_reset":     test_min_reset();
         "transfer_reset": test_transfer_reset();
+        "status_poll":   test_status_poll();
+        "reset_reads":   test_reset_reads();
         "release":       test_release();
         "idle":          test_idle();
         "dense_burst":   test_dense_burst();
