@@ -338,8 +338,8 @@ The core side of both handshakes (the request synchronizers, the acknowledges
 and the snapshot sequence) carries no reset, so the core answers a request in
 its own time, during the reset too. A snapshot whose copy cycle falls in the
 reset or in the 16 core cycles after it copies nothing and restarts no
-counter. It completes as usual, the hold registers keep their values (0 once
-cleared), and its flags come from those values. A counter read waiting for it
+counter. It completes as usual, sets no flag, and leaves the hold registers as
+they are (0 once cleared). A counter read waiting for it
 ends when the snapshot completes, with ERROR if STATUS[0] is then 0 and
 otherwise with the hold registers' values. A configuration transfer that meets
 the reset completes too. A copy inside the reset is lost to it, and the

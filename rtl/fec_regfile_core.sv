@@ -83,10 +83,18 @@ module fec_regfile_core #(
     snapshot_acknowledge <= snapshot_request_sync & (snapshot_flag | snapshot_acknowledge);
   end
 
-  // A copy that meets a core reset, or the 16 cycles after it, is dropped.
+  // A copy that meets a core reset, or the 16 cycles after it, is dropped, and
+  // that snapshot then sets no flag.
   logic hold_copy;
+  logic snapshot_taken;
 
   assign hold_copy = snapshot_copy & rst_n & core_alive;
+
+  always_ff @(posedge core_clk) begin
+    if (snapshot_copy) begin
+      snapshot_taken <= hold_copy;
+    end
+  end
 
   // STATISTICS CAPTURE
   logic [ENGINES-1:0][3:0] stat_corrected_q;
@@ -222,8 +230,8 @@ module fec_regfile_core #(
 
   always_ff @(posedge core_clk) begin
     if (snapshot_flag) begin
-      snapshot_corr_over <= |corrected_over;
-      snapshot_uncorr_over <= |uncorrectable_over;
+      snapshot_corr_over <= snapshot_taken & (|corrected_over);
+      snapshot_uncorr_over <= snapshot_taken & (|uncorrectable_over);
     end
   end
 
