@@ -21,7 +21,7 @@ Findings of the plan review
    "R2", "high", "A's delta for crossing codeword B waited in a loaded queue. B read its syndrome without it, flipped the shared bit back, and had left its decoder, so it was never marked stale.", "The plan added pending counts and stale marks. The specification uses the busy rule instead, so no codeword is read while a delta for it is outstanding (section Busy rule).", "Engine run ``+case=shared_error``, nine pairs of crossing codewords sharing their only error, each with about ten more corrections on the same syndrome bank."
    "R3", "high", "The window moved only on valid words, so 100 idle cycles pushed latency past 612 cycles, a stopped line never drained, and a misplaced line_sob had no rule.", "Each word leaves at max(t0 + 512 + w, a_w + MIN_LATENCY), 518 cycles at the top for any idle pattern, and the window drains. A misplaced line_sob cuts the block instead of restarting as a reset does.", "Engine runs ``+case=edge,gaps`` (15% idle cycles and a 600-cycle stop, worst latency measured), ``+case=long_pause,misplaced_sob`` and ``+case=newest_half +enable=0 +pause=600``."
    "R4", "high", "Channels of 12 um cut the top's rows into pieces under 14 um, which the tap command skips, so the tap rule and the early sign-off fail at the first placement.", "A script places a tap in every short row piece and the floorplan check counts them.", "Landing check ``top_early``: the top's early sign-off on its placed DEF."
-   "R5", "high", "After configuration a core reset alone returned the core's copy to reset values while the registers still showed the written ones.", "The configuration is sent again after a fabric reset and whenever STATUS[0] rises.", "Top run ``+test=core_reset``: a core reset alone in traffic after configuration, then the engines must use the written values, which only the re-send can give them."
+   "R5", "high", "After configuration a core reset alone returned the core's copy to reset values while the registers still showed the written ones.", "The configuration is sent again after a fabric reset and whenever STATUS[0] rises.", "Top run ``+test=core_reset,reset_reads``: a core reset alone in traffic after configuration, then the engines must use the written values, which only the re-send can give them."
    "R6", "medium", "A synchronizer on the fabric reset let the slave leave reset two edges after its master, so a write in the first cycle was answered OKAY and lost.", "ahb_hresetn is used directly as a synchronous reset, timed as an AHB input.", "Top run ``+test=fabric_reset``, with a write in the first cycle after ahb_hresetn rises."
    "R7", "medium", "With 32 sums the next block's word 0 overwrote group sums still waiting to be written.", "48 sums of 17 bits (A, B, F), and F is written in 16 cycles.", "Engine run ``+case=newest_half,diagonal``: every codeword of the diagonal case has one error in each half, at full rate, against the model."
    "R8", "medium", "At an error rate of 4e-3 a 32-bit saturating counter stops after 16 s.", "A snapshot restarts the counters in the cycle it copies them and keeps that cycle's count.", "Top run ``+test=counters``: the snapshots must add up to the model's totals."
