@@ -15,14 +15,27 @@ if {$worst < -$route_setup_miss} {
 }
 
 # DETAILED ROUTE
-lassign [split $routing_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $build/route_drc.rpt -verbose 1
-set markers 0
-if {[file exists $build/route_drc.rpt]} {
-  set report [open $build/route_drc.rpt]
-  set markers [regexp -all {violation type} [read $report]]
+# A call that leaves markers is followed by up to two more, each going on
+# from the wires of the last. The east edge's output registers crowd the
+# router there, and one call can stop with a short or two still open.
+proc router_markers {report_file} {
+  if {![file exists $report_file]} {
+    return 0
+  }
+  set report [open $report_file]
+  set count [regexp -all {violation type} [read $report]]
   close $report
+  return $count
+}
+
+lassign [split $routing_layers -] bottom_layer top_layer
+set markers 1
+for {set call 1} {$call <= 3 && $markers > 0} {incr call} {
+  file delete $build/route_drc.rpt
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $build/route_drc.rpt -verbose 1
+  set markers [router_markers $build/route_drc.rpt]
+  puts "REPORT route call $call: $markers router markers"
 }
 puts "REPORT $markers router markers"
 write_db $build/11_route.odb
