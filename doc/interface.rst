@@ -407,7 +407,7 @@ Need                                                                       Core 
 =========================================================================  ===========
 edge lost at the synchronizer when the pin falls near it                   1
 engine's own reset stage, then its cleared output registers                2
-register file's statistics register ahead of the counters                1
+statistics register ahead of the counters                                  1
 total                                                                      4
 =========================================================================  ===========
 

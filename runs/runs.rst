@@ -58,6 +58,10 @@ utilization is standard cells and macros over the core after placement.
    "top-eco-1", "3abb325", "fec_top", "to GDS: the post-route ECO swaps the two slew drivers to LVT in place, no reroute, extraction clean", "+71.1 (router, final)", "0", "+21.2 (router)", "0", "0", "12,205", "engines as macros"
    "clean-5", "861a173", "fec_engine", "make signoff, 16 of 16 steps: SIGNOFF PASS at 0.980 ns and 0.943 ns (+26.3 ps); release runs SIGNOFF PASS on both", "+35.7", "0", "+10.5", "0", "0", "26,060", "53.98%"
    "clean-5", "861a173", "fec_top", "make signoff: SIGNOFF OPEN on mutants alone in both revisions (24 of 30); with the bench of 300e5c7, release runs on f26e118 SIGNOFF PASS on both (26 of 30)", "+113.7", "0", "+16.9", "0", "0", "12,215", "engines as macros"
+   "pre-1", "e29c2b5", "fec_top", "whole sign-off in both revisions (no record): every check passed but record, which compares with release 1.1's figures; mutants 26 of 30", "+93.6", "0", "+17.4", "0", "0", "12,208", "engines as macros"
+   "clean-6", "3f40c9b", "fec_top", "make signoff: top route left 1 marker after 13 rounds, extraction refused (RCX-0577); engines passed", "+63.9 (router, global route)", "0", "+18.4 (router)", "0", "1", "12,263", "engines as macros"
+   "clean-6", "b8082e0", "fec_engine", "make signoff, 16 of 16 steps: SIGNOFF PASS at 0.980 ns and 0.943 ns (+26.3 ps), layouts reused from the first start", "+35.7", "0", "+10.5", "0", "0", "26,060", "53.98%"
+   "clean-6", "b8082e0", "fec_top", "make signoff: third router call closed the route; SIGNOFF PASS in both revisions (ECO +71.5 ps), mutants 26 of 30", "+108.5", "0", "+17.1", "0", "0", "12,263", "engines as macros"
 
 Records
 -------
@@ -74,6 +78,7 @@ Records
 * `Release 1.0: the clock gate's place and run clean-3 <release_1_0.rst>`_
 * `Decodes per codeword in release 1.1 <decode_count.rst>`_
 * `Release 1.1: runs clean-4 and clean-5 <release_1_1.rst>`_
+* `Release 1.2: register file across a core reset, clean-6 <regfile_reset.rst>`_
 
 Slack of the route runs is sign-off's, extracted, at SS for setup and FF for
 hold. Trial runs are the router's own figures after placement. The eco runs

@@ -9,6 +9,48 @@ central spine of the top (`fec_top`), which adds the line distribution, the
 output collection and an AHB-Lite register file on its own clock. The base
 revision targets 1.02 GHz (0.980 ns) at SS, 0.63 V, 100 C.
 
+## Release 1.2
+
+Release 1.2 repairs two defects of the register file, seen at the top's
+ports in both revisions. STATUS[2] now rises in the same cycle as STATUS[0]
+after a core reset, so software never sees the core ready with no transfer
+due while it still holds its reset configuration. The counters' hold
+registers carry no reset: they change only at a snapshot's copy while the
+core is alive, and are cleared once when the core comes alive after a
+reset, while counter reads are refused. Every counter read therefore ends
+either with ERROR or with what the last snapshot left, and a snapshot whose
+copy meets a core reset copies nothing and sets no flag (*Massasauga-FEC
+interface*, sections Core reset alone and No transfer in reset). The top
+bench tests both across a core reset (`+test=registers,status_poll` and
+`+test=core_reset,reset_reads`), and both tests fail on the register file
+of release 1.1. The interface document and the specification now also give
+the configuration write's time to STATUS[2] low, the slave's idle and
+fabric-reset outputs, the first `line_sob` taken after a core reset, the
+words of a cut block that are discarded, and the clocks' limits. The engines
+are unchanged; the top was laid out again in both revisions, and the top's
+route stage now calls the router again while markers are left (b8082e0).
+The RTL, constraints and layout scripts are those of commit b8082e0.
+
+Run clean-6 is `make signoff THREADS=8` from a fresh clone: **16 steps
+passed, 0 failed**. Its first start, at 3f40c9b, stopped at the top's
+extraction, since the route had left one short at the east edge; it went
+on at b8082e0 on the same build, reusing the engine layouts and the top's
+stages up to global route, and ran every sign-off again. **All four
+configurations give SIGNOFF PASS**: `fec_engine` (+35.7 ps setup, +10.5 ps
+hold, equal to release 1.1), `fec_engine_eco` (+26.3 ps), `fec_top`
+(+108.5 ps, +17.1 ps) and `fec_top_eco` (+71.5 ps, +17.1 ps). Top mutants
+are 26 of 30 in both revisions (control 14 and 15 of 20), with survivors 8,
+20, 21 and 23. Scan shift, the four-state check, the decode count, flat
+timing, the targets and the ECO scripts all passed. Flat hold at FF fell
+from +12.04 to +8.84 ps, and flat skew at SS rose from 55.6 to 78.7 ps,
+over the plan's 70 ps margin (`runs/regfile_reset.rst`). `.ci/run` from a
+fresh clone of b8082e0 with an empty HOME passed 19 of 19 in 52 min,
+beside clean-6's top sign-offs. `signoff run --release` on clean-6's build gave
+**SIGNOFF PASS on `fec_engine` (28 checks) and `fec_engine_eco` (29)**.
+
+The top was laid out again rather than changed by an ECO on the routed
+base, so no ECO script or patch was written for this repair.
+
 ## Release 1.1
 
 Release 1.1 decodes every codeword of the full-rate workload 2D = 6 times.
@@ -41,9 +83,8 @@ from a fresh clone of 861a173 with an empty HOME: 17 passed, 0 failed, in
 45 min beside clean-5; and from a fresh clone of 001d770, with the top busy
 probe and its bad-log check added: 19 passed, 0 failed, in 33 min; and
 from a fresh clone of 68a830e, with the changed counters run: 19 passed,
-0 failed, in 27 min. `signoff lock` passes in this checkout. The 1.0
-columns below are run clean-2's figures, which clean-3 reproduced; release
-1.0 still builds from commit d97947e.
+0 failed, in 27 min. `signoff lock` passes in this checkout. Release 1.0
+still builds from commit d97947e.
 
 **The top's mutant bar is met in both revisions since commit 300e5c7.**
 Clean-5 caught 24 of 30 top mutants against the bar of 26 (85%). The
@@ -90,8 +131,7 @@ were repeated. `signoff lock` passes in this checkout.
 The layouts of clean-3 equal those of run clean-2 (commit e0381bc) and of
 f9f7b93: DEF and netlists byte for byte, GDS all but the header dates. Its
 sign-off figures equal clean-2's (flat timing and targets included), so the
-clean-2 figures in the table below also stand for clean-3
-(`runs/release_1_0.rst`).
+clean-2 figures also stand for clean-3 (`runs/release_1_0.rst`).
 
 The one change to the flow since clean-2 places the register file's
 hold-register clock gate from the top's clock script (commit d97947e), at
@@ -107,46 +147,48 @@ the commit named.
 
 ![Routed top](doc/images/fec_top_routed.png)
 
-| target | specification | 1.1 base, 0.980 ns | 1.1 ECO, 0.943 ns | 1.0 base | 1.0 ECO | 1.1 runs |
+| target | specification | 1.2 base, 0.980 ns | 1.2 ECO, 0.943 ns | 1.1 base | 1.1 ECO | 1.2 runs |
 |---|---|---|---|---|---|---|
-| Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | clean-5 (861a173) and release runs on f26e118 |
-| Engine setup at SS, hold at FF | >= 0 | +35.7 ps, +10.5 ps | +26.3 ps, +10.5 ps | +65.1 ps, +12.6 ps | +46.1 ps, +12.6 ps | clean-5 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | release runs on f26e118 with clean-5's layouts (clean-5 itself: OPEN on mutants) |
-| Top setup at SS, hold at FF (own level, engine views) | >= 0 | +113.7 ps, +16.9 ps | +76.7 ps, +16.9 ps | +91.0 ps, +20.0 ps | +71.8 ps, +20.0 ps | clean-5 |
-| Flat setup at SS, hold at FF, both levels (func) | >= 0 | +35.02 ps, +12.04 ps | +26.03 ps, +12.04 ps | +30.57 ps, +10.06 ps | +21.09 ps, +10.00 ps | flat timing script on the sign-off runs of clean-5 |
-| Flat setup and hold, shift mode | >= 0 | +287.43 ps, +12.04 ps | +250.43 ps, +12.04 ps | +330.78 ps, +10.06 ps | +293.78 ps, +10.00 ps | same |
-| Insertion delay, any flop, flat (SS) | <= 595 ps (plan margin 565) | 531.3 ps | 531.3 ps (tree unchanged) | 518.6 ps | 518.6 ps (tree unchanged) | flat timing script, clean-5 |
-| Clock skew, flat (SS, FF) | <= 100 ps (plan margin 70) | 55.6 ps, 43.5 ps | 55.6 ps, 43.5 ps | 48.9 ps, 36.3 ps | 48.9 ps, 36.3 ps | flat timing script, clean-5 |
-| Engine throughput | >= 65.28, 67.84 Gb/s | 65.31 Gb/s | 67.87 Gb/s | 65.31 Gb/s | 67.87 Gb/s | clean-5 benches |
-| Top throughput | >= 522.2, 542.7 Gb/s | 522.4 Gb/s | 542.9 Gb/s | 522.4 Gb/s | 542.9 Gb/s | clean-5 |
-| Latency line to deframer | <= 540 cycles | 518 cycles | 518 cycles | 518 cycles | 518 cycles | latency script and bench, clean-5 |
-| Engine cells (limit 48,000) | <= 48,000 | 26,060 | 26,060 | 25,661 | 25,661 | clean-5 |
-| Top own cells (limit 24,000) | <= 24,000 | 12,215 | 12,215 | 12,205 | 12,205 | clean-5 |
-| Outline (at RTL freeze) | die-area goals | engine 110.16 x 110.16 um, top 481.68 x 240.84 um | same | engine 110.16 x 110.16 um, top 481.68 x 240.84 um | same | goals of clean-5 |
-| Engine utilization | 50 to 54% | 53.98% (routed) | 53.98% (sign-off) | 53.20% (routed) | same cells and places | utilization script, clean-5 |
-| Engine static IR drop | <= 0.5% | 0.461% | 0.476% | 0.461% | 0.476% | clean-5 |
-| Top static IR drop | <= 2.5% | VDD 1.557%, VSS 1.814% | VDD 1.614%, VSS 1.871% | VDD 1.570%, VSS 1.826% | VDD 1.621%, VSS 1.885% | clean-5 |
-| Static IR drop, both levels | <= 3% | VDD 2.019%, VSS 2.276% | VDD 2.090%, VSS 2.347% | VDD 2.033%, VSS 2.290% | not run | IR split script, clean-5 (`make eco-ir` for the ECO) |
-| SLVT share per level | <= 25% | 0% at both levels | 0.19% engine, 0% top | 0% at both levels | 0.03% engine, 0% top | SLVT script, clean-5 |
-| ECO instances added, resized or moved | <= 3% per level |  | 0.31% engine (95 resized), 0% top |  | 0.08% engine (24 threshold swaps), 0.01% top (3) | change script, clean-5 |
-| ECO rounds proved equivalent to the base | every round |  | engine and top round 1 |  | engine and top round 1 | equivalence checker in clean-5 |
-| Die aspect, channels | 1.98 to 2.02, <= 12 um | 2.00, 6.048 um between columns, 11.88 um spine | same | 2.00, 6.048 um between columns, 11.88 um spine | same | channel script, clean-5 |
-| Scan shift, every chain | flushes | all 36 chains pass | all 36 chains pass | all 36 chains pass | all 36 chains pass | scan shift on the routed netlists, clean-5 |
-| Four-state control outputs after reset | never unknown | none unknown | same RTL | none unknown | same RTL | four-state check, clean-5 |
-| Engine mutants (all, control) | >= 85%, >= 70% | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | clean-5 |
-| Top mutants (all, control) | >= 85%, >= 70% | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | mq2 and mq2e on 300e5c7, release runs on f26e118 (24 of 30 in both revisions in clean-5) |
-| Coverage, engine and top (lines, branches) | >= 90% | 91.6%, 97.8% and 93.6%, 97.9% | same RTL and bench | 91.6%, 98.0% and 93.4%, 97.9% | same RTL and bench | clean-5 |
-| Decodes per codeword | 6 | **6.16 mean, 6 minimum** (6.26 and 6 on a second seed) | same RTL | **5.74 mean, 5 minimum** (miss) | same | `make engine-probe`, both workloads |
+| Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | clean-6 (b8082e0) and release runs on its build |
+| Engine setup at SS, hold at FF | >= 0 | +35.7 ps, +10.5 ps | +26.3 ps, +10.5 ps | +35.7 ps, +10.5 ps | +26.3 ps, +10.5 ps | clean-6 (engine unchanged) |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | clean-6 (b8082e0) |
+| Top setup at SS, hold at FF (own level, engine views) | >= 0 | +108.5 ps, +17.1 ps | +71.5 ps, +17.1 ps | +113.7 ps, +16.9 ps | +76.7 ps, +16.9 ps | clean-6 |
+| Flat setup at SS, hold at FF, both levels (func) | >= 0 | +35.02 ps, +8.84 ps | +22.89 ps, +8.84 ps | +35.02 ps, +12.04 ps | +26.03 ps, +12.04 ps | flat timing script on the sign-off runs of clean-6 |
+| Flat setup and hold, shift mode | >= 0 | +271.91 ps, +8.84 ps | +234.91 ps, +8.84 ps | +287.43 ps, +12.04 ps | +250.43 ps, +12.04 ps | same |
+| Insertion delay, any flop, flat (SS) | <= 595 ps (plan margin 565) | 560.8 ps | 560.8 ps (tree unchanged) | 531.3 ps | 531.3 ps (tree unchanged) | flat timing script, clean-6 |
+| Clock skew, flat (SS, FF) | <= 100 ps (plan margin 70) | 78.7 ps (over the plan margin), 54.4 ps | 78.7 ps, 54.4 ps | 55.6 ps, 43.5 ps | 55.6 ps, 43.5 ps | flat timing script, clean-6 |
+| Engine throughput | >= 65.28, 67.84 Gb/s | 65.31 Gb/s | 67.87 Gb/s | 65.31 Gb/s | 67.87 Gb/s | clean-6 benches |
+| Top throughput | >= 522.2, 542.7 Gb/s | 522.4 Gb/s | 542.9 Gb/s | 522.4 Gb/s | 542.9 Gb/s | clean-6 |
+| Latency line to deframer | <= 540 cycles | 518 cycles | 518 cycles | 518 cycles | 518 cycles | latency script and bench, clean-6 |
+| Engine cells (limit 48,000) | <= 48,000 | 26,060 | 26,060 | 26,060 | 26,060 | clean-6 |
+| Top own cells (limit 24,000) | <= 24,000 | 12,263 | 12,263 | 12,215 | 12,215 | clean-6 |
+| Outline (at RTL freeze) | die-area goals | engine 110.16 x 110.16 um, top 481.68 x 240.84 um | same | engine 110.16 x 110.16 um, top 481.68 x 240.84 um | same | goals of clean-6 |
+| Engine utilization | 50 to 54% | 53.98% (routed) | 53.98% (sign-off) | 53.98% (routed) | 53.98% (sign-off) | utilization script, clean-6 |
+| Engine static IR drop | <= 0.5% | 0.461% | 0.476% | 0.461% | 0.476% | clean-6 |
+| Top static IR drop | <= 2.5% | VDD 1.557%, VSS 1.814% | VDD 1.614%, VSS 1.871% | VDD 1.557%, VSS 1.814% | VDD 1.614%, VSS 1.871% | clean-6 |
+| Static IR drop, both levels | <= 3% | VDD 2.019%, VSS 2.276% | VDD 2.090%, VSS 2.347% | VDD 2.019%, VSS 2.276% | VDD 2.090%, VSS 2.347% | IR split script, clean-6 (`make eco-ir` for the ECO) |
+| SLVT share per level | <= 25% | 0% at both levels | 0.19% engine, 0% top | 0% at both levels | 0.19% engine, 0% top | SLVT script, clean-6 |
+| ECO instances added, resized or moved | <= 3% per level |  | 0.31% engine (95 resized), 0.01% top |  | 0.31% engine (95 resized), 0% top | change script, clean-6 |
+| ECO rounds proved equivalent to the base | every round |  | engine and top round 1 |  | engine and top round 1 | equivalence checker in clean-6 |
+| Die aspect, channels | 1.98 to 2.02, <= 12 um | 2.00, 6.048 um between columns, 11.88 um spine | same | 2.00, 6.048 um between columns, 11.88 um spine | same | channel script, clean-6 |
+| Scan shift, every chain | flushes | all 36 chains pass | all 36 chains pass | all 36 chains pass | all 36 chains pass | scan shift on the routed netlists, clean-6 |
+| Four-state control outputs after reset | never unknown | none unknown | same RTL | none unknown | same RTL | four-state check, clean-6 |
+| Engine mutants (all, control) | >= 85%, >= 70% | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | clean-6 |
+| Top mutants (all, control) | >= 85%, >= 70% | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | clean-6 |
+| Coverage, engine and top (lines, branches) | >= 90% | 91.6%, 97.8% and 93.6%, 98.0% | same RTL and bench | 91.6%, 97.8% and 93.6%, 97.9% | same RTL and bench | clean-6 |
+| Decodes per codeword | 6 | **6.16 mean, 6 minimum** (6.26 and 6 on a second seed) | same RTL | **6.16 mean, 6 minimum** (6.26 and 6 on a second seed) | same RTL | `make engine-probe`, both workloads, clean-6 |
 
 The drop figures count each register file at its placeholder Liberty power
 (5.6 mW) plus the specification's budget, and sign-off injects each engine's
-current at one node, so they stay estimates. Insertion and skew lie inside
-the plan's margin of 565 ps and 70 ps. The top's clock script places the
-register file's hold-register clock gate in the spine (319.68, 124.47 um),
-where the placer had put it in the layout of f9f7b93. With the gate at the
-north edge (254.3, 239.8 um), in the layout of 7e3bdcf, the same column-tap
-tree read 577.0 ps and 98.6 ps; that layout also held an older engine
-(`runs/top_clock.rst`). Other places for the gate were not laid out. The flow
+current at one node, so they stay estimates. Insertion (560.8 ps) lies
+inside the plan's margin of 565 ps, but skew at SS (78.7 ps) is over its
+70 ps, though inside the specification's 100 ps; release 1.1 read 531.3 ps
+and 55.6 ps (`runs/regfile_reset.rst`). The top's clock script places the
+register file's hold-register clock gate beside the last tap of the clock
+column that clocks most of the register file's other registers (182.47,
+120.69 um in clean-6). With the gate at the north edge (254.3, 239.8 um),
+in the layout of 7e3bdcf, the same column-tap tree read 577.0 ps and
+98.6 ps; that layout also held an older engine (`runs/top_clock.rst`). The flow
 is deterministic at a pinned thread count: runs clean-1, clean-2 and clean-3
 rebuilt the same DEF.
 
@@ -205,6 +247,28 @@ report, a review or a failing test.
   group ready up to two cycles before its sums are written, which is before
   its first issue can read them, and keeps clearing the pass counter of the
   generator's last group, which no run's pass limit shows.
+- Flat clock skew at SS is 78.7 ps on the layout of release 1.2, over the
+  plan's margin of 70 ps (the specification allows 100 ps), and insertion
+  560.8 ps is within 5 ps of the 565 ps margin. The latest pins are the
+  top's own registers; the tree's script was not changed.
+- The top's route needed three router calls on clean-6's global route
+  (one marker left after the first and the second). The stage stops at
+  three, and a layout that still leaves a marker then fails at extraction.
+- Flat hold at FF is +8.84 ps in both revisions, down from +12.04 ps.
+- No committed bench run checks that a snapshot whose copy meets a core
+  reset sets no flag. A scratch run showed the flag before that repair and
+  none after it (`runs/regfile_reset.rst`). In the committed `reset_reads`
+  rounds the read that waits on a snapshot ends OKAY in 1 of 3 rounds and
+  ERROR in the others; the rule that an OKAY read after an ERROR must read
+  0 rests on STATUS[0] staying low for the specified minimum, which the
+  test does not read back; the reset edge is kept at least 10 ps from a
+  core clock edge; and the random stimulus of `status_poll` and
+  `reset_reads` depends on the test before them in their runs.
+- The interface's figures for the last words that leave after `core_rst_n`
+  falls and for the first `line_sob` taken after it rises were not measured
+  by the project's bench in this release. The figure for a CTRL or
+  threshold write to STATUS[2] low (8 to 10 fabric cycles) was seen only in
+  a scratch run of the bench, not in a committed run.
 - The register file's hold-register clock gate is placed beside the last
   tap of the clock column that clocks most of the register file's other
   registers, a rule that a vote between two columns (403 against 314)
