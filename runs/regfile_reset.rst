@@ -181,9 +181,16 @@ Release runs
 ------------
 
 ``signoff run --release`` on clean-6's build, each with its own output
-folder, started once the engines' sign-offs had recorded their figures:
+folder. The engines' were started once the engines' sign-offs had recorded
+their figures, and the tops' (about 50 minutes each, side by side) once
+the tops' had:
 
 ::
 
   SIGNOFF PASS fec_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS fec_engine_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS fec_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Their figures equal clean-6's. ``signoff lock`` gives LOCK PASS in the
+checkout.

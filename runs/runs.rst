@@ -60,8 +60,8 @@ utilization is standard cells and macros over the core after placement.
    "clean-5", "861a173", "fec_top", "make signoff: SIGNOFF OPEN on mutants alone in both revisions (24 of 30); with the bench of 300e5c7, release runs on f26e118 SIGNOFF PASS on both (26 of 30)", "+113.7", "0", "+16.9", "0", "0", "12,215", "engines as macros"
    "pre-1", "e29c2b5", "fec_top", "whole sign-off in both revisions (no record): every check passed but record, which compares with release 1.1's figures; mutants 26 of 30", "+93.6", "0", "+17.4", "0", "0", "12,208", "engines as macros"
    "clean-6", "3f40c9b", "fec_top", "make signoff: top route left 1 marker after 13 rounds, extraction refused (RCX-0577); engines passed", "+63.9 (router, global route)", "0", "+18.4 (router)", "0", "1", "12,263", "engines as macros"
-   "clean-6", "b8082e0", "fec_engine", "make signoff, 16 of 16 steps: SIGNOFF PASS at 0.980 ns and 0.943 ns (+26.3 ps), layouts reused from the first start", "+35.7", "0", "+10.5", "0", "0", "26,060", "53.98%"
-   "clean-6", "b8082e0", "fec_top", "make signoff: third router call closed the route; SIGNOFF PASS in both revisions (ECO +71.5 ps), mutants 26 of 30", "+108.5", "0", "+17.1", "0", "0", "12,263", "engines as macros"
+   "clean-6", "b8082e0", "fec_engine", "make signoff, 16 of 16 steps: SIGNOFF PASS at 0.980 ns and 0.943 ns (+26.3 ps), layouts reused from the first start; release runs SIGNOFF PASS on both", "+35.7", "0", "+10.5", "0", "0", "26,060", "53.98%"
+   "clean-6", "b8082e0", "fec_top", "make signoff: third router call closed the route; SIGNOFF PASS in both revisions (ECO +71.5 ps), mutants 26 of 30; release runs SIGNOFF PASS on both", "+108.5", "0", "+17.1", "0", "0", "12,263", "engines as macros"
 
 Records
 -------

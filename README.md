@@ -46,7 +46,10 @@ from +12.04 to +8.84 ps, and flat skew at SS rose from 55.6 to 78.7 ps,
 over the plan's 70 ps margin (`runs/regfile_reset.rst`). `.ci/run` from a
 fresh clone of b8082e0 with an empty HOME passed 19 of 19 in 52 min,
 beside clean-6's top sign-offs. `signoff run --release` on clean-6's build gave
-**SIGNOFF PASS on `fec_engine` (28 checks) and `fec_engine_eco` (29)**.
+**SIGNOFF PASS on all four configurations**: `fec_engine` (28 checks),
+`fec_engine_eco` (29), `fec_top` (29) and `fec_top_eco` (30), the tops'
+started after clean-6's top sign-offs had recorded their figures.
+`signoff lock` passes in this checkout.
 
 The top was laid out again rather than changed by an ECO on the routed
 base, so no ECO script or patch was written for this repair.
@@ -151,7 +154,7 @@ the commit named.
 |---|---|---|---|---|---|---|
 | Engine sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | clean-6 (b8082e0) and release runs on its build |
 | Engine setup at SS, hold at FF | >= 0 | +35.7 ps, +10.5 ps | +26.3 ps, +10.5 ps | +35.7 ps, +10.5 ps | +26.3 ps, +10.5 ps | clean-6 (engine unchanged) |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | clean-6 (b8082e0) |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | clean-6 (b8082e0) and release runs on its build |
 | Top setup at SS, hold at FF (own level, engine views) | >= 0 | +108.5 ps, +17.1 ps | +71.5 ps, +17.1 ps | +113.7 ps, +16.9 ps | +76.7 ps, +16.9 ps | clean-6 |
 | Flat setup at SS, hold at FF, both levels (func) | >= 0 | +35.02 ps, +8.84 ps | +22.89 ps, +8.84 ps | +35.02 ps, +12.04 ps | +26.03 ps, +12.04 ps | flat timing script on the sign-off runs of clean-6 |
 | Flat setup and hold, shift mode | >= 0 | +271.91 ps, +8.84 ps | +234.91 ps, +8.84 ps | +287.43 ps, +12.04 ps | +250.43 ps, +12.04 ps | same |
